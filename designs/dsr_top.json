@@ -1,0 +1,93 @@
+{
+  "top": "dsr_top",
+  "files": [
+    "rtl/dsr_top.v",
+    "rtl/dsr_steer.v",
+    "rtl/dsr_merge.v",
+    "rtl/dsr_regs.v",
+    "rtl/dsr_passthru.v",
+    "rtl/dsr_sync.v",
+    "rtl/dsr_reset_sync.v",
+    "rtl/dsr_slice.v",
+    "rtl/dsr_slice_in.v",
+    "rtl/dsr_dss.v",
+    "rtl/dsr_trim.v",
+    "rtl/dsr_rotate.v",
+    "rtl/dsr_ring.v",
+    "rtl/dsr_release.v",
+    "rtl/dsr_sram_128x64.v",
+    "rtl/dsr_sram_64x64.v",
+    "rtl/dsr_clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    },
+    {
+      "port": "pt_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dsr_tb",
+    "files": [
+      "tb/dsr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/dsr_ref_model.sv",
+  "macros": [
+    "dsr_slice",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dsr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_release_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

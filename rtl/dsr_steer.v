@@ -1,0 +1,231 @@
+// Ingress skid, steering by connection against slice credits, and the broadcast along the spine.
+module dsr_steer (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          ready_rst_n,
+  input  wire          scan_en,
+
+  input  wire          in_valid,
+  output reg           in_ready,
+  input  wire [511:0]  in_data,
+  input  wire [127:0]  in_meta,
+
+  input  wire          cmd_valid,
+  input  wire [1:0]    cmd_code,
+  input  wire [3:0]    cmd_conn,
+  input  wire [63:0]   cmd_dsn,
+  output wire          cmd_taken,
+
+  input  wire [7:0]    slice_credit,
+  output wire [7:0]    slice_valid,
+  output wire [3:0]    column_cmd,
+  output wire [2047:0] column_data,
+  output wire [511:0]  column_meta,
+
+  output reg           core_ready,
+  output reg           evt_in
+);
+
+  // INGRESS SKID
+
+  reg          main_valid;
+  reg  [511:0] main_data;
+  reg  [127:0] main_meta;
+  reg          skid_valid;
+  reg  [511:0] skid_data;
+  reg  [127:0] skid_meta;
+
+  wire [7:0]   credit_ok;
+  wire         accept;
+  wire [2:0]   main_slice;
+  wire         main_send;
+  wire         main_load;
+  wire         skid_load;
+  wire         skid_valid_next;
+  wire         main_clk;
+  wire         skid_clk;
+
+  assign accept = in_valid & in_ready;
+  assign main_slice = main_meta[3:1];
+  assign main_send = main_valid & credit_ok[main_slice];
+  assign main_load = (main_send & skid_valid) | (accept & (~main_valid | main_send));
+  assign skid_load = accept & main_valid & ~main_send;
+  assign skid_valid_next = (skid_valid & ~main_send) | skid_load;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      main_valid <= skid_valid | accept | (main_valid & ~main_send);
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  dsr_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  dsr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+    main_meta <= skid_valid ? skid_meta : in_meta;
+  end
+
+  always @(posedge skid_clk) begin
+    skid_data <= in_data;
+    skid_meta <= in_meta;
+  end
+
+  // A pending command closes the port so that it is ordered behind every word already taken.
+  always @(posedge clk) begin
+    if (!ready_rst_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= core_ready & ~cmd_valid & ~skid_valid_next;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      evt_in <= 1'b0;
+    else
+      evt_in <= accept;
+  end
+
+  // COMMAND INSERTION
+
+  wire [2:0]   cmd_slice;
+  wire         cmd_issue;
+  wire [127:0] cmd_meta;
+
+  assign cmd_slice = cmd_conn[3:1];
+  assign cmd_issue = cmd_valid & ~in_ready & ~main_valid & ~skid_valid & credit_ok[cmd_slice];
+  assign cmd_taken = cmd_issue;
+  assign cmd_meta = {32'd0, cmd_dsn, 24'd0, cmd_conn, 2'd0, cmd_code};
+
+  // SLICE CREDITS
+
+  wire         steer_load;
+  wire [2:0]   steer_target;
+  reg  [7:0]   credit_seen;
+
+  assign steer_load = main_send | cmd_issue;
+  assign steer_target = cmd_issue ? cmd_slice : main_slice;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : gen_credit
+      reg  [3:0] count;
+      reg        nonzero;
+      wire       spend;
+
+      assign spend = steer_load & (steer_target == k);
+      assign credit_ok[k] = nonzero;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          count <= 4'd0;
+          nonzero <= 1'b0;
+        end else begin
+          if (slice_credit[k] & ~spend)
+            count <= count + 4'd1;
+          else if (spend & ~slice_credit[k])
+            count <= count - 4'd1;
+          nonzero <= slice_credit[k] | (count > 4'd1) | ((count == 4'd1) & ~spend);
+        end
+      end
+    end
+  endgenerate
+
+  // A slice returns its first credit only after its DSS table clear, so the port opens once every slice has.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_seen <= 8'd0;
+      core_ready <= 1'b0;
+    end else begin
+      credit_seen <= credit_seen | slice_credit;
+      core_ready <= &credit_seen;
+    end
+  end
+
+  // STEERING REGISTER
+
+  reg          steer_valid;
+  reg  [2:0]   steer_slice;
+  reg          steer_cmd;
+  reg  [127:0] steer_meta;
+  reg  [511:0] steer_data;
+  wire         steer_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      steer_valid <= 1'b0;
+    else
+      steer_valid <= steer_load;
+  end
+
+  dsr_clock_gate u_steer_gate (
+    .clk         (clk),
+    .enable      (steer_load),
+    .test_enable (scan_en),
+    .gated_clk   (steer_clk)
+  );
+
+  always @(posedge steer_clk) begin
+    steer_slice <= steer_target;
+    steer_cmd <= cmd_issue;
+    steer_meta <= cmd_issue ? cmd_meta : main_meta;
+    steer_data <= main_data;
+  end
+
+  // SPINE BROADCAST
+
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_column
+      reg  [1:0]   valid;
+      reg          cmd;
+      reg  [127:0] meta;
+      reg  [511:0] data;
+      wire         load;
+      wire         column_clk;
+
+      assign load = steer_valid & (steer_slice[2:1] == c);
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          valid <= 2'b00;
+        else
+          valid <= {load & steer_slice[0], load & ~steer_slice[0]};
+      end
+
+      dsr_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+      );
+
+      always @(posedge column_clk) begin
+        cmd <= steer_cmd;
+        meta <= steer_meta;
+        data <= steer_data;
+      end
+
+      assign slice_valid[2*c+1:2*c] = valid;
+      assign column_cmd[c] = cmd;
+      assign column_meta[128*c+127:128*c] = meta;
+      assign column_data[512*c+511:512*c] = data;
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,29 @@
+include = "signoff/dsr_slice.limits.toml"
+design = "designs/dsr_slice.json"
+
+[files]
+synth = "build/dsr_slice/1_synth.v"
+odb = "build/dsr_slice/6_final.odb"
+gds = "build/dsr_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the flow; the RTL declares the ports only"

@@ -1,9 +1,10 @@
 // Egress buffer and output register at the east end of the release bus.
 module dsr_egress #(
-  parameter ENTRIES = 6
+  parameter ENTRIES = 5
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,
   input  wire         scan_en,
 
   input  wire         bus_valid,
@@ -86,8 +87,10 @@ module dsr_egress #(
   assign head = entries[read_pointer*WIDTH +: WIDTH];
   assign next_word = have_entry ? head : {bus_desc, bus_data};
 
+  // The port flop enters reset one cycle ahead of the buffer, so out_valid is low two or three cycles after the
+  // reset port falls. The word it drops is lost with the rest of the core state.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       out_valid <= 1'b0;
     else
       out_valid <= ~out_free | have_entry | bus_valid;

@@ -2,6 +2,7 @@
 module dsr_merge (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          port_rst_n,
   input  wire          scan_en,
 
   input  wire [7:0]    slice_avail,
@@ -18,7 +19,7 @@ module dsr_merge (
   output reg           evt_out
 );
 
-  localparam EGRESS_ENTRIES = 6;
+  localparam EGRESS_ENTRIES = 5;
   localparam [2:0] EGRESS_SLOTS = EGRESS_ENTRIES + 1;   // buffer entries and the output register
 
   // ANNOUNCED WORDS
@@ -104,6 +105,9 @@ module dsr_merge (
 
   // RELEASE BUS
 
+  // The bus is registered after column 1 and again at the egress buffer, which stands in the east column
+  // behind column 3. Every word granted at one edge reaches the egress buffer four edges later.
+
   wire         bus_valid_0;
   wire [511:0] bus_data_0;
   wire [95:0]  bus_desc_0;
@@ -117,7 +121,7 @@ module dsr_merge (
   wire [511:0] bus_data_3;
   wire [95:0]  bus_desc_3;
 
-  dsr_merge_node #(.COLUMN(0)) u_node_0 (
+  dsr_merge_node #(.COLUMN(0), .INPUT_REGISTERED(0), .OUTPUT_REGISTERED(0)) u_node_0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -134,7 +138,7 @@ module dsr_merge (
     .bus_out_desc  (bus_desc_0)
   );
 
-  dsr_merge_node #(.COLUMN(1)) u_node_1 (
+  dsr_merge_node #(.COLUMN(1), .INPUT_REGISTERED(0), .OUTPUT_REGISTERED(1)) u_node_1 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -151,7 +155,7 @@ module dsr_merge (
     .bus_out_desc  (bus_desc_1)
   );
 
-  dsr_merge_node #(.COLUMN(2)) u_node_2 (
+  dsr_merge_node #(.COLUMN(2), .INPUT_REGISTERED(1), .OUTPUT_REGISTERED(0)) u_node_2 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -168,7 +172,7 @@ module dsr_merge (
     .bus_out_desc  (bus_desc_2)
   );
 
-  dsr_merge_node #(.COLUMN(3)) u_node_3 (
+  dsr_merge_node #(.COLUMN(3), .INPUT_REGISTERED(0), .OUTPUT_REGISTERED(0)) u_node_3 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -188,16 +192,17 @@ module dsr_merge (
   // EGRESS
 
   dsr_egress #(.ENTRIES(EGRESS_ENTRIES)) u_egress (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .bus_valid (bus_valid_3),
-    .bus_data  (bus_data_3),
-    .bus_desc  (bus_desc_3),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data),
-    .out_desc  (out_desc)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
+    .bus_valid  (bus_valid_3),
+    .bus_data   (bus_data_3),
+    .bus_desc   (bus_desc_3),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .out_desc   (out_desc)
   );
 
 endmodule

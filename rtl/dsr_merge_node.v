@@ -1,6 +1,8 @@
 // Release bus node of one slice column, with the grant delay for its two slices.
 module dsr_merge_node #(
-  parameter COLUMN = 0
+  parameter COLUMN = 0,
+  parameter INPUT_REGISTERED = 0,
+  parameter OUTPUT_REGISTERED = 0
 ) (
   input  wire          clk,
   input  wire          rst_n,
@@ -22,8 +24,6 @@ module dsr_merge_node #(
 
   // The two east columns sit one bus register closer to the egress buffer, so their grants wait a cycle more.
   localparam GRANT_STAGES = (COLUMN < 2) ? 1 : 2;
-  localparam REGISTERED = (COLUMN % 2) == 1;
-  localparam MASK_INPUT = ((COLUMN % 2) == 0) && (COLUMN > 0);
   localparam [2:0] SLICE_A = 2 * COLUMN;
   localparam [2:0] SLICE_B = 2 * COLUMN + 1;
 
@@ -64,8 +64,8 @@ module dsr_merge_node #(
   wire [511:0] merged_data;
   wire [95:0]  merged_desc;
 
-  // A registered input keeps its last word while idle and must be masked; a combinational one is already zero.
-  assign input_valid = MASK_INPUT ? bus_in_valid : 1'b1;
+  // A registered input keeps its last word while idle, so it is masked. A combinational input is already zero.
+  assign input_valid = INPUT_REGISTERED ? bus_in_valid : 1'b1;
 
   assign desc_a = {slice_desc[95:4], SLICE_A, slice_desc[0]};
   assign desc_b = {slice_desc[191:100], SLICE_B, slice_desc[96]};
@@ -81,7 +81,7 @@ module dsr_merge_node #(
   // BUS REGISTER
 
   generate
-    if (REGISTERED) begin : gen_register
+    if (OUTPUT_REGISTERED) begin : gen_register
       reg          valid_q;
       reg  [511:0] data_q;
       reg  [95:0]  desc_q;

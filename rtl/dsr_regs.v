@@ -2,7 +2,7 @@
 module dsr_regs (
   input  wire         reg_clk,
   input  wire         reg_rst_n,
-  input  wire         reg_ready_rst_n,
+  input  wire         reg_port_rst_n,
 
   input  wire         s_axil_awvalid,
   output reg          s_axil_awready,
@@ -73,7 +73,7 @@ module dsr_regs (
   // WRITE CHANNEL
 
   reg         aw_held;
-  reg  [7:0]  aw_addr;
+  reg  [5:0]  aw_word;
   reg         w_held;
   reg  [31:0] w_data;
   wire        aw_take;
@@ -93,18 +93,22 @@ module dsr_regs (
   assign aw_held_next = (aw_held | aw_take) & ~do_write;
   assign w_held_next = (w_held | w_take) & ~do_write;
   assign bvalid_next = do_write | (s_axil_bvalid & ~s_axil_bready);
-  assign write_word = aw_held ? aw_addr[7:2] : s_axil_awaddr[7:2];
+  assign write_word = aw_held ? aw_word : s_axil_awaddr[7:2];
   assign write_data = w_held ? w_data : s_axil_wdata;
   assign write_cmd = do_write & (write_word == ADDR_CMD);
   assign cmd_refused = busy | ~core_ready;
 
+  // Port valid and ready flops take the early reset, one cycle ahead of the logic behind them, so no transfer
+  // completes on the edge at which that logic enters reset.
   always @(posedge reg_clk) begin
-    if (!reg_ready_rst_n) begin
+    if (!reg_port_rst_n) begin
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
     end else begin
       s_axil_awready <= ~aw_held_next & ~bvalid_next;
       s_axil_wready <= ~w_held_next & ~bvalid_next;
+      s_axil_bvalid <= bvalid_next;
     end
   end
 
@@ -112,12 +116,10 @@ module dsr_regs (
     if (!reg_rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
       s_axil_bresp <= OKAY;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
-      s_axil_bvalid <= bvalid_next;
       if (do_write)
         s_axil_bresp <= (write_cmd & cmd_refused) ? SLVERR : OKAY;
     end
@@ -125,7 +127,7 @@ module dsr_regs (
 
   always @(posedge reg_clk) begin
     if (aw_take)
-      aw_addr <= s_axil_awaddr;
+      aw_word <= s_axil_awaddr[7:2];
     if (w_take)
       w_data <= s_axil_wdata;
   end
@@ -217,22 +219,23 @@ module dsr_regs (
   end
 
   always @(posedge reg_clk) begin
-    if (!reg_ready_rst_n)
+    if (!reg_port_rst_n) begin
       s_axil_arready <= 1'b0;
-    else
+      s_axil_rvalid <= 1'b0;
+    end else begin
       s_axil_arready <= ~read_wait_next & ~rvalid_next;
+      s_axil_rvalid <= rvalid_next;
+    end
   end
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       read_wait <= 1'b0;
       read_index <= 3'd0;
-      s_axil_rvalid <= 1'b0;
       s_axil_rdata <= 32'd0;
       s_axil_rresp <= OKAY;
     end else begin
       read_wait <= read_wait_next;
-      s_axil_rvalid <= rvalid_next;
       if (read_snapshot)
         read_index <= read_word[2:0];
       if (ar_take & ~read_snapshot) begin

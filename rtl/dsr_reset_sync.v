@@ -1,9 +1,9 @@
-// Reset synchronizer with a test-mode bypass and an early output for port ready flops.
+// Reset synchronizer with a test-mode bypass and an early output for the port flops.
 module dsr_reset_sync (
   input  wire clk,
   input  wire rst_n_async,   // reset port, active low
   input  wire test_mode,
-  output wire ready_rst_n,   // ready flops, one cycle ahead of the logic
+  output wire port_rst_n,    // port valid and ready flops, one cycle ahead of the logic
   output wire rst_n
 );
 
@@ -18,7 +18,7 @@ module dsr_reset_sync (
     logic_rst_n <= stage2;
   end
 
-  assign ready_rst_n = test_mode ? rst_n_async : stage2;
+  assign port_rst_n = test_mode ? rst_n_async : stage2;
   assign rst_n = test_mode ? rst_n_async : logic_rst_n;
 
 endmodule

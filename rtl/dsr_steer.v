@@ -2,7 +2,7 @@
 module dsr_steer (
   input  wire          clk,
   input  wire          rst_n,
-  input  wire          ready_rst_n,
+  input  wire          port_rst_n,
   input  wire          scan_en,
 
   input  wire          in_valid,
@@ -88,7 +88,7 @@ module dsr_steer (
 
   // A pending command closes the port so that it is ordered behind every word already taken.
   always @(posedge clk) begin
-    if (!ready_rst_n)
+    if (!port_rst_n)
       in_ready <= 1'b0;
     else
       in_ready <= core_ready & ~cmd_valid & ~skid_valid_next;

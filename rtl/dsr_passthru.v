@@ -1,0 +1,139 @@
+// Two pipeline stages of the transmit DMA bus and its word counter, read on reg_clk.
+module dsr_passthru (
+  input  wire         pt_clk,
+  input  wire         pt_rst_n,
+  input  wire         pt_port_rst_n,
+  input  wire         scan_en,
+
+  input  wire         pt_in_valid,
+  input  wire [511:0] pt_in_data,
+  input  wire [63:0]  pt_in_keep,
+  input  wire         pt_in_last,
+  output reg          pt_out_valid,
+  output reg  [511:0] pt_out_data,
+  output reg  [63:0]  pt_out_keep,
+  output reg          pt_out_last,
+
+  input  wire         reg_clk,
+  output reg  [31:0]  pt_words
+);
+
+  // Cycles between the start of a pass-through reset and the counter clear. Covers the reg_clk freeze synchronizer
+  // with margin and ends inside the shortest allowed reset.
+  localparam CLEAR_DELAY = 12;
+
+  // WEST STAGE
+
+  reg          west_valid;
+  reg  [511:0] west_data;
+  reg  [63:0]  west_keep;
+  reg          west_last;
+  wire         west_clk;
+
+  always @(posedge pt_clk) begin
+    if (!pt_rst_n)
+      west_valid <= 1'b0;
+    else
+      west_valid <= pt_in_valid;
+  end
+
+  dsr_clock_gate u_west_gate (
+    .clk         (pt_clk),
+    .enable      (pt_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  always @(posedge west_clk) begin
+    west_data <= pt_in_data;
+    west_keep <= pt_in_keep;
+    west_last <= pt_in_last;
+  end
+
+  // EAST STAGE
+
+  wire         east_clk;
+
+  // The output valid takes the early reset, so no word leaves from the third edge after pt_rst_n falls.
+  always @(posedge pt_clk) begin
+    if (!pt_port_rst_n)
+      pt_out_valid <= 1'b0;
+    else
+      pt_out_valid <= west_valid;
+  end
+
+  dsr_clock_gate u_east_gate (
+    .clk         (pt_clk),
+    .enable      (west_valid),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always @(posedge east_clk) begin
+    pt_out_data <= west_data;
+    pt_out_keep <= west_keep;
+    pt_out_last <= west_last;
+  end
+
+  // WORD COUNTER
+
+  reg  [31:0]            word_count;
+  reg  [31:0]            word_gray;     // crosses to reg_clk
+  reg                    in_reset;      // crosses to reg_clk
+  reg  [CLEAR_DELAY-1:0] reset_age;
+  wire                   clear;
+  wire [31:0]            count_next;
+
+  assign count_next = word_count + 32'd1;
+
+  // The counter is not cleared by the reset itself. It holds while the reg_clk side freezes its copy, and is
+  // cleared later, so the Gray code seen on reg_clk never changes by more than one bit at a time.
+  assign clear = in_reset & reset_age[CLEAR_DELAY-1];
+
+  always @(posedge pt_clk) begin
+    in_reset <= ~pt_rst_n;
+    reset_age <= {reset_age[CLEAR_DELAY-2:0], in_reset};
+  end
+
+  always @(posedge pt_clk) begin
+    if (clear) begin
+      word_count <= 32'd0;
+      word_gray <= 32'd0;
+    end else if (pt_out_valid) begin
+      word_count <= count_next;
+      word_gray <= count_next ^ {1'b0, count_next[31:1]};
+    end
+  end
+
+  // REGISTER SIDE
+
+  wire [31:0] gray_synced;
+  wire        frozen;
+  reg  [31:0] gray_binary;
+  integer     i;
+
+  dsr_sync #(.WIDTH(32)) u_gray_sync (
+    .clk      (reg_clk),
+    .async_in (word_gray),
+    .sync_out (gray_synced)
+  );
+
+  dsr_sync #(.WIDTH(1)) u_freeze_sync (
+    .clk      (reg_clk),
+    .async_in (in_reset),
+    .sync_out (frozen)
+  );
+
+  always @(*) begin
+    gray_binary[31] = gray_synced[31];
+    for (i = 30; i >= 0; i = i - 1)
+      gray_binary[i] = gray_binary[i+1] ^ gray_synced[i];
+  end
+
+  // No reset here: the copy follows the pass-through counter through a register reset.
+  always @(posedge reg_clk) begin
+    if (!frozen)
+      pt_words <= gray_binary;
+  end
+
+endmodule

@@ -1,0 +1,293 @@
+// DSS mapping table, mapping lookup and 64-bit data sequence numbers.
+module dsr_dss (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         issue_valid,
+  input  wire         issue_cmd,
+  input  wire [511:0] issue_data,
+  input  wire [127:0] issue_meta,
+  input  wire         stall,
+  input  wire [63:0]  expect0,
+  input  wire [63:0]  expect1,
+  input  wire         open_valid,
+  input  wire         open_conn,
+  output reg          clear_done,
+  output reg          c_valid,
+  output reg          c_cmd,
+  output reg  [1:0]   c_code,
+  output reg          c_conn,
+  output reg  [6:0]   c_count,
+  output reg  [63:0]  c_start,
+  output reg  [63:0]  c_end,
+  output reg          c_mapped,
+  output reg  [511:0] c_data
+);
+
+  // An entry holds K = mapping DSN - mapping SSN (64 bits) and the mapping SSN, so a lookup needs one add.
+
+  // TABLE CLEAR
+  reg  [5:0] clear_index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clear_index <= 6'd0;
+      clear_done <= 1'b0;
+    end else if (!clear_done) begin
+      clear_index <= clear_index + 6'd1;
+      if (clear_index == 6'd63) begin
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  // STAGE A
+  reg         a_valid;
+  reg         a_cmd;
+  reg [127:0] a_meta;
+  reg [511:0] a_data;
+  wire        a_clk;
+
+  dsr_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else if (!stall) begin
+      a_valid <= issue_valid;
+    end
+  end
+
+  always @(posedge a_clk) begin
+    a_cmd <= issue_cmd;
+    a_meta <= issue_meta;
+    a_data <= issue_data;
+  end
+
+  // MAPPING FROM THE WORD ITSELF
+  wire        a_conn = a_meta[0];
+  wire [5:0]  a_entry = {a_meta[0], a_meta[8:4]};
+  wire [63:0] a_expect = a_conn ? expect1 : expect0;
+  wire [31:0] map_dsn = a_meta[95:64];
+  wire [31:0] map_ssn = a_meta[127:96];
+  wire [32:0] near_diff = {1'b0, map_dsn} - {1'b0, a_expect[31:0]};
+  wire [32:0] base_diff = {1'b0, map_dsn} - {1'b0, map_ssn};
+  wire        below = near_diff[32];
+  wire        behind = near_diff[31];
+  wire        base_borrow = base_diff[32];
+  wire [31:0] expect_hi = a_expect[63:32];
+  wire [31:0] expect_hi_plus1 = expect_hi + 32'd1;
+  wire [31:0] expect_hi_minus1 = expect_hi - 32'd1;
+  wire [31:0] expect_hi_minus2 = expect_hi - 32'd2;
+  reg  [31:0] own_hi;
+
+  // The extended DSN is E plus the signed 32-bit distance, so "behind" picks the lower value at a tie.
+  always @* begin
+    case ({behind, below, base_borrow})
+      3'b000: own_hi = expect_hi;
+      3'b001: own_hi = expect_hi_minus1;
+      3'b010: own_hi = expect_hi_plus1;
+      3'b011: own_hi = expect_hi;
+      3'b100: own_hi = expect_hi_minus1;
+      3'b101: own_hi = expect_hi_minus2;
+      3'b110: own_hi = expect_hi;
+      default: own_hi = expect_hi_minus1;
+    endcase
+  end
+
+  // TABLE
+  reg  [63:0] valid_bits;
+  reg         b_valid;
+  reg         b_cmd;
+  reg [127:0] b_meta;
+  reg  [63:0] b_own;
+  reg         b_known;
+  reg  [95:0] b_table;
+  reg [511:0] b_data;
+  wire [5:0]  b_entry = {b_meta[0], b_meta[8:4]};
+  wire        b_map_valid = b_meta[16] && !b_cmd;
+  wire        table_write = !clear_done || (b_valid && b_map_valid);
+  wire [5:0]  table_waddr = clear_done ? b_entry : clear_index;
+  wire [127:0] table_wdata = clear_done ? {32'd0, b_meta[127:96], b_own} : 128'd0;
+  wire [5:0]  issue_entry = {issue_meta[0], issue_meta[8:4]};
+  wire        table_read = issue_valid && !issue_cmd && !(table_write && (table_waddr == issue_entry));
+  wire [127:0] table_rdata;
+
+  // A read of the entry being written is dropped, and the write reaches the word through the history below.
+  dsr_sram_64x64 u_table_lo (
+    .clk   (clk),
+    .ren   (table_read),
+    .raddr (issue_entry),
+    .rdata (table_rdata[63:0]),
+    .wen   (table_write),
+    .waddr (table_waddr),
+    .wdata (table_wdata[63:0]),
+    .wmask ({64{1'b1}})
+  );
+
+  dsr_sram_64x64 u_table_hi (
+    .clk   (clk),
+    .ren   (table_read),
+    .raddr (issue_entry),
+    .rdata (table_rdata[127:64]),
+    .wen   (table_write),
+    .waddr (table_waddr),
+    .wdata (table_wdata[127:64]),
+    .wmask ({64{1'b1}})
+  );
+
+  // STAGE B
+  wire b_clk;
+
+  dsr_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (a_valid && !stall),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else if (!stall) begin
+      b_valid <= a_valid;
+    end
+  end
+
+  always @(posedge b_clk) begin
+    b_cmd <= a_cmd;
+    b_meta <= a_meta;
+    b_own <= {own_hi, base_diff[31:0]};
+    b_known <= valid_bits[a_entry];
+    b_table <= table_rdata[95:0];
+    b_data <= a_data;
+  end
+
+  // VALID BITS AND WRITE HISTORY
+  reg         history1_valid;
+  reg [5:0]   history1_entry;
+  reg [95:0]  history1_map;
+  reg         history2_valid;
+  reg [5:0]   history2_entry;
+  reg [95:0]  history2_map;
+  wire        history_shift = !stall && b_valid && b_map_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_bits <= 64'd0;
+      history1_valid <= 1'b0;
+      history2_valid <= 1'b0;
+    end else if (open_valid) begin
+      if (open_conn) begin
+        valid_bits[63:32] <= 32'd0;
+      end else begin
+        valid_bits[31:0] <= 32'd0;
+      end
+      if (history1_entry[5] == open_conn) begin
+        history1_valid <= 1'b0;
+      end
+      if (history2_entry[5] == open_conn) begin
+        history2_valid <= 1'b0;
+      end
+    end else begin
+      if (b_valid && b_map_valid) begin
+        valid_bits[b_entry] <= 1'b1;
+      end
+      if (history_shift) begin
+        history1_valid <= 1'b1;
+        history2_valid <= history1_valid;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (history_shift) begin
+      history1_entry <= b_entry;
+      history1_map <= {b_meta[127:96], b_own};
+      history2_entry <= history1_entry;
+      history2_map <= history1_map;
+    end
+  end
+
+  // MAPPING SELECT
+  wire        hit1 = history1_valid && (history1_entry == b_entry);
+  wire        hit2 = history2_valid && (history2_entry == b_entry);
+  reg  [95:0] mapping;
+
+  always @* begin
+    if (b_map_valid) begin
+      mapping = {b_meta[127:96], b_own};
+    end else if (hit1) begin
+      mapping = history1_map;
+    end else if (hit2) begin
+      mapping = history2_map;
+    end else begin
+      mapping = b_table;
+    end
+  end
+
+  // DATA SEQUENCE NUMBER
+  wire [31:0] ssn = b_meta[63:32];
+  wire [6:0]  count = b_meta[15:9];
+  wire [31:0] key_hi = mapping[63:32];
+  wire        wrap = (ssn < mapping[95:64]);
+  wire [32:0] start_lo = {1'b0, mapping[31:0]} + {1'b0, ssn};
+  wire [33:0] end_lo = {2'b0, mapping[31:0]} + {2'b0, ssn} + {27'd0, count};
+  wire [1:0]  start_carry = {1'b0, start_lo[32]} + {1'b0, wrap};
+  wire [1:0]  end_carry = end_lo[33:32] + {1'b0, wrap};
+  wire [31:0] key_hi_plus1 = key_hi + 32'd1;
+  wire [31:0] key_hi_plus2 = key_hi + 32'd2;
+  wire [31:0] key_hi_plus3 = key_hi + 32'd3;
+  reg  [31:0] start_hi;
+  reg  [31:0] end_hi;
+
+  always @* begin
+    case (start_carry)
+      2'd0: start_hi = key_hi;
+      2'd1: start_hi = key_hi_plus1;
+      default: start_hi = key_hi_plus2;
+    endcase
+    case (end_carry)
+      2'd0: end_hi = key_hi;
+      2'd1: end_hi = key_hi_plus1;
+      2'd2: end_hi = key_hi_plus2;
+      default: end_hi = key_hi_plus3;
+    endcase
+  end
+
+  // STAGE C
+  wire c_clk;
+
+  dsr_clock_gate u_c_gate (
+    .clk         (clk),
+    .enable      (b_valid && !stall),
+    .test_enable (scan_en),
+    .gated_clk   (c_clk)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else if (!stall) begin
+      c_valid <= b_valid;
+    end
+  end
+
+  // A command carries its DSN in both fields.
+  always @(posedge c_clk) begin
+    c_cmd <= b_cmd;
+    c_code <= b_meta[1:0];
+    c_conn <= b_cmd ? b_meta[4] : b_meta[0];
+    c_count <= count;
+    c_start <= b_cmd ? b_meta[95:32] : {start_hi, start_lo[31:0]};
+    c_end <= b_cmd ? b_meta[95:32] : {end_hi, end_lo[31:0]};
+    c_mapped <= b_map_valid || hit1 || hit2 || b_known;
+    c_data <= b_data;
+  end
+
+endmodule

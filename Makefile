@@ -1,0 +1,164 @@
+THREADS ?= 6
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME THREADS
+
+RTL ?= $(sort $(wildcard rtl/*.v))
+SLICE_RTL ?= $(RTL)
+TOP_RTL ?= $(RTL)
+
+SLICE := $(BUILD)/dsr_slice
+TOP := $(BUILD)/dsr_top
+
+FLOW := flow/platform.tcl flow/common.tcl
+SLICE_SDC := constraints/dsr_slice_func.sdc constraints/dsr_slice_shift.sdc \
+             constraints/dsr_slice_ports.sdc constraints/dsr_electrical.sdc
+TOP_SDC := constraints/dsr_top_func.sdc constraints/dsr_top_shift.sdc \
+           constraints/dsr_top_ports.sdc constraints/dsr_electrical.sdc
+
+OPENROAD := openroad -no_init -no_splash -exit
+TIME := /usr/bin/time -f '%e s, %M KB'
+
+.PHONY: all slice slice-synth slice-scan slice-floorplan slice-gpl slice-place slice-views \
+        top top-synth top-scan top-floorplan top-gpl top-place floorplan-check clean-slice clean-top FORCE
+
+all: top-place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a stage reruns on
+# a real edit and not on a touch.
+define stamp
+	@mkdir -p $(@D)
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call openroad,level directory,design,script,stage[,variables])
+define openroad
+	@mkdir -p $(1)/logs
+	@echo "$(2) $(4)"
+	@DESIGN=$(2) OUT_DIR=$(1) $(5) $(TIME) -o $(1)/logs/$(4).time $(OPENROAD) $(3) > $(1)/logs/$(4).log 2>&1 \
+	  || { tail -30 $(1)/logs/$(4).log; exit 1; }
+	@echo "$(2) $(4): $$(tail -1 $(1)/logs/$(4).time)"
+endef
+
+# $(call yosys,level directory,design[,variables])
+define yosys
+	@mkdir -p $(1)/logs
+	@echo "$(2) synth"
+	@DESIGN=$(2) OUT_DIR=$(1) $(3) $(TIME) -o $(1)/logs/synth.time \
+	  yosys -c flow/synth.tcl > $(1)/logs/synth.log 2>&1 || { tail -30 $(1)/logs/synth.log; exit 1; }
+	@echo "$(2) synth: $$(tail -1 $(1)/logs/synth.time)"
+	@cat $(1)/reports/synth_cells.txt
+endef
+
+# SLICE
+slice: slice-place
+slice-synth: $(SLICE)/1_synth.v
+slice-scan: $(SLICE)/2_scan.odb
+slice-floorplan: $(SLICE)/6_pdn.odb
+slice-gpl: $(SLICE)/7_gpl.odb
+slice-place: $(SLICE)/8_place.odb
+slice-views: $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_ff.lib
+
+$(SLICE)/stamps/synth.sha1: FORCE
+	$(call stamp,$(SLICE_RTL) flow/synth.tcl flow/platform.tcl flow/dsr_slice.tcl)
+$(SLICE)/stamps/scan.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/scan.tcl)
+$(SLICE)/stamps/floorplan.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/slice_floorplan.tcl)
+$(SLICE)/stamps/macros.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/slice_macros.tcl)
+$(SLICE)/stamps/pins.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/slice_pins.tcl)
+$(SLICE)/stamps/pdn.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/slice_pdn.tcl)
+$(SLICE)/stamps/gpl.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/global_place.tcl $(SLICE_SDC))
+$(SLICE)/stamps/place.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/place.tcl $(SLICE_SDC))
+$(SLICE)/stamps/views.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/abstract.tcl flow/timing_model.tcl $(SLICE_SDC))
+
+$(SLICE)/1_synth.v: $(SLICE)/stamps/synth.sha1
+	$(call yosys,$(SLICE),dsr_slice,RTL_FILES="$(SLICE_RTL)")
+$(SLICE)/2_scan.odb: $(SLICE)/1_synth.v $(SLICE)/stamps/scan.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/scan.tcl,2_scan)
+$(SLICE)/3_floorplan.odb: $(SLICE)/2_scan.odb $(SLICE)/stamps/floorplan.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/slice_floorplan.tcl,3_floorplan)
+$(SLICE)/4_macros.odb: $(SLICE)/3_floorplan.odb $(SLICE)/stamps/macros.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/slice_macros.tcl,4_macros)
+$(SLICE)/5_pins.odb: $(SLICE)/4_macros.odb $(SLICE)/stamps/pins.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/slice_pins.tcl,5_pins)
+$(SLICE)/6_pdn.odb: $(SLICE)/5_pins.odb $(SLICE)/stamps/pdn.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/slice_pdn.tcl,6_pdn)
+$(SLICE)/7_gpl.odb: $(SLICE)/6_pdn.odb $(SLICE)/stamps/gpl.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/global_place.tcl,7_gpl)
+$(SLICE)/8_place.odb: $(SLICE)/7_gpl.odb $(SLICE)/stamps/place.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/place.tcl,8_place)
+
+$(SLICE)/dsr_slice.lef: $(SLICE)/8_place.odb $(SLICE)/stamps/views.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/abstract.tcl,abstract)
+$(SLICE)/dsr_slice_%.lib: $(SLICE)/8_place.odb $(SLICE)/stamps/views.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/timing_model.tcl,timing_model_$*,CORNER=$(shell echo $* | tr a-z A-Z))
+
+# TOP
+# The top places the slice from its abstract and times it against its placed models.
+SLICE_VIEWS := $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_ff.lib
+TOP_ENV := SLICE_DIR=$(SLICE)
+
+top: top-place
+top-synth: $(TOP)/1_synth.v
+top-scan: $(TOP)/2_scan.odb
+top-floorplan: $(TOP)/6_pdn.odb
+top-gpl: $(TOP)/7_gpl.odb
+top-place: $(TOP)/8_place.odb
+
+$(TOP)/stamps/synth.sha1: FORCE
+	$(call stamp,$(TOP_RTL) flow/synth.tcl flow/platform.tcl flow/dsr_top.tcl)
+$(TOP)/stamps/scan.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/scan.tcl)
+$(TOP)/stamps/floorplan.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/top_floorplan.tcl $(SLICE_VIEWS))
+$(TOP)/stamps/macros.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/top_macros.tcl)
+$(TOP)/stamps/pins.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/top_pins.tcl)
+$(TOP)/stamps/pdn.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/top_pdn.tcl)
+$(TOP)/stamps/gpl.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/global_place.tcl $(TOP_SDC) $(SLICE_VIEWS))
+$(TOP)/stamps/place.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/place.tcl $(TOP_SDC) $(SLICE_VIEWS))
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth.sha1
+	$(call yosys,$(TOP),dsr_top,RTL_FILES="$(TOP_RTL)" BLACKBOXES=dsr_slice $(TOP_ENV))
+$(TOP)/2_scan.odb: $(TOP)/1_synth.v $(TOP)/stamps/scan.sha1 $(SLICE_VIEWS)
+	$(call openroad,$(TOP),dsr_top,flow/scan.tcl,2_scan,$(TOP_ENV))
+$(TOP)/3_floorplan.odb: $(TOP)/2_scan.odb $(TOP)/stamps/floorplan.sha1
+	$(call openroad,$(TOP),dsr_top,flow/top_floorplan.tcl,3_floorplan,$(TOP_ENV))
+$(TOP)/4_macros.odb: $(TOP)/3_floorplan.odb $(TOP)/stamps/macros.sha1
+	$(call openroad,$(TOP),dsr_top,flow/top_macros.tcl,4_macros,$(TOP_ENV))
+$(TOP)/5_pins.odb: $(TOP)/4_macros.odb $(TOP)/stamps/pins.sha1
+	$(call openroad,$(TOP),dsr_top,flow/top_pins.tcl,5_pins,$(TOP_ENV))
+$(TOP)/6_pdn.odb: $(TOP)/5_pins.odb $(TOP)/stamps/pdn.sha1
+	$(call openroad,$(TOP),dsr_top,flow/top_pdn.tcl,6_pdn,$(TOP_ENV))
+$(TOP)/7_gpl.odb: $(TOP)/6_pdn.odb $(TOP)/stamps/gpl.sha1
+	$(call openroad,$(TOP),dsr_top,flow/global_place.tcl,7_gpl,$(TOP_ENV))
+$(TOP)/8_place.odb: $(TOP)/7_gpl.odb $(TOP)/stamps/place.sha1
+	$(call openroad,$(TOP),dsr_top,flow/place.tcl,8_place,$(TOP_ENV))
+
+# CHECKS
+# CI places the slice through global placement and holds it to the floorplan and scan
+# targets; the top is checked too once it has been placed.
+CHECK_STAGE ?= 7_gpl
+
+floorplan-check: $(SLICE)/$(CHECK_STAGE).odb
+	DESIGN=dsr_slice DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+	@if [ -f $(TOP)/8_place.odb ]; then \
+	  DESIGN=dsr_top DB=$(TOP)/8_place.odb $(TOP_ENV) $(OPENROAD) scripts/check_floorplan.tcl; fi
+
+clean-slice:
+	rm -rf $(SLICE)
+clean-top:
+	rm -rf $(TOP)

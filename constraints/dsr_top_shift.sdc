@@ -1,0 +1,36 @@
+# CLOCKS
+# The tester runs every clock port at 100 MHz in shift, clk and reg_clk in phase.
+set clk_period 10000
+set reg_period 10000
+set pt_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+create_clock -name pt_clk -period $pt_period [get_ports pt_clk]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 33 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -setup 30 [get_clocks pt_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# clk and reg_clk come from the chip clock generator on separate ports, so their arrivals
+# at our ports may differ. We budget 20 ps for that on top of the uncertainty, and chip
+# integration must keep the two port arrivals within 20 ps of each other.
+set_clock_uncertainty -setup 53 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -setup 53 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Timing views leave these drivers out, since a model would add them to every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk pt_clk}]
+}
+
+# MODE
+# Shift mode: every flop takes SI, and test_mode bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/dsr_electrical.sdc
+
+set scan_budgets {clk 3000 reg_clk 3000 pt_clk 3000}
+source constraints/dsr_top_ports.sdc

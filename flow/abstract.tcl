@@ -1,0 +1,4 @@
+source flow/common.tcl
+read_db $out_dir/8_place.odb
+
+write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef

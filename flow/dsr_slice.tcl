@@ -1,0 +1,33 @@
+# SYNTHESIS AND TIMING
+set clock_period 1111
+set func_sdc constraints/dsr_slice_func.sdc
+
+# FLOORPLAN
+set target_utilization 0.46
+# Every macro input needs 50 ps of hold at every corner, about four BUFx2 deep.
+set hold_buffers_per_macro_input 4
+set core_margin 1.08
+
+# MACROS
+set ring_master fakeregfile_128x64
+set dss_master fakeregfile_64x64
+set ring_channel 12.0                     ;# between the pin edges of a pair
+set dss_depth 10.8                        ;# from the port edge to the top of the DSS macros
+set macro_halo 1.08
+set channel_halo 0.54                     ;# on the pin edge, for the hold buffers
+
+# PINS
+set pin_layers {M3 M5}
+set pin_depth 0.5
+
+# POWER GRID
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# PLACEMENT AND ROUTING
+set min_signal_layer M2
+set max_signal_layer M5
+set placement_density 0.60

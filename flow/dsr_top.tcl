@@ -1,0 +1,45 @@
+# SYNTHESIS AND TIMING
+set clock_period 1111
+set func_sdc constraints/dsr_top_func.sdc
+
+# SLICE VIEWS
+set slice_dir $::env(SLICE_DIR)
+set block_lefs [list $slice_dir/dsr_slice.lef]
+set block_libs [dict create SS $slice_dir/dsr_slice_ss.lib FF $slice_dir/dsr_slice_ff.lib]
+
+# The slices' scan outputs stay tied low until their chains are stitched, so the top's
+# scan outputs 0 to 31 have no path to time until then.
+set unconstrained_allowed {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend unconstrained_allowed "scan_out\\\[$chain\\\]"
+}
+
+# FLOORPLAN
+# The end columns follow from the 2:1 die once the spine and channels are set.
+set slice_master dsr_slice
+set slice_channel 10.0                    ;# between slice columns, at most 12
+set spine 36.0                            ;# between the two rows
+set aspect 2.0
+set core_margin 1.08
+
+# MACROS
+set macro_halo 1.08
+set revision_b_layer M6
+set revision_b_band 42.0                  ;# from the north edge, over the north-east slice and the east column
+
+# PINS
+set side_layers {M4 M6}                   ;# west and east edges
+set south_layers {M3 M5 M7}
+set pin_depth 0.5
+
+# POWER GRID
+set rail_strap_width 0.12                 ;# M5 over the standard cell areas
+set rail_strap_pitch 5.4
+set top_strap_width 1.6                   ;# M8 and M9
+set m8_pitch 10.8
+set m9_pitch 21.6
+
+# PLACEMENT AND ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+set placement_density 0.55

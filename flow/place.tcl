@@ -1,0 +1,31 @@
+source flow/common.tcl
+open_stage 7_gpl {SS FF}
+
+read_constraints $func_sdc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# SLVT is kept back for timing repair after the tree.
+set_dont_use [get_lib_cells */$slvt_pattern]
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+
+# CHECKS AND REPORTS
+check_macros
+check_supplies
+check_constraints
+estimate_parasitics -placement
+report_stage_timing 8_place
+report_cell_counts $report_dir/8_place_cells.txt
+tee -file $report_dir/8_place_area.txt "report_design_area"
+
+save_stage 8_place

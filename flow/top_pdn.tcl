@@ -1,0 +1,34 @@
+source flow/common.tcl
+open_stage 5_pins SS
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5 straps feed the cells in the spine, channels and end columns. M8 and M9
+# carry the block's supply across the die and are its pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing 0.072 -pitch $rail_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing 1.6 -pitch $m8_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.6 -pitch $m9_pitch -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The stacks cross M6 and M7, whose vias need a wider cut pitch than pdngen's default.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# Each slice ends in M5 straps; the M8 straps drop onto them through via stacks.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+check_supplies
+save_stage 6_pdn

@@ -59,7 +59,7 @@ slice-scan: $(SLICE)/2_scan.odb
 slice-floorplan: $(SLICE)/6_pdn.odb
 slice-gpl: $(SLICE)/7_gpl.odb
 slice-place: $(SLICE)/8_place.odb
-slice-views: $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_ff.lib
+slice-views: $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_tt.lib $(SLICE)/dsr_slice_ff.lib
 
 $(SLICE)/stamps/synth.sha1: FORCE
 	$(call stamp,$(SLICE_RTL) flow/synth.tcl flow/platform.tcl flow/dsr_slice.tcl)
@@ -104,7 +104,7 @@ $(SLICE)/dsr_slice_%.lib: $(SLICE)/8_place.odb $(SLICE)/stamps/views.sha1
 
 # TOP
 # The top places the slice from its abstract and times it against its placed models.
-SLICE_VIEWS := $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_ff.lib
+SLICE_VIEWS := $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_tt.lib $(SLICE)/dsr_slice_ff.lib
 TOP_ENV := SLICE_DIR=$(SLICE)
 
 top: top-place
@@ -162,3 +162,11 @@ clean-slice:
 	rm -rf $(SLICE)
 clean-top:
 	rm -rf $(TOP)
+
+# MURPHI MODELS
+include model/model.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh

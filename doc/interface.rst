@@ -275,7 +275,8 @@ same data, since a sender repeats the same data at the same DSN.
 A word that is stored waits in the input FIFO while its last byte lies at or beyond ``R + 4096``, because its ring
 slot still holds bytes that have not left at egress. This wait depends only on in-order data leaving, so it always
 ends while ``out_ready`` is high. The window itself ends at ``E + 4096``, so a word that will be stored after a wait
-is never sent on the host path.
+is never sent on the host path. A host path word also waits while the slice's host path queue is full, which
+again depends only on egress.
 
 Egress order: the in-order words of one connection leave in increasing DSN, with no gap and no byte twice, and each
 holds the bytes from ``R`` to the end of its 64-byte block or to ``E``, whichever is first. Host path words of one
@@ -315,7 +316,9 @@ behind every word already accepted at ``in_``, so it takes effect after them and
 
 ``ADVANCE`` is for bytes that the host holds from the host path. The host uses it when it keeps such bytes and
 acknowledges them to the sender: it advances the connection to the end of the bytes that it holds contiguously from
-``E``. A host that drops host path bytes does not use it, and the sender retransmits them.
+``E``. A host that drops host path bytes does not use it, and the sender retransmits them. ``busy`` falls when the
+command enters the ingress path, not when it takes effect, so the host keeps the bytes that it advances over until
+an in-order word of the connection at or beyond ``CMD_DSN`` has left at egress.
 
 Registers
 ---------
@@ -386,8 +389,9 @@ clear at a core reset.
 
 Other addresses read 0, and writes to them or to read-only registers are ignored, all with response OKAY.
 
-- A write is accepted when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and
-  ``s_axil_wready`` are then high in the same cycle. At most one write and one read are outstanding.
+- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are high while the slave can take a transfer on
+  their channel. The write address and the write data may be accepted in different cycles, and the write takes
+  effect once both have been accepted. At most one write and one read are outstanding.
 - A write to ``CMD`` while ``busy`` is 1, or while ``core_ready`` is 0, is ignored and answered with SLVERR (2).
   ``busy`` is 1 from the write response of an accepted ``CMD`` write (it is already 1 when ``s_axil_bvalid`` rises)
   until the command has entered the ingress path.

@@ -72,33 +72,40 @@ module dsr_dss (
   // MAPPING FROM THE WORD ITSELF
   wire        a_conn = a_meta[0];
   wire [5:0]  a_entry = {a_meta[0], a_meta[8:4]};
-  wire [63:0] a_expect = a_conn ? expect1 : expect0;
   wire [31:0] map_dsn = a_meta[95:64];
   wire [31:0] map_ssn = a_meta[127:96];
-  wire [32:0] near_diff = {1'b0, map_dsn} - {1'b0, a_expect[31:0]};
   wire [32:0] base_diff = {1'b0, map_dsn} - {1'b0, map_ssn};
-  wire        below = near_diff[32];
-  wire        behind = near_diff[31];
-  wire        base_borrow = base_diff[32];
-  wire [31:0] expect_hi = a_expect[63:32];
-  wire [31:0] expect_hi_plus1 = expect_hi + 32'd1;
-  wire [31:0] expect_hi_minus1 = expect_hi - 32'd1;
-  wire [31:0] expect_hi_minus2 = expect_hi - 32'd2;
-  reg  [31:0] own_hi;
+  wire [31:0] own_hi0;
+  wire [31:0] own_hi1;
 
-  // The extended DSN is E plus the signed 32-bit distance, so "behind" picks the lower value at a tie.
-  always @* begin
-    case ({behind, below, base_borrow})
-      3'b000: own_hi = expect_hi;
-      3'b001: own_hi = expect_hi_minus1;
-      3'b010: own_hi = expect_hi_plus1;
-      3'b011: own_hi = expect_hi;
-      3'b100: own_hi = expect_hi_minus1;
-      3'b101: own_hi = expect_hi_minus2;
-      3'b110: own_hi = expect_hi;
-      default: own_hi = expect_hi_minus1;
-    endcase
-  end
+  // Both connections extend in parallel, so the connection select comes after the subtraction.
+  function [31:0] extend_hi;
+    input [31:0] expect_hi;
+    input [32:0] near_diff;           // map_dsn - E[31:0]
+    input        base_borrow;
+    reg          below;
+    reg          behind;
+    begin
+      below = near_diff[32];
+      behind = near_diff[31];
+      // The extended DSN is E plus the signed 32-bit distance, so "behind" picks the lower value at a tie.
+      case ({behind, below, base_borrow})
+        3'b000: extend_hi = expect_hi;
+        3'b001: extend_hi = expect_hi - 32'd1;
+        3'b010: extend_hi = expect_hi + 32'd1;
+        3'b011: extend_hi = expect_hi;
+        3'b100: extend_hi = expect_hi - 32'd1;
+        3'b101: extend_hi = expect_hi - 32'd2;
+        3'b110: extend_hi = expect_hi;
+        default: extend_hi = expect_hi - 32'd1;
+      endcase
+    end
+  endfunction
+
+  assign own_hi0 = extend_hi(expect0[63:32], {1'b0, map_dsn} - {1'b0, expect0[31:0]}, base_diff[32]);
+  assign own_hi1 = extend_hi(expect1[63:32], {1'b0, map_dsn} - {1'b0, expect1[31:0]}, base_diff[32]);
+
+  wire [31:0] own_hi = a_conn ? own_hi1 : own_hi0;
 
   // TABLE
   reg  [63:0] valid_bits;

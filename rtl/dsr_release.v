@@ -55,6 +55,9 @@ module dsr_release (
       reg  [63:0]        release_ptr;  // R
       reg  signed [15:0] backlog;      // E one cycle ago minus R
       reg                settle;       // R was set by a command in the last cycle
+      reg  [22:0]        upper_low_next;
+      reg                upper_low_full;
+      reg  [22:0]        upper_high_next;
       wire [12:0]        advance = (c == 0) ? advance0 : advance1;
       wire signed [15:0] ready_bytes = backlog + {3'd0, advance};
       wire [6:0]         room = 7'd64 - {1'b0, release_ptr[5:0]};
@@ -66,13 +69,23 @@ module dsr_release (
       wire [5:0]         next_block = write_block + 6'd1;
       wire               write_here = write_soon && (write_conn == CONN) && ((write_block == release_ptr[11:6]) || (next_block == release_ptr[11:6]));
       wire               carry_here = carry_valid && (carry_addr == {CONN, release_ptr[11:6]});
-      wire [57:0]        block_next = release_ptr[63:6] + 58'd1;
+      wire [12:0]        lower_next = {1'b0, release_ptr[17:6]} + 13'd1;
+      wire [45:0]        upper_next = {upper_low_full ? upper_high_next : release_ptr[63:41], upper_low_next};
+      wire [57:0]        block_next = {lower_next[12] ? upper_next : release_ptr[63:18], lower_next[11:0]};
       wire [5:0]         pos_next = release_ptr[5:0] + ready_bytes[5:0];
 
       assign run_request[c] = any && !write_here && !carry_here;
       assign run_count[c] = whole ? room : ready_bytes[6:0];
       assign run_start[c] = release_ptr;
       assign run_drained[c] = (ready_bytes == 16'sd0);
+
+      // The block number above bit 17 is incremented one cycle ahead. It changes only on a set, after which settle
+      // holds the first grant, or on a carry out of the low twelve bits, which needs 4096 more grants to recur.
+      always @(posedge clk) begin
+        upper_low_next <= release_ptr[40:18] + 23'd1;
+        upper_low_full <= &release_ptr[40:18];
+        upper_high_next <= release_ptr[63:41] + 23'd1;
+      end
 
       // A command leaves a negative backlog for one cycle, which the next advance brings back to E - R.
       always @(posedge clk) begin

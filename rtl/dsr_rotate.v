@@ -149,9 +149,11 @@ module dsr_rotate (
     end
   end
 
+  // The carry registers load with any word that may write, which keeps the store decision off the gate enable;
+  // carry_valid alone says whether the carry is taken.
   dsr_clock_gate u_carry_gate (
     .clk         (clk),
-    .enable      (carry_next),
+    .enable      (may_write),
     .test_enable (scan_en),
     .gated_clk   (carry_clk)
   );
@@ -171,9 +173,10 @@ module dsr_rotate (
   // RING WRITE REGISTERS
   wire write_clk;
 
+  // The write registers load with any word that may write or a carried bank, and ring_wen says which banks write.
   dsr_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (next_wen != 8'd0),
+    .enable      (may_write || carry_valid),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

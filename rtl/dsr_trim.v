@@ -56,16 +56,33 @@ module dsr_trim #(
   localparam signed [15:0] OFFSET_MIN = -16'sd16384;
   localparam signed [15:0] OFFSET_FAR = 16'sd12288;
 
-  // Offsets saturate at 16 KB, so a saturated end stays out of window after two advances of up to 4 KB each.
+  // Offsets saturate at 16 KB, so a saturated end stays out of window after two advances of up to 4 KB each. The
+  // difference is taken in two halves with no borrow between them: the low half is exact to within one lap of
+  // 2^16, and the high half tells which lap, so neither carry chain spans more than 48 bits.
   function [15:0] saturate;
-    input [63:0] value;
+    input [16:0] low;                 // {borrow, X[15:0] - E[15:0]}
+    input [47:0] high;                // X[63:16] - E[63:16]
+    reg          high_zero;
+    reg          high_one;
+    reg          high_minus;
+    reg          lap_up;              // low half wrapped up: true low difference at or above 2^15
+    reg          lap_down;            // low half wrapped down: true low difference below -2^15
+    reg          same_lap;
+    reg          far_up;
     begin
-      if (!value[63] && (value[62:14] != 49'd0)) begin
+      high_zero = (high == 48'd0);
+      high_one = (high == 48'd1);
+      high_minus = (high == {48{1'b1}});
+      lap_up = !low[16] && low[15];
+      lap_down = low[16] && !low[15];
+      same_lap = (high_zero && !lap_up && !lap_down) || (high_one && lap_down) || (high_minus && lap_up);
+      far_up = (!high[47] && !high_zero && !(high_one && lap_down)) || (high_zero && lap_up);
+      if (same_lap && (low[15] == low[14])) begin
+        saturate = low[15:0];
+      end else if (same_lap ? !low[15] : far_up) begin
         saturate = OFFSET_MAX;
-      end else if (value[63] && (value[62:14] != {49{1'b1}})) begin
-        saturate = OFFSET_MIN;
       end else begin
-        saturate = value[15:0];
+        saturate = OFFSET_MIN;
       end
     end
   endfunction
@@ -76,11 +93,13 @@ module dsr_trim #(
   wire [5:0]  expect_pos1;
 
   // CLASSIFICATION
-  wire [63:0]        class_expect = c_conn ? expect1 : expect0;
-  wire [63:0]        start_diff = c_start - class_expect;
-  wire [63:0]        end_diff = c_end - class_expect;
-  wire signed [15:0] class_start = c_cmd ? OFFSET_MIN : saturate(start_diff);
-  wire signed [15:0] class_end = saturate(end_diff);
+  // Both connections are classified in parallel, so the connection select comes after the subtractions.
+  wire [15:0]        start_offset0 = saturate({1'b0, c_start[15:0]} - {1'b0, expect0[15:0]}, c_start[63:16] - expect0[63:16]);
+  wire [15:0]        start_offset1 = saturate({1'b0, c_start[15:0]} - {1'b0, expect1[15:0]}, c_start[63:16] - expect1[63:16]);
+  wire [15:0]        end_offset0 = saturate({1'b0, c_end[15:0]} - {1'b0, expect0[15:0]}, c_end[63:16] - expect0[63:16]);
+  wire [15:0]        end_offset1 = saturate({1'b0, c_end[15:0]} - {1'b0, expect1[15:0]}, c_end[63:16] - expect1[63:16]);
+  wire signed [15:0] class_start = c_cmd ? OFFSET_MIN : (c_conn ? start_offset1 : start_offset0);
+  wire signed [15:0] class_end = c_conn ? end_offset1 : end_offset0;
   wire               class_open = c_conn ? open1 : open0;
   wire [14:0]        class_window = c_conn ? window1 : window0;
   wire [14:0]        class_over = c_end[14:0] - class_window;

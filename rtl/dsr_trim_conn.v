@@ -57,7 +57,20 @@ module dsr_trim_conn #(
 
   assign advance = step[12:0];
 
-  wire [63:0] expect_now = expect_prev + {{(64-W){1'b0}}, step};
+  // E moves by less than 2^14 per cycle, so a carry out of the low sixteen bits never follows another on the next
+  // cycle, nor the cycle after an OPEN. The upper part is therefore incremented one cycle ahead.
+  reg  [23:0] upper_low_next;
+  reg         upper_low_full;
+  reg  [23:0] upper_high_next;
+  wire [16:0] expect_low = {1'b0, expect_prev[15:0]} + {1'b0, step};
+  wire [47:0] expect_upper_next = {upper_low_full ? upper_high_next : expect_prev[63:40], upper_low_next};
+  wire [63:0] expect_now = {expect_low[16] ? expect_upper_next : expect_prev[63:16], expect_low[15:0]};
+
+  always @(posedge clk) begin
+    upper_low_next <= expect_prev[39:16] + 24'd1;
+    upper_low_full <= &expect_prev[39:16];
+    upper_high_next <= expect_prev[63:40] + 24'd1;
+  end
 
   assign expect_pos = expect_now[5:0];
 

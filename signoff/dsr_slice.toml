@@ -14,6 +14,14 @@ sdc = ["constraints/dsr_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/dsr_slice_shift.sdc"]
 
+# Slice port budgets, derived from the top's spine registers next to the slice
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]

@@ -14,11 +14,35 @@ sdc = ["constraints/dsr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/dsr_top_shift.sdc"]
 
+# Ports beyond the specification's functional budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "dsr_slice"
-lef = "build/dsr_slice/views/dsr_slice.lef"
+lef = "build/dsr_slice/dsr_slice.lef"
 gds = "build/dsr_slice/6_final.gds"
-lib = { slow = "build/dsr_slice/views/dsr_slice_ss.lib", fast = "build/dsr_slice/views/dsr_slice_ff.lib" }
+lib = { slow = "build/dsr_slice/dsr_slice_ss.lib", typical = "build/dsr_slice/dsr_slice_tt.lib", fast = "build/dsr_slice/dsr_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -432,7 +432,8 @@ effect two or three cycles of its clock after the port changes. ``test_mode`` by
   low from the first edge at which the reset has reached their flip-flop, one cycle before the logic behind them.
 - A reset of one domain does not disturb the others. A core reset loses every word in the core domain; words accepted
   at ``in_`` before it and not yet sent are not sent. A register reset loses a write or read in flight on the bus.
-- While ``pt_rst_n`` is low, ``pt_out_valid`` is 0, words on ``pt_in_`` are not forwarded, and ``PT_WORDS`` reads its
+- From the third ``pt_clk`` edge after ``pt_rst_n`` falls until it rises, ``pt_out_valid`` is 0 and words on
+  ``pt_in_`` are not forwarded. A word sampled at the first two edges may be forwarded or not. ``PT_WORDS`` reads its
   value from before the reset until the reset has ended, then 0. ``PT_WORDS`` never reads a value that the counter
   did not hold.
 - ``out_valid`` is 0 while the core domain is in reset.

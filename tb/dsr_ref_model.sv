@@ -1,3 +1,6 @@
+`ifndef DSR_REF_MODEL_SV
+`define DSR_REF_MODEL_SV
+
 package dsr_ref_model_pkg;
 
   localparam int CONNS      = 16;
@@ -287,6 +290,7 @@ package dsr_ref_model_pkg;
       int        f         = int'(meta[8:4]);
       int        count     = int'(meta[15:9]);
       bit [31:0] ssn       = meta[63:32];
+      bit [31:0] offset;
       dsn_t      s;
       dsn_t      e;
       dsn_t      window_end;
@@ -310,7 +314,8 @@ package dsr_ref_model_pkg;
         return CLASS_DROP;
       end
 
-      s = map_dsn[c][f] + dsn_t'(ssn - map_ssn[c][f]);
+      offset = ssn - map_ssn[c][f];
+      s = map_dsn[c][f] + dsn_t'(offset);
       e = s + dsn_t'(count);
       window_end = expected[c] + WINDOW;
       last_dsn = s;
@@ -430,7 +435,8 @@ package dsr_ref_model_pkg;
                                       (ends[c][0].epoch == release_epoch[c] && ends[c][0].value < last)))
           void'(ends[c].pop_front());
         if (last[5:0] != 0 && !(ends[c].size() > 0 && ends[c][0].value == last))
-          return $sformatf("conn %0d in-order word [%0h,%0h) stops short of its block end and of every E", c, dsn, last);
+          return $sformatf("conn %0d in-order word [%0h,%0h) stops short of its block end and of every E", c, dsn,
+                           last);
         expect_data = block_pattern(c, dsn >> 6, release_salt[c]);
         mask = byte_mask(offset, count);
         if (((data ^ expect_data) & mask) != 0)
@@ -483,7 +489,9 @@ package dsr_ref_model_pkg;
 
   // Each subflow keeps one fixed offset between DSN and subflow sequence number until it is remapped. A mapping
   // is announced or changed only on a word that is sure to be stored in order, so the outcome never depends on
-  // whether the block applies a mapping carried by a word that it then drops.
+  // whether the block applies a mapping carried by a word that it then drops. A mapping starts 6000 to 9000 bytes
+  // below the word that carries it, because every later word of the subflow must lie inside it and the
+  // duplicates sent later reach at most a few hundred bytes below the in-order frontier.
   class dsr_sender;
 
     dsr_model  model;
@@ -514,9 +522,11 @@ package dsr_ref_model_pkg;
         announced[c][f] = 0;
     endfunction
 
-    function void forget_mappings(int c);
+    function bit any_announced(int c);
       for (int f = 0; f < SUBFLOWS; f++)
-        announced[c][f] = 0;
+        if (announced[c][f])
+          return 1;
+      return 0;
     endfunction
 
     // A word at next_dsn with nothing sent beyond it lands exactly at E
@@ -555,7 +565,7 @@ package dsr_ref_model_pkg;
       end else if ($urandom_range(0, 99) < remap_percent) begin
         map_valid = 1;
       end
-      anchor     = s - dsn_t'($urandom_range(0, 3000));
+      anchor     = s - dsn_t'($urandom_range(6000, 9000));
       anchor_ssn = anchor[31:0] + offset[c][f];
       w.meta = make_meta(c, f, count, map_valid, s[31:0] + offset[c][f], anchor[31:0], anchor_ssn);
       w.data = stream_data(c, s, count, model.salt[c]);
@@ -563,6 +573,27 @@ package dsr_ref_model_pkg;
       w.gap  = 0;
       if (s + dsn_t'(count) > sent_end[c])
         sent_end[c] = s + dsn_t'(count);
+      return w;
+    endfunction
+
+    // A word with its own mapping on a subflow that the sender does not use
+    function in_word_t crafted(int c, int f, dsn_t meant, int count, bit [31:0] map_dsn, bit [31:0] map_ssn,
+                               bit [31:0] ssn);
+      in_word_t w;
+      w.meta = make_meta(c, f, count, 1, ssn, map_dsn, map_ssn);
+      w.data = stream_data(c, meant, count, model.salt[c]);
+      w.dsn  = meant;
+      w.gap  = 0;
+      return w;
+    endfunction
+
+    // A word that names a subflow with no mapping
+    function in_word_t unmapped(int c, int f);
+      in_word_t w;
+      w.meta = make_meta(c, f, 8, 0, $urandom, $urandom, $urandom);
+      w.data = random_word();
+      w.dsn  = '1;
+      w.gap  = 0;
       return w;
     endfunction
 
@@ -581,3 +612,5 @@ package dsr_ref_model_pkg;
   endclass
 
 endpackage
+
+`endif

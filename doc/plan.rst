@@ -1,0 +1,244 @@
+Vanderhoof-DSR specification
+============================
+
+Vanderhoof-DSR is the Multipath TCP receive data-sequence reassembler of a 400G SmartNIC. Segment words arrive from
+the receive parser with parsed metadata, their bytes are placed by data sequence number into a reorder ring per
+connection, and in-order runs leave towards the host DMA. The block is built in ASAP7 at 900 MHz as eight copies of
+one hardened slice partition and a top that steers, merges and pipelines.
+
+What is seen at the ports and registers is specified in :doc:`interface`. The slice's own ports are in
+:doc:`slice_boundary`. This page gives the structure, the budgets and the floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Contents
+     - Macros
+   * - Slice partition
+     - ``dsr_slice``
+     - 8 (``u_slice_0`` to ``u_slice_7``)
+     - two connections: input FIFO, DSS mapping, trimmer, rotator, ring, release reader
+     - 2 x ``fakeregfile_64x64``, 8 x ``fakeregfile_128x64``
+   * - Top
+     - ``dsr_top``
+     - 1
+     - steering, release merge, register block, pass-through bus
+     - the eight slices
+
+The slice takes no parameter override. ``OOO_RANGES``, the number of out-of-order ranges per connection, is 4. The
+design works for 2 to 6, and throughput does not depend on it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Relation
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 33 ps / 8 ps
+     - core clock
+   * - ``reg_clk``
+     - 2.222 ns (450 MHz)
+     - 33 ps / 8 ps, plus 20 ps towards ``clk``
+     - ``clk`` divided by 2 outside the block, rising edges aligned
+   * - ``pt_clk``
+     - 1.000 ns
+     - 30 ps / 8 ps
+     - asynchronous to both
+
+The core clock is the 400G MAC's 781 MHz word rate plus 15% for bubbles at segment boundaries, so one word per cycle
+carries 460.8 Gb/s. ``reg_clk`` enters on its own port and is declared as a clock generated from the ``clk`` port.
+Both trees start at ports, so their skew is measured and repaired like any other timing problem, and the chip holds
+the two ports within 20 ps of each other (:doc:`integration`).
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns and ``scan_en`` and ``test_mode`` are 1.
+
+Resets
+------
+
+Each domain has its own active-low reset port. Assertion and deassertion both pass through a reset synchronizer
+inside the domain, and every flip-flop has a synchronous reset, because ASAP7 has no scan flip-flop with an
+asynchronous reset. The clocks must therefore run during reset. ``test_mode`` bypasses the synchronizers. The slices
+receive the synchronized core reset. The ready flip-flop of each port is reset one cycle before the logic behind it.
+The minimum length and effect of each reset are in :doc:`interface`.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Per slice
+     - Total
+     - Power estimate
+   * - DSS table
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - 16
+     - 1.5 mW each
+   * - Reorder ring
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 8
+     - 64
+     - 3 mW each
+
+Both are 1R1W with a read clock and a write clock (both on ``clk``) and a bit write mask. Their pins are on one long
+edge on M4. They ship a typical timing view only, so every path through them is an estimate and carries a 10% derate.
+Read data appears about 220 ps after the read clock and is registered at once. The macros need 50 ps of hold at every
+corner, so their inputs get hold buffers.
+
+The project writes its own behavioural models of the two macros. A read and a write of one address at the same edge
+return the inverse of the stored word, so that any simulator shows the corrupt bytes that a real macro may return.
+
+Test and clock gating
+---------------------
+
+- Full scan with SDFH flip-flops, in chains of one clock domain each. The slice has four chains, and the top has two
+  on ``clk`` and one each on ``reg_clk`` and ``pt_clk``. No chain ends on the first stage of a synchronizer, and the
+  reset synchronizers stay outside the chains.
+- Clock gates are ``ICGx2`` cells behind ``dsr_clock_gate`` with the test enable on ``scan_en``. They gate the wide
+  data registers that load only with a valid word.
+- SLVT cells are at most 25% of the cells of each level. Synthesis maps to LVT and RVT, and repair may use SLVT.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 3% of the supply per rail, shared as 1.0% inside a slice and 2.0% at the top. The top's drop
+is measured from its supply sources on the M9 straps. Macro power is taken as 3 mW for each ``fakeregfile_128x64``
+and 1.5 mW for each ``fakeregfile_64x64``.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the edge at which the top accepts a word at ``in_`` (E0). The slice's own edges count from the
+edge at which it samples ``in_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before
+   * - E0
+     - ingress register (west column)
+     - skid in front of it
+   * - E1
+     - steering register
+     - slice decode, credit check, command insertion
+   * - E2
+     - column broadcast register
+     - spine
+   * - E3 (slice 0)
+     - slice port register
+     - slice port
+   * - slice 1
+     - DSS stage A
+     - issue from the FIFO head, or straight from the port register when the FIFO is empty; table read
+   * - slice 2
+     - DSS stage B
+     - the word's own mapping, 32-to-64-bit extension; table read data registered
+   * - slice 3
+     - stage C
+     - mapping select (own, write history or table); DSN and end
+   * - slice 4
+     - update-stage register
+     - classification against the expected number; rotation by 32, 16 and 8 bytes
+   * - slice 5
+     - ring write registers, trimmer state, host path queue
+     - one-cycle update with bypass; rotation by 4, 2 and 1 bytes; byte masks; bank addresses
+   * - slice 6
+     - ``out_avail``, ring read registers
+     - release: ``E - R``, read hazard check, arbitration; ring macro writes
+   * - E9
+     - arbiter's count (east column)
+     - ``out_avail`` crosses the spine
+   * - E10 to E12
+     - arbiter decision and grant registers
+     - round-robin grant of an arrival slot, delayed by the column's distance
+   * - E12 or E13
+     - slice output register
+     - ``out_grant`` sampled; the head of the release queue
+   * - E13
+     - release bus register after column 1
+     - columns 0 and 1 only
+   * - E14
+     - egress output register
+     - bypass of the egress buffer when it is empty
+
+The bench measures 16 cycles from acceptance to ``out_valid`` at the farthest slice (bench run ``workload``).
+
+Flow control and buffers
+------------------------
+
+- Each slice's input FIFO holds 8 words. The steering keeps a credit counter for each slice, which starts at 0 after
+  reset and counts the slice's ``in_credit`` pulses. The slice returns its 8 credits after the DSS table clear.
+- A stored word waits in the slice while its last byte lies at or beyond the release pointer plus 4 KB. Its credit is
+  then held back, so the FIFO fills and the steering stops sending to that slice.
+- Each slice's release queue and host path queue hold 4 words each, the depth of the shortest grant loop.
+- The egress buffer has 5 entries and the output register. The arbiter reserves 6 slots and grants only against free
+  space, counting words in flight.
+
+Grant order
+-----------
+
+One work-conserving round-robin arbiter in the east column grants arrival slots to the eight slices. After slice
+``k`` is granted, the search for the next grant starts at slice ``k + 1`` (modulo 8), among slices with announced
+words. Each grant is delayed by the column's distance, so exactly one word is on each stage of the single release bus,
+and three busy slices each get one third of egress.
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+   * - Slice
+     - 26,000
+     - 61,239 (15,309 flip-flops)
+     - 64,881 (run s5)
+   * - Top
+     - 18,000
+     - 28,967 (10,762 flip-flops)
+     - 42,646 (run t1)
+
+The slice's count is dominated by flip-flops and 512-bit multiplexing (the FIFO head, the rotator, the release queue),
+not by the range logic. ``OOO_RANGES`` moves it by about 2,800 cells per two ranges.
+
+Floorplan
+---------
+
+Slice. The side is the square root of the cell area after scan replacement (9,878 um2), an allowance for hold buffers
+on the 1,436 macro inputs (four BUFx2 each, 419 um2) and the macro area (2,715 um2), divided by 0.46, rounded up to
+the 2.16 um placement grid. This gives 170.6 um. The eight ring macros stand upright along the south edge as four
+mirrored pairs whose pins face a shared 12 um channel (115 um in all). The two DSS macros sit on the west and east
+walls just below the port edge, pins facing inward. Every port is on the north edge on M3 and M5, in the order of the
+data flow (controls and ``in_meta`` at the west end, then the byte lanes with ``in_data`` and ``out_data`` interleaved
+over their banks, then the descriptor and event outputs). Signals use M2 to M5. The grid has M1 and M2 rails and M5
+straps, which are the slice's supply pins.
+
+Top. The slices are placed in two rows of four either side of a west-east spine of 36.7 um, the south row R0 with its
+ports up and the north row MX with its ports down. Channels between slices are 10 um. With a 2:1 aspect the end
+columns are 22.8 um, and the die is 760.3 x 380.2 um. Ingress and ``pt_in_`` pins are on the west edge, egress and
+``pt_out_`` on the east edge, with the pass-through bus at the spine. AXI4-Lite, clocks, resets and test pins are on
+the south edge under the middle channel. An M6 band 42 um deep over the north-east slice and the east column is kept
+for revision B. Signals use M2 to M7, and the M8 and M9 grid reaches the slices' M5 straps by via stacks.

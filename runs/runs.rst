@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner (SS) with 5% OCV and the clock uncertainty, before the
+clock tree (ideal clocks) and with parasitics estimated from placement. Hold is at FF, before any hold repair. No run
+has reached global routing yet, so overflow and DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Record
+   * - s1
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 59,760
+     -
+     - :doc:`slice_synthesis_size`
+   * - s2
+     - slice
+     - placement
+     - -985
+     -
+     - -16
+     - n/a
+     - n/a
+     - 63,300
+     - 170.6 x 170.6 um, 46%
+     - :doc:`slice_placement_timing`
+   * - s3
+     - slice
+     - placement
+     - -451.1
+     - -121.9
+     - -16.2
+     - n/a
+     - n/a
+     - 63,327
+     - 170.6 x 170.6 um, 46%
+     - :doc:`slice_placement_timing`
+   * - s4
+     - slice
+     - placement
+     - -278.4
+     - -55.1
+     - -16.3
+     - n/a
+     - n/a
+     - 63,313
+     - 170.6 x 170.6 um, 46%
+     - :doc:`slice_placement_timing`
+   * - s5
+     - slice
+     - placement
+     - -257.4
+     - -47.6
+     -
+     - n/a
+     - n/a
+     - 64,881
+     - 172.8 x 172.8 um, 46%
+     - :doc:`slice_placement_timing`
+   * - t1
+     - top
+     - placement
+     - -98.8
+     - -0.85
+     - +7.5
+     - n/a
+     - n/a
+     - 42,646
+     - 760.3 x 380.2 um
+     - :doc:`top_placement`

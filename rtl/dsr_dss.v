@@ -8,10 +8,12 @@ module dsr_dss (
   input  wire [511:0] issue_data,
   input  wire [127:0] issue_meta,
   input  wire         stall,
+  input  wire         updating,
   input  wire [63:0]  expect0,
   input  wire [63:0]  expect1,
   input  wire         open_valid,
   input  wire         open_conn,
+  output wire         hold,
   output reg          clear_done,
   output reg          c_valid,
   output reg          c_cmd,
@@ -46,7 +48,10 @@ module dsr_dss (
   reg         a_cmd;
   reg [127:0] a_meta;
   reg [511:0] a_data;
+  reg  [32:0] a_base;             // map_dsn - map_ssn
+  reg         b_valid;
   wire        a_clk;
+  wire        a_hold;
 
   dsr_clock_gate u_a_gate (
     .clk         (clk),
@@ -58,7 +63,7 @@ module dsr_dss (
   always @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
-    end else if (!stall) begin
+    end else if (!stall && !a_hold) begin
       a_valid <= issue_valid;
     end
   end
@@ -67,14 +72,13 @@ module dsr_dss (
     a_cmd <= issue_cmd;
     a_meta <= issue_meta;
     a_data <= issue_data;
+    a_base <= {1'b0, issue_meta[95:64]} - {1'b0, issue_meta[127:96]};
   end
 
   // MAPPING FROM THE WORD ITSELF
   wire        a_conn = a_meta[0];
   wire [5:0]  a_entry = {a_meta[0], a_meta[8:4]};
   wire [31:0] map_dsn = a_meta[95:64];
-  wire [31:0] map_ssn = a_meta[127:96];
-  wire [32:0] base_diff = {1'b0, map_dsn} - {1'b0, map_ssn};
   wire [31:0] own_hi0;
   wire [31:0] own_hi1;
 
@@ -102,14 +106,52 @@ module dsr_dss (
     end
   endfunction
 
-  assign own_hi0 = extend_hi(expect0[63:32], {1'b0, map_dsn} - {1'b0, expect0[31:0]}, base_diff[32]);
-  assign own_hi1 = extend_hi(expect1[63:32], {1'b0, map_dsn} - {1'b0, expect1[31:0]}, base_diff[32]);
+  assign own_hi0 = extend_hi(expect0[63:32], {1'b0, map_dsn} - {1'b0, expect0[31:0]}, a_base[32]);
+  assign own_hi1 = extend_hi(expect1[63:32], {1'b0, map_dsn} - {1'b0, expect1[31:0]}, a_base[32]);
 
   wire [31:0] own_hi = a_conn ? own_hi1 : own_hi0;
 
+  // HOLD NEAR THE FLIP POINT
+  // The extension reads E before the words ahead of this one have moved it. The nearest value flips where map_dsn
+  // passes E[31:0] + 2^31, so a mapping word within 2^16 of that point waits here until the words ahead have
+  // committed. They move E by at most 4 KB each, five updates at most lie between the flip registers and the final
+  // E, and so a word outside the margin extends the same against the E it reads as against the final one.
+  reg  [15:0] flip0;
+  reg  [15:0] flip0_up;
+  reg  [15:0] flip0_down;
+  reg  [15:0] flip1;
+  reg  [15:0] flip1_up;
+  reg  [15:0] flip1_down;
+  reg         a_settled;
+
+  always @(posedge clk) begin
+    flip0 <= {~expect0[31], expect0[30:16]};
+    flip0_up <= {~expect0[31], expect0[30:16]} + 16'd1;
+    flip0_down <= {~expect0[31], expect0[30:16]} - 16'd1;
+    flip1 <= {~expect1[31], expect1[30:16]};
+    flip1_up <= {~expect1[31], expect1[30:16]} + 16'd1;
+    flip1_down <= {~expect1[31], expect1[30:16]} - 16'd1;
+  end
+
+  wire [15:0] map_top = map_dsn[31:16];
+  wire        near0 = (map_top == flip0) || (map_top == flip0_up) || (map_top == flip0_down);
+  wire        near1 = (map_top == flip1) || (map_top == flip1_up) || (map_top == flip1_down);
+  wire        a_near = a_valid && !a_cmd && a_meta[16] && (a_conn ? near1 : near0);
+
+  assign a_hold = a_near && !a_settled;
+  assign hold = a_hold;
+
+  // Nothing ahead for a cycle while held means expect0 and expect1 now hold the final E.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      a_settled <= 1'b0;
+    end else begin
+      a_settled <= a_hold && !b_valid && !c_valid && !updating;
+    end
+  end
+
   // TABLE
   reg  [63:0] valid_bits;
-  reg         b_valid;
   reg         b_cmd;
   reg [127:0] b_meta;
   reg  [63:0] b_own;
@@ -148,7 +190,21 @@ module dsr_dss (
     .wmask ({64{1'b1}})
   );
 
+  // HISTORY HITS
+  // The hits are taken against the history as it will stand once this word is in stage B.
+  reg         history1_valid;
+  reg [5:0]   history1_entry;
+  reg [95:0]  history1_map;
+  reg         history2_valid;
+  reg [5:0]   history2_entry;
+  reg [95:0]  history2_map;
+  wire        history_shift = !stall && b_valid && b_map_valid;
+  wire        a_hit1 = history_shift ? (b_entry == a_entry) : (history1_valid && (history1_entry == a_entry));
+  wire        a_hit2 = history_shift ? (history1_valid && (history1_entry == a_entry)) : (history2_valid && (history2_entry == a_entry));
+
   // STAGE B
+  reg  b_hit1;
+  reg  b_hit2;
   wire b_clk;
 
   dsr_clock_gate u_b_gate (
@@ -158,32 +214,27 @@ module dsr_dss (
     .gated_clk   (b_clk)
   );
 
+  // B loads a held word too, but b_valid stays low until it is released.
   always @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
     end else if (!stall) begin
-      b_valid <= a_valid;
+      b_valid <= a_valid && !a_hold;
     end
   end
 
   always @(posedge b_clk) begin
     b_cmd <= a_cmd;
     b_meta <= a_meta;
-    b_own <= {own_hi, base_diff[31:0]};
+    b_own <= {own_hi, a_base[31:0]};
     b_known <= valid_bits[a_entry];
+    b_hit1 <= a_hit1;
+    b_hit2 <= a_hit2;
     b_table <= table_rdata[95:0];
     b_data <= a_data;
   end
 
   // VALID BITS AND WRITE HISTORY
-  reg         history1_valid;
-  reg [5:0]   history1_entry;
-  reg [95:0]  history1_map;
-  reg         history2_valid;
-  reg [5:0]   history2_entry;
-  reg [95:0]  history2_map;
-  wire        history_shift = !stall && b_valid && b_map_valid;
-
   always @(posedge clk) begin
     if (!rst_n) begin
       valid_bits <= 64'd0;
@@ -222,16 +273,14 @@ module dsr_dss (
   end
 
   // MAPPING SELECT
-  wire        hit1 = history1_valid && (history1_entry == b_entry);
-  wire        hit2 = history2_valid && (history2_entry == b_entry);
   reg  [95:0] mapping;
 
   always @* begin
     if (b_map_valid) begin
       mapping = {b_meta[127:96], b_own};
-    end else if (hit1) begin
+    end else if (b_hit1) begin
       mapping = history1_map;
-    end else if (hit2) begin
+    end else if (b_hit2) begin
       mapping = history2_map;
     end else begin
       mapping = b_table;
@@ -293,7 +342,7 @@ module dsr_dss (
     c_count <= count;
     c_start <= b_cmd ? b_meta[95:32] : {start_hi, start_lo[31:0]};
     c_end <= b_cmd ? b_meta[95:32] : {end_hi, end_lo[31:0]};
-    c_mapped <= b_map_valid || hit1 || hit2 || b_known;
+    c_mapped <= b_map_valid || b_hit1 || b_hit2 || b_known;
     c_data <= b_data;
   end
 

@@ -62,7 +62,8 @@ module dsr_release (
       wire signed [15:0] ready_bytes = backlog + {3'd0, advance};
       wire [6:0]         room = 7'd64 - {1'b0, release_ptr[5:0]};
       wire signed [15:0] rest = backlog + {3'd0, advance} - {9'd0, room};
-      wire               whole = !rest[15];
+      wire [7:0]         low_sum = {2'd0, backlog[5:0]} + {2'd0, advance[5:0]} + {2'd0, release_ptr[5:0]};
+      wire               whole = (backlog[14:6] != 9'd0) || (advance[12:6] != 7'd0) || (low_sum[7:6] != 2'd0);
       wire               any = !settle && ((backlog != 16'sd0) || (advance != 13'd0));
       // A read is held while the update-stage word or the carried bank may write the same ring word at the read's
       // edge. A word that is still waiting is left out, since it waits for this very read.
@@ -87,7 +88,8 @@ module dsr_release (
         upper_high_next <= release_ptr[63:41] + 23'd1;
       end
 
-      // A command leaves a negative backlog for one cycle, which the next advance brings back to E - R.
+      // A command leaves a negative backlog for one cycle, which the next advance brings back to E - R. Settle holds
+      // the grant in that cycle, so whole looks only at a backlog that is not negative and needs no 16-bit carry.
       always @(posedge clk) begin
         if (!rst_n) begin
           release_ptr <= 64'd0;

@@ -32,6 +32,7 @@ module dsr_slice #(
   // INPUT
   wire         clear_done;
   wire         stall;
+  wire         hold;
   wire         cmd_done;
   wire         issue_valid;
   wire         issue_cmd;
@@ -49,6 +50,7 @@ module dsr_slice #(
     .in_credit   (in_credit),
     .clear_done  (clear_done),
     .stall       (stall),
+    .hold        (hold),
     .cmd_done    (cmd_done),
     .issue_valid (issue_valid),
     .issue_cmd   (issue_cmd),
@@ -57,6 +59,7 @@ module dsr_slice #(
   );
 
   // DSS MAPPING
+  wire         updating;
   wire [63:0]  expect0;
   wire [63:0]  expect1;
   wire         open_valid;
@@ -80,10 +83,12 @@ module dsr_slice #(
     .issue_data  (issue_data),
     .issue_meta  (issue_meta),
     .stall       (stall),
+    .updating    (updating),
     .expect0     (expect0),
     .expect1     (expect1),
     .open_valid  (open_valid),
     .open_conn   (open_conn),
+    .hold        (hold),
     .clear_done  (clear_done),
     .c_valid     (c_valid),
     .c_cmd       (c_cmd),
@@ -141,6 +146,7 @@ module dsr_slice #(
     .host_level  (host_level),
     .conflict    (conflict),
     .stall       (stall),
+    .updating    (updating),
     .expect0     (expect0),
     .expect1     (expect1),
     .advance0    (advance0),

@@ -10,6 +10,7 @@ module dsr_slice_in (
   output reg          in_credit,
   input  wire         clear_done,
   input  wire         stall,
+  input  wire         hold,
   input  wire         cmd_done,
   output wire         issue_valid,
   output wire         issue_cmd,
@@ -54,7 +55,7 @@ module dsr_slice_in (
   wire       fifo_read;
   wire       fifo_write;
 
-  assign issue_valid = (port_valid || !fifo_empty) && clear_done && !fence && !stall;
+  assign issue_valid = (port_valid || !fifo_empty) && clear_done && !fence && !stall && !hold;
   assign fifo_read = issue_valid && !fifo_empty;
   assign fifo_write = port_valid && !(issue_valid && fifo_empty);
 

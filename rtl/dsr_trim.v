@@ -20,6 +20,7 @@ module dsr_trim #(
   input  wire [2:0]   host_level,
   input  wire         conflict,
   output wire         stall,
+  output wire         updating,
   output wire [63:0]  expect0,
   output wire [63:0]  expect1,
   output wire [12:0]  advance0,
@@ -137,6 +138,7 @@ module dsr_trim #(
   wire signed [15:0] end_rebased1;
 
   assign stall = d_valid && (d_slow || conflict);
+  assign updating = d_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin

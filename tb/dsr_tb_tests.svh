@@ -28,6 +28,42 @@
         fill_conn(c);
   endtask
 
+  // A base on a 4096-byte boundary puts every byte in the ring slot that it has on a connection opened at 0
+  function automatic dsn_t ring_base();
+    return random_base() & ~dsn_t'(4095);
+  endfunction
+
+  // OOO_RANGES isolated words above E must all be stored and one more goes to the host path, so a range that the
+  // block kept by mistake shows up as a host path word that the model does not expect
+  task automatic probe_ranges(int c, string what);
+    dsn_t e = model.expected[c];
+    dsn_t step = WINDOW / dsn_t'(OOO_RANGES + 2);
+    expect_state(c, e, 0, what);
+    sender.next_dsn[c] = e;
+    for (int k = 1; k <= OOO_RANGES + 1; k++)
+      send_at(c, e + step * dsn_t'(k), 8);
+    wait_ingress_idle();
+    expect_state(c, e, OOO_RANGES, {what, ", range probe"});
+    fill_conn(c);
+    drain();
+  endtask
+
+  // The other connection of the slice fills its ring with egress stopped and sends one word more, which waits on
+  // R in the update stage. Words sent next queue behind it and reach the trimmer on consecutive cycles once egress
+  // resumes.
+  task automatic hold_slice(int c);
+    open_conn(c, random_base());
+    ready_mode = 2;
+    for (int i = 0; i < 65; i++)
+      send(sender.next_aligned(c));
+  endtask
+
+  task automatic release_slice();
+    wait_ingress_idle();
+    wait_clk(20);
+    ready_mode = 0;
+  endtask
+
   // Mixed traffic over a set of connections, kept a few words ahead of the driver
   bit traffic_stop;
   int traffic_in_order_percent;
@@ -120,9 +156,75 @@
   // REORDER
   // ---------------------------------------------------------------------------------------------------------------
 
+  // An in-order word with a copy right behind it, then two in-order words back to back. A model of the trimmer
+  // pipeline found that without the advance of the word ahead taken off, the copy moves E a second time and the
+  // second word becomes a range.
+  task automatic copy_right_behind(int c, bit queued);
+    dsn_t        b = random_base() + 1000;
+    int unsigned dup;
+
+    open_conn(c, b);
+    if (queued)
+      hold_slice(c ^ 1);
+    dup = model.dup_words;
+    send_in_order(c, 64);
+    send_at(c, b, 64);
+    if (queued)
+      release_slice();
+    wait_ingress_idle();
+    expect_state(c, b + 64, 0, "copy right behind an in-order word");
+    if (model.dup_words != dup + 1)
+      fail($sformatf("bench: copy case predicted %0d duplicates, meant 1", model.dup_words - dup));
+    drain(400);
+    check_counter(ADDR_DUP_WORDS, model.dup_words, "DUP_WORDS after a copy right behind its word");
+
+    if (queued)
+      hold_slice(c ^ 1);
+    send_in_order(c, 64);
+    send_in_order(c, 64);
+    if (queued)
+      release_slice();
+    wait_ingress_idle();
+    expect_state(c, b + 192, 0, "two in-order words back to back");
+    drain(400);
+    check_counter(ADDR_DUP_WORDS, model.dup_words, "DUP_WORDS after two in-order words back to back");
+    probe_ranges(c, "two in-order words back to back");
+  endtask
+
+  // words of both connections of slice 0 in a row
+  task automatic bypass_within_connection(bit queued);
+    dsn_t        b = random_base();
+    int unsigned dup;
+
+    open_conn(0, b);
+    if (queued) begin
+      // the OPEN waits in the slice until the bytes of connection 1 leave, and the three words queue behind it
+      open_conn(1, random_base());
+      ready_mode = 2;
+      for (int i = 0; i < 8; i++)
+        send(sender.next_aligned(1));
+    end
+    open_conn(1, b);
+    dup = model.dup_words;
+    send_in_order(0, 64);
+    send_in_order(1, 64);
+    send_in_order(0, 64);
+    if (queued)
+      release_slice();
+    wait_ingress_idle();
+    expect_state(0, b + 128, 0, "connection 0 around a word of connection 1");
+    expect_state(1, b + 64, 0, "connection 1 between words of connection 0");
+    if (model.dup_words != dup)
+      fail($sformatf("bench: bypass case predicted %0d duplicates, meant 0", model.dup_words - dup));
+    drain(400);
+    check_counter(ADDR_DUP_WORDS, model.dup_words, "DUP_WORDS after words of two connections in a row");
+    probe_ranges(0, "connection 0 around a word of connection 1");
+  endtask
+
   task automatic test_reorder();
     dsn_t b;
     dsn_t e;
+    dsn_t top;
 
     deadline_ns = $realtime + 24000 * period_ns;
 
@@ -137,46 +239,47 @@
     expect_state(0, b + 1500, 0, "multi-range absorption");
     sender.next_dsn[0] = b + 1500;
 
-    // a stale range would send the fourth of these to the host path
-    send_at(0, b + 1600, 10);
-    send_at(0, b + 1620, 10);
-    send_at(0, b + 1640, 10);
-    send_at(0, b + 1660, 10);
-    send_at(0, b + 1680, 10);
+    // a stale range would send the last of the first OOO_RANGES of these to the host path
+    for (int k = 0; k <= OOO_RANGES; k++)
+      send_at(0, b + 1600 + dsn_t'(20 * k), 10);
     wait_ingress_idle();
-    expect_state(0, b + 1500, 4, "range probe");
-    send_segment(0, b + 1500, 200);
+    expect_state(0, b + 1500, OOO_RANGES, "range probe");
+    send_segment(0, b + 1500, 100 + 20 * (OOO_RANGES + 1));
 
-    // one word reaching three ranges
+    // one word reaching every range of a full table
     b = random_base();
     open_conn(2, b);
     send_in_order(2, 64);
-    send_at(2, b + 84, 10);
-    send_at(2, b + 104, 10);
-    send_at(2, b + 124, 6);
-    send_at(2, b + 64, 62);
+    for (int k = 0; k < OOO_RANGES; k++)
+      send_at(2, b + 72 + dsn_t'(12 * k), 6);
+    send_at(2, b + 64, 12 * OOO_RANGES - 2);
     wait_ingress_idle();
-    expect_state(2, b + 130, 0, "three-range absorption");
-    sender.next_dsn[2] = b + 130;
+    expect_state(2, b + 66 + dsn_t'(12 * OOO_RANGES), 0, "absorption of every range");
+    sender.next_dsn[2] = b + 66 + dsn_t'(12 * OOO_RANGES);
 
-    // bridging: an out-of-order word merges with both ranges it touches
+    // bridging: an out-of-order word merges with both ranges it touches and not with the next one up
     b = random_base();
     open_conn(4, b);
     send_in_order(4, 64);
     send_at(4, b + 164, 50);
     send_at(4, b + 224, 40);
-    send_at(4, b + 274, 40);
+    top = b + 268;
+    for (int k = 0; k < OOO_RANGES - 2; k++) begin
+      send_at(4, b + 274 + dsn_t'(60 * k), 40);
+      top = b + 314 + dsn_t'(60 * k);
+    end
     send_at(4, b + 204, 64);
-    send_at(4, b + 400, 10);
-    send_at(4, b + 420, 10);
     wait_ingress_idle();
-    expect_state(4, b + 64, 4, "bridging");
-    send_at(4, b + 440, 10);
-    send_at(4, b + 410, 10);
-    send_at(4, b + 440, 10);
-    send_at(4, b + 460, 10);
+    expect_state(4, b + 64, OOO_RANGES - 1, "bridging");
+
+    // touching at a full table: the top range and one 10 bytes above it are bridged
+    send_at(4, top + 10, 10);
+    send_at(4, top + 30, 10);
+    send_at(4, top, 10);
+    send_at(4, top + 30, 10);
+    send_at(4, top + 50, 10);
     wait_ingress_idle();
-    expect_state(4, b + 64, 4, "touching at a full table");
+    expect_state(4, b + 64, OOO_RANGES, "touching at a full table");
 
     // back-to-back words, a reinjected copy right behind, a trim right behind
     b = random_base();
@@ -189,18 +292,16 @@
     send_at(6, b + 300, 64);
     send_at(6, b + 364, 64);
     send_at(6, b + 428, 64);
-    send_at(6, b + 600, 10);
-    send_at(6, b + 700, 10);
-    send_at(6, b + 800, 10);
-    send_at(6, b + 900, 10);
+    for (int k = 0; k < OOO_RANGES; k++)
+      send_at(6, b + 600 + dsn_t'(100 * k), 10);
     wait_ingress_idle();
-    expect_state(6, b + 164, 4, "back-to-back");
+    expect_state(6, b + 164, OOO_RANGES, "back-to-back");
     sender.next_dsn[6] = b + 164;
     send_segment(6, b + 164, 136);
     send_at(6, b + 236, 64);
     send_at(6, b + 236, 64);
     wait_ingress_idle();
-    expect_state(6, b + 492, 3, "range closing with copies behind");
+    expect_state(6, b + 492, OOO_RANGES - 1, "range closing with copies behind");
     sender.next_dsn[6] = b + 492;
 
     // an in-order word right behind the out-of-order word it reaches
@@ -215,6 +316,12 @@
     wait_ingress_idle();
     expect_state(1, b + 256, 0, "in-order word behind its range");
     sender.next_dsn[1] = b + 256;
+
+    // copies and back-to-back words of one connection, and words of two connections in a row
+    copy_right_behind(3, 0);
+    copy_right_behind(9, 1);
+    bypass_within_connection(0);
+    bypass_within_connection(1);
 
     // DSN extension across a 2^32 boundary
     sender.remap_percent = 50;
@@ -309,9 +416,76 @@
   // WINDOW
   // ---------------------------------------------------------------------------------------------------------------
 
+  // The wait compares bytes, not ring words: a word ending in the ring word of R one lap on is stored at once.
+  task automatic wait_compares_bytes(int c);
+    dsn_t b = ring_base();
+
+    open_conn(c, b);
+    send_in_order(c, 32);
+    drain(200);
+    send_at(c, b + 4064, 64);
+    send_segment(c, b + 32, 4032);
+    sender.next_dsn[c] = b + 4128;
+    drain(400);
+    expect_state(c, b + 4128, 0, "word in the ring word of R one lap on");
+  endtask
+
+  // word past the window end right behind a whole-window advance
+  task automatic whole_window_advance(int c, bit queued);
+    dsn_t        b = ring_base();
+    int unsigned oow;
+
+    open_conn(c, b);
+    send(sender.make(c, b + 64, 64, 1));
+    send_segment(c, b + 128, 3968);
+    wait_ingress_idle();
+    expect_state(c, b, 1, "range up to the window end");
+    if (queued)
+      hold_slice(c ^ 1);
+    oow = model.oow_words;
+    send_in_order(c, 64);
+    send(make_untracked(c, b + 8160, 64));
+    if (queued)
+      release_slice();
+    wait_ingress_idle();
+    expect_state(c, b + WINDOW, 0, "advance by the whole window");
+    if (model.oow_words != oow + 1)
+      fail($sformatf("bench: whole-window case predicted %0d out-of-window words, meant 1", model.oow_words - oow));
+    sender.next_dsn[c] = b + WINDOW;
+    drain(400);
+    check_counter(ADDR_OOW_WORDS, model.oow_words, "OOW_WORDS after a word past a whole-window advance");
+    probe_ranges(c, "advance by the whole window");
+  endtask
+
+  // word held on R right behind a short in-order word
+  task automatic held_word_offsets(int c);
+    dsn_t        b = ring_base();
+    int unsigned oow;
+
+    open_conn(c, b);
+    oow = model.oow_words;
+    ready_mode = 2;
+    send_segment(c, b, 4064);
+    send_segment(c, b + 4064, 16);
+    send_at(c, b + 8112, 64);
+    wait_ingress_idle();
+    wait_clk(40);
+    expect_state(c, b + 4080, 1, "word held on R behind a short in-order word");
+    ready_mode = 0;
+    send_segment(c, b + 4080, 4032);
+    wait_ingress_idle();
+    expect_state(c, b + 8176, 0, "bytes up to the held word");
+    if (model.oow_words != oow)
+      fail($sformatf("bench: held-word case predicted %0d out-of-window words, meant 0", model.oow_words - oow));
+    drain(600);
+    check_counter(ADDR_OOW_WORDS, model.oow_words, "OOW_WORDS after a word held on R");
+    probe_ranges(c, "bytes up to the held word");
+  endtask
+
   task automatic test_window();
     dsn_t b;
     dsn_t e;
+    dsn_t past;
 
     deadline_ns = $realtime + 24000 * period_ns;
 
@@ -398,26 +572,33 @@
     fill_conn(7);
     drain();
 
-    // a word that needs a fifth range goes to the host path
+    // a word that needs one range more than the table holds goes to the host path
     b = random_base();
     open_conn(5, b);
     send_in_order(5, 64);
     e = b + 64;
-    for (int i = 1; i <= 4; i++)
+    past = e + dsn_t'(200 * (OOO_RANGES + 1));
+    for (int i = 1; i <= OOO_RANGES; i++)
       send_at(5, e + dsn_t'(200 * i), 50);
-    send_at(5, e + 1000, 30);
-    send_at(5, e + 1100, 30);
+    send_at(5, past, 30);
+    send_at(5, past + 100, 30);
     send_at(5, e + 250, 50);
-    send_at(5, e + 1200, 30);
-    send_at(5, e + 1300, 30);
+    send_at(5, past + 200, 30);
+    send_at(5, past + 300, 30);
     wait_ingress_idle();
-    expect_state(5, e, 4, "fifth range");
+    expect_state(5, e, OOO_RANGES, "one range more than the table holds");
     if (model.full_words != 4)
-      fail($sformatf("bench: fifth-range case predicted %0d host path words, meant 4", model.full_words));
+      fail($sformatf("bench: full-table case predicted %0d host path words, meant 4", model.full_words));
     ready_mode = 1;
     ready_percent = 50;
     fill_conn(5);
     drain();
+
+    // words right behind a move of E
+    wait_compares_bytes(13);
+    whole_window_advance(9, 0);
+    whole_window_advance(9, 1);
+    held_word_offsets(11);
 
     // long egress stalls against three connections receiving at full rate
     open_all();
@@ -482,8 +663,8 @@
   // ADVANCE
   // ---------------------------------------------------------------------------------------------------------------
 
-  // Four ranges fill the table, two host path words follow E, an in-order word makes them contiguous from E, and
-  // the host advances over them.
+  // OOO_RANGES ranges fill the table, a host path word follows E, an in-order word makes it contiguous from E, and
+  // the host advances over it.
   task automatic host_keeps_and_advances(int c);
     dsn_t e;
     int   first;
@@ -497,14 +678,14 @@
     first  = $urandom_range(1, 64);
     second = $urandom_range(1, 64);
     step   = first + second + $urandom_range(2, 40);
-    for (int k = 1; k <= 4; k++)
+    for (int k = 1; k <= OOO_RANGES; k++)
       send_at(c, e + dsn_t'(first + step * k), $urandom_range(1, step - 1 > 64 ? 64 : step - 1));
     send_at(c, e + dsn_t'(first), second);
     send_in_order(c, first);
     for (int k = 0; k < 8; k++)
       send(sender.next_aligned((c + 1 + k) % CONNS));
     wait_ingress_idle();
-    if (model.range_count[c] != 4 || model.expected[c] != e + dsn_t'(first))
+    if (model.range_count[c] != OOO_RANGES || model.expected[c] != e + dsn_t'(first))
       fail($sformatf("bench: advance round on conn %0d left %0d ranges", c, model.range_count[c]));
     drain();
     host_command(CMD_ADVANCE, c, e + dsn_t'(first + second));
@@ -522,19 +703,17 @@
     open_conn(2, b);
     send_in_order(2, 64);
     b = b + 64;
-    send_at(2, b + 200, 64);
-    send_at(2, b + 300, 64);
-    send_at(2, b + 400, 64);
-    send_at(2, b + 500, 64);
+    for (int k = 0; k < OOO_RANGES; k++)
+      send_at(2, b + 200 + dsn_t'(100 * k), 64);
     send_at(2, b + 64, 64);
     send_at(2, b + 128, 64);
     send_at(2, b + 192, 8);
     send_segment(2, b, 64);
     wait_ingress_idle();
-    expect_state(2, b + 64, 4, "host path words kept by the host");
+    expect_state(2, b + 64, OOO_RANGES, "host path words kept by the host");
     drain();
     host_command(CMD_ADVANCE, 2, b + 192);
-    expect_state(2, b + 264, 3, "ADVANCE over kept bytes");
+    expect_state(2, b + 264, OOO_RANGES - 1, "ADVANCE over kept bytes");
     drain();
 
     // out of range: at E, and beyond E + 4096
@@ -542,7 +721,7 @@
     host_command(CMD_ADVANCE, 2, e);
     host_command(CMD_ADVANCE, 2, e - 64);
     host_command(CMD_ADVANCE, 2, e + WINDOW + 1);
-    expect_state(2, e, 3, "ADVANCE outside the window");
+    expect_state(2, e, OOO_RANGES - 1, "ADVANCE outside the window");
     sender.next_dsn[2] = e;
     fill_conn(2);
     drain();
@@ -576,13 +755,13 @@
     open_conn(11, b);
     send_in_order(11, 64);
     e = b + 64;
-    send_at(11, e + 40, 10);
-    send_at(11, e + 60, 10);
-    send_at(11, e + 80, 30);
+    for (int k = 1; k < OOO_RANGES; k++)
+      send_at(11, e + dsn_t'(20 * k), 10);
+    send_at(11, e + dsn_t'(20 * OOO_RANGES), 30);
     wait_ingress_idle();
-    host_command(CMD_ADVANCE, 11, e + 80);
-    expect_state(11, e + 110, 0, "ADVANCE absorbing ranges");
-    sender.next_dsn[11] = e + 110;
+    host_command(CMD_ADVANCE, 11, e + dsn_t'(20 * OOO_RANGES));
+    expect_state(11, e + dsn_t'(20 * OOO_RANGES + 30), 0, "ADVANCE absorbing ranges");
+    sender.next_dsn[11] = e + dsn_t'(20 * OOO_RANGES + 30);
     for (int i = 0; i < 8; i++)
       send_in_order(11, $urandom_range(1, 64));
 

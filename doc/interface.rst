@@ -250,7 +250,7 @@ Connection state and reassembly
 
 Each connection has an open flag, an expected number ``E`` (the next byte not yet received in order), a release
 pointer ``R`` (the next byte not yet sent at egress as in-order data) and up to ``OOO_RANGES`` out-of-order ranges.
-``R <= E <= R + 4096`` always holds. ``OOO_RANGES`` is 4 in this design.
+``R <= E <= R + 4096`` always holds. ``OOO_RANGES`` is 2 in this design.
 
 Normal operation: when a connection is opened at DSN ``D``, ``E = R = D``. Each arriving word whose first byte is at
 ``E`` advances ``E`` past its last byte and past every stored range that the new ``E`` reaches. The bytes between ``R``

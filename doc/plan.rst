@@ -31,8 +31,9 @@ Levels
      - steering, release merge, register block, pass-through bus
      - the eight slices
 
-The slice takes no parameter override. ``OOO_RANGES``, the number of out-of-order ranges per connection, is 4. The
-design works for 2 to 6, and throughput does not depend on it.
+The slice takes no parameter override. ``OOO_RANGES``, the number of out-of-order ranges per connection, is 2, the
+setting that comes nearest the planned cell count (the plan started from 4). The design works for 2 to 6, and
+throughput does not depend on it.
 
 Clocks and modes
 ----------------

@@ -1,6 +1,6 @@
 // Reassembly slice for two connections, hardened once and placed eight times.
 module dsr_slice #(
-  parameter OOO_RANGES = 4
+  parameter OOO_RANGES = 2
 ) (
   input  wire         clk,
   input  wire         rst_n,

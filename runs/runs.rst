@@ -74,6 +74,17 @@ has reached global routing yet, so overflow and DRC counts are not available.
      - 64,881
      - 172.8 x 172.8 um, 46%
      - :doc:`slice_placement_timing`
+   * - s6
+     - slice
+     - placement
+     - -252.4
+     - -57.3
+     - -16.3
+     - n/a
+     - n/a
+     - 65,257
+     - 172.8 x 172.8 um, 46%
+     - :doc:`slice_placement_timing`
    * - t1
      - top
      - placement

@@ -36,6 +36,10 @@ RTL rounds (s4, s5)
 - Round 2: the classification and the 32-to-64-bit DSN extension are computed for both connections before the
   connection select, and the ring-write clock gates open on a word that may write rather than after the store
   decision. WNS -257.4 ps, TNS -47.6 ns, at a cost of about 1,900 cells.
+- Round 3 (s6): the release reader's full-block test, the DSS write-history hits and the mapping base were moved off
+  their paths, and the DSN-extension fix (a mapping word near the extension's flip point waits in DSS stage A) was
+  added. WNS -252.4 ps, but TNS rose to -57.3 ns. Synthesis slack moves by 60 to 80 ps between runs with unrelated
+  changes, because ABC maps every path to the clock target, so small rounds are hard to judge at synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +69,11 @@ RTL rounds (s4, s5)
      - -257.4
      - -47.6
      - ``expect1[17]`` to ``u_trim.d_slow``
+   * - s6
+     - RTL round 3
+     - -252.4
+     - -57.3
+     - ``c_end[17]`` to ``u_trim.d_slow``
 
 What remains
 ------------

@@ -32,10 +32,11 @@ per two ranges.
 Decision
 --------
 
-``OOO_RANGES`` 2 is the setting nearest 26,000, and it is the one the design should take. The RTL and the sign-off
-runs so far still use 4, because the testbench's directed range cases are written for four ranges (a fifth-range
-case, an advance round that leaves four ranges). The switch to 2, with those cases rewritten for two ranges, is open.
-The count stays more than twice the plan's estimate at every setting. It lies within the specification's size limit
-for synthesized cells, which allows 1.5 times the planned 52,000. No function was cut to reach a size.
+``OOO_RANGES`` is set to 2, the setting nearest 26,000. The testbench's range cases are written in terms of the
+number of ranges, and all twelve runs pass with it (``signoff run --only design,bench`` at the slice level, after
+the change). The count stays more than twice the plan's estimate at every setting. It lies within the
+specification's size limit for synthesized cells, which allows 1.5 times the planned 52,000. No function was cut to
+reach a size.
 
-Not checked here: the cell count after scan, repair and hold buffering, which the placement runs record.
+Not checked here: the cell count after scan, repair and hold buffering, which the placement runs record. The placed
+runs s2 to s6 still used 4.

@@ -5,7 +5,7 @@ package dsr_ref_model_pkg;
 
   localparam int CONNS      = 16;
   localparam int SUBFLOWS   = 32;
-  localparam int OOO_RANGES = 4;
+  localparam int OOO_RANGES = 2;
 
   localparam longint unsigned WINDOW = 64'd4096;
 

@@ -21,13 +21,13 @@ levels, at full size. Clock trees, routing, GDS and the whole sign-off run have 
 | Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload` |
-| Slice cells | about 26,000 | 61,239 synthesized, 64,881 placed | s5 |
+| Slice cells | about 26,000 | 63,384 synthesized, 65,257 placed | s6 |
 | Top cells | about 18,000 | 28,967 synthesized, 42,646 placed | t1 |
-| Slice setup at SS, placed | WNS no worse than -55 ps | -257.4 ps | s5 |
+| Slice setup at SS, placed | WNS no worse than -55 ps | -252.4 ps | s6 |
 | Top setup at SS, placed | WNS no worse than -55 ps | -98.8 ps | t1 |
-| Slice utilization | 46% | 46% | s5 |
+| Slice utilization | 46% | 46% | s6 |
 | Top aspect | 2:1 | 760.3 x 380.2 um | t1 |
-| SLVT share | at most 25% | 0% (no repair yet) | s5, t1 |
+| SLVT share | at most 25% | 0% (no repair yet) | s6, t1 |
 | Clock, hold, IR drop, DRC, LVS | sign-off | not run | |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures are from the commits that added them to that table.
@@ -38,7 +38,7 @@ Open:
   [runs/slice_placement_timing.rst](runs/slice_placement_timing.rst).
 - Top timing misses by 99 ps on the pass-through counter, the egress free-slot arithmetic and the event counters.
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
-  `OOO_RANGES` 2 is the nearest setting, and the switch from 4 waits on the testbench's range cases.
+  `OOO_RANGES` is 2, the nearest setting. The placed slice runs so far used 4.
 - Scan chains are not stitched, and the shift mode is not timed by the flow.
 - Everything after placement: clock trees, routing, GDS, sign-off in both modes at every corner, the project's own
   scripts (flat timing, scan shift simulation, four-state reset simulation, IR and skew), coverage and RTL freeze.

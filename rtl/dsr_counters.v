@@ -53,33 +53,43 @@ module dsr_counters (
 
   // COUNTERS
 
-  reg [31:0] in_words;
-  reg [31:0] out_words;
-  reg [31:0] dup_words;
-  reg [31:0] trim_words;
-  reg [31:0] oow_words;
-  reg [31:0] full_words;
-  reg [31:0] drop_words;
+  wire [27:0]  steps;    // four bits per counter, in snapshot index order
+  wire [223:0] counts;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      in_words <= 32'd0;
-      out_words <= 32'd0;
-      dup_words <= 32'd0;
-      trim_words <= 32'd0;
-      oow_words <= 32'd0;
-      full_words <= 32'd0;
-      drop_words <= 32'd0;
-    end else begin
-      in_words <= in_words + {31'd0, evt_in};
-      out_words <= out_words + {31'd0, evt_out};
-      dup_words <= dup_words + {28'd0, dup_sum};
-      trim_words <= trim_words + {28'd0, trim_sum};
-      oow_words <= oow_words + {28'd0, oow_sum};
-      full_words <= full_words + {28'd0, full_sum};
-      drop_words <= drop_words + {28'd0, drop_sum};
+  assign steps = {drop_sum, full_sum, oow_sum, trim_sum, dup_sum, 3'd0, evt_out, 3'd0, evt_in};
+
+  genvar k;
+  generate
+    for (k = 0; k < 7; k = k + 1) begin : gen_counter
+      reg  [15:0] low;
+      reg  [15:0] high;
+      reg         low_top;    // bits 15:4 of low all ones
+      wire [3:0]  step;
+      wire [4:0]  nibble;
+      wire [15:0] low_next;
+
+      assign step = steps[4*k+3:4*k];
+      assign nibble = {1'b0, low[3:0]} + {1'b0, step};
+      assign low_next = low + {12'd0, step};
+
+      // The carry into the high half comes from the low nibble and a flag kept one step ahead, so it never
+      // waits for the whole low half.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          low <= 16'd0;
+          high <= 16'd0;
+          low_top <= 1'b0;
+        end else begin
+          low <= low_next;
+          low_top <= &low_next[15:4];
+          if (low_top & nibble[4])
+            high <= high + 16'd1;
+        end
+      end
+
+      assign counts[32*k+31:32*k] = {high, low};
     end
-  end
+  endgenerate
 
   // SNAPSHOT
 
@@ -87,13 +97,13 @@ module dsr_counters (
 
   always @(*) begin
     case (snapshot_index)
-      3'd0:    selected = in_words;
-      3'd1:    selected = out_words;
-      3'd2:    selected = dup_words;
-      3'd3:    selected = trim_words;
-      3'd4:    selected = oow_words;
-      3'd5:    selected = full_words;
-      default: selected = drop_words;
+      3'd0:    selected = counts[31:0];
+      3'd1:    selected = counts[63:32];
+      3'd2:    selected = counts[95:64];
+      3'd3:    selected = counts[127:96];
+      3'd4:    selected = counts[159:128];
+      3'd5:    selected = counts[191:160];
+      default: selected = counts[223:192];
     endcase
   end
 

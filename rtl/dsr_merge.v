@@ -54,8 +54,9 @@ module dsr_merge (
 
   reg  [7:0] priority_mask;   // slices after the last one granted
   reg  [7:0] decision;
-  reg  [2:0] free_slots;
-  reg        space;
+  reg  [2:0] free_slots;      // without the word sent at the last edge
+  reg        slots_left;      // free_slots above zero
+  wire       space;
   wire [7:0] eligible;
   wire [7:0] preferred;
   wire [7:0] candidates;
@@ -81,18 +82,29 @@ module dsr_merge (
 
   // EGRESS SPACE
 
+  reg  [2:0] slots_next;
+
+  // A word that leaves returns its slot one cycle late, through evt_out, so out_ready reaches only a flop. The
+  // space seen in a cycle counts that slot already.
   assign sent = out_valid & out_ready;
+  assign space = evt_out | slots_left;
+
+  always @(*) begin
+    if (evt_out & ~issue)
+      slots_next = free_slots + 3'd1;
+    else if (issue & ~evt_out)
+      slots_next = free_slots - 3'd1;
+    else
+      slots_next = free_slots;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       free_slots <= EGRESS_SLOTS;
-      space <= 1'b1;
+      slots_left <= 1'b1;
     end else begin
-      if (sent & ~issue)
-        free_slots <= free_slots + 3'd1;
-      else if (issue & ~sent)
-        free_slots <= free_slots - 3'd1;
-      space <= sent | (free_slots > 3'd1) | ((free_slots == 3'd1) & ~issue);
+      free_slots <= slots_next;
+      slots_left <= slots_next != 3'd0;
     end
   end
 

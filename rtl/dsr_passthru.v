@@ -77,14 +77,14 @@ module dsr_passthru (
 
   // WORD COUNTER
 
-  reg  [31:0]            word_count;
+  reg  [15:0]            count_low;
+  reg  [15:0]            count_high;
+  reg                    low_full;      // the next word carries into the upper half
+  wire [31:0]            word_count;
   reg  [31:0]            word_gray;     // crosses to reg_clk
   reg                    in_reset;      // crosses to reg_clk
   reg  [CLEAR_DELAY-1:0] reset_age;
   wire                   clear;
-  wire [31:0]            count_next;
-
-  assign count_next = word_count + 32'd1;
 
   // The counter is not cleared by the reset itself. It holds while the reg_clk side freezes its copy, and is
   // cleared later, so the Gray code seen on reg_clk never changes by more than one bit at a time.
@@ -95,14 +95,28 @@ module dsr_passthru (
     reset_age <= {reset_age[CLEAR_DELAY-2:0], in_reset};
   end
 
+  // The carry into the upper half is decided one word ahead, so no increment is longer than 16 bits.
   always @(posedge pt_clk) begin
     if (clear) begin
-      word_count <= 32'd0;
-      word_gray <= 32'd0;
+      count_low <= 16'd0;
+      count_high <= 16'd0;
+      low_full <= 1'b0;
     end else if (pt_out_valid) begin
-      word_count <= count_next;
-      word_gray <= count_next ^ {1'b0, count_next[31:1]};
+      count_low <= count_low + 16'd1;
+      low_full <= count_low == 16'hfffe;
+      if (low_full)
+        count_high <= count_high + 16'd1;
     end
+  end
+
+  assign word_count = {count_high, count_low};
+
+  // Gray code, one cycle behind
+  always @(posedge pt_clk) begin
+    if (clear)
+      word_gray <= 32'd0;
+    else
+      word_gray <= word_count ^ {1'b0, word_count[31:1]};
   end
 
   // REGISTER SIDE

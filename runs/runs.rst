@@ -96,3 +96,14 @@ has reached global routing yet, so overflow and DRC counts are not available.
      - 42,646
      - 760.3 x 380.2 um
      - :doc:`top_placement`
+   * - t2
+     - top
+     - placement
+     - +35.4
+     - 0
+     - +7.3
+     - n/a
+     - n/a
+     - 42,151
+     - 760.3 x 380.2 um
+     - :doc:`top_placement`

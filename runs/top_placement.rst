@@ -37,6 +37,41 @@ Worst paths::
 - ``out_ready`` arrives 500 ps into the cycle and feeds the free-slot arithmetic of the egress buffer directly.
 - The event counters add a 32-bit sum in one cycle.
 
+Fix (run t2)
+------------
+
+- The pass-through counter is two 16-bit halves, with the carry into the upper half decided a word ahead. The Gray
+  register takes the code of the registered count one ``pt_clk`` cycle later, so it still changes by at most one bit
+  per edge and always holds a count that the counter held. The clear still comes 12 cycles into the reset, while the
+  register side is frozen.
+- The egress buffer gets a freed slot back one cycle late, from the registered ``out_valid`` and ``out_ready``, so
+  ``out_ready`` reaches one flip-flop only. The grant decisions are the same in every cycle, since the arbiter already
+  reserved a slot for that cycle.
+- Each event counter is a 16-bit low half, a 16-bit high half and a flag kept a step ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - t1 (ps)
+     - t2 (ps)
+   * - ``word_count`` to the Gray synchronizer input
+     - -98.8
+     - +227
+   * - ``out_ready`` to ``u_merge.free_slots``
+     - -68.5
+     - +143.8 (``out_ready`` to ``evt_out``)
+   * - event counter add
+     - -10.3
+     - +91.3
+   * - worst of the run
+     - -98.8
+     - +35.4 (``pt_out_valid`` to its port)
+
+Old and new RTL were compared in random simulation (600,000 cycles for the counters, 140,000 pass-through words with
+six resets) and all twelve bench runs pass. ``PT_WORDS`` now trails the bus by one more ``pt_clk`` cycle, which the
+interface leaves open.
+
 Global placement needed 83% of routability inflation before it stopped at the iteration with the least congestion,
 so the spine is crowded. Global routing has not been run, and its congestion is the next thing to judge.
 

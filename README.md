@@ -6,9 +6,9 @@ cut, out-of-window data goes to a host path, and in-order runs leave towards the
 900 MHz as eight copies of one hardened slice partition (`dsr_slice`, two connections each, ten SRAM macros) and a
 top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through bus.
 
-![Placed top, eight slices about the spine (run t1)](doc/images/top_placed.png)
+![Placed top, eight slices about the spine (run t2)](doc/images/top_placed.png)
 
-The picture shows cell density (blue) and the slices (grey) of the placed top, drawn by `scripts/layout_boxes.tcl`
+The picture shows cell density (blue) and the slices (grey) of the placed top (run t2), drawn by `scripts/layout_boxes.tcl`
 and `scripts/layout_picture.py`. The placed slice is in `doc/images/slice_placed.png`.
 
 ## Status
@@ -22,12 +22,12 @@ levels, at full size. Clock trees, routing, GDS and the whole sign-off run have 
 | Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload` |
 | Slice cells | about 26,000 | 63,384 synthesized, 65,257 placed | s6 |
-| Top cells | about 18,000 | 28,967 synthesized, 42,646 placed | t1 |
+| Top cells | about 18,000 | 28,917 synthesized, 42,151 placed | t2 |
 | Slice setup at SS, placed | WNS no worse than -55 ps | -252.4 ps | s6 |
-| Top setup at SS, placed | WNS no worse than -55 ps | -98.8 ps | t1 |
+| Top setup at SS, placed | WNS no worse than -55 ps | +35.4 ps (against the slice model of run s3) | t2 |
 | Slice utilization | 46% | 46% | s6 |
-| Top aspect | 2:1 | 760.3 x 380.2 um | t1 |
-| SLVT share | at most 25% | 0% (no repair yet) | s6, t1 |
+| Top aspect | 2:1 | 760.3 x 380.2 um | t2 |
+| SLVT share | at most 25% | 0% (no repair yet) | s6, t2 |
 | Clock, hold, IR drop, DRC, LVS | sign-off | not run | |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures are from the commits that added them to that table.
@@ -36,7 +36,8 @@ Open:
 
 - Slice timing is 200 ps short of the placement goal. The remaining paths and their RTL changes are listed in
   [runs/slice_placement_timing.rst](runs/slice_placement_timing.rst).
-- Top timing misses by 99 ps on the pass-through counter, the egress free-slot arithmetic and the event counters.
+- Top timing meets the placement goal (+35 ps), but against a slice model from an earlier slice RTL, and the
+  top's global placement needed 83% routability inflation, so the spine is crowded.
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
   `OOO_RANGES` is 2, the nearest setting. The placed slice runs so far used 4.
 - Scan chains are not stitched, and the shift mode is not timed by the flow.

@@ -215,15 +215,16 @@ Cell counts
      - Placed
    * - Slice
      - 26,000
-     - 61,239 (15,309 flip-flops)
-     - 64,881 (run s5)
+     - 63,384 (15,601 flip-flops)
+     - 65,257 (run s6)
    * - Top
      - 18,000
-     - 28,967 (10,762 flip-flops)
-     - 42,646 (run t1)
+     - 28,917 (10,771 flip-flops)
+     - 42,151 (run t2)
 
 The slice's count is dominated by flip-flops and 512-bit multiplexing (the FIFO head, the rotator, the release queue),
-not by the range logic. ``OOO_RANGES`` moves it by about 2,800 cells per two ranges.
+not by the range logic. ``OOO_RANGES`` moves it by about 2,800 cells per two ranges. The placed runs s2 to s6 were
+made with ``OOO_RANGES`` at 4, before it was set to 2.
 
 Floorplan
 ---------

@@ -157,6 +157,7 @@ module dsr_dss (
   reg  [63:0] b_own;
   reg         b_known;
   reg  [95:0] b_table;
+  reg  [32:0] b_ssn_end;          // SSN plus count
   reg [511:0] b_data;
   wire [5:0]  b_entry = {b_meta[0], b_meta[8:4]};
   wire        b_map_valid = b_meta[16] && !b_cmd;
@@ -231,6 +232,7 @@ module dsr_dss (
     b_hit1 <= a_hit1;
     b_hit2 <= a_hit2;
     b_table <= table_rdata[95:0];
+    b_ssn_end <= {1'b0, a_meta[63:32]} + {26'd0, a_meta[15:9]};
     b_data <= a_data;
   end
 
@@ -293,7 +295,7 @@ module dsr_dss (
   wire [31:0] key_hi = mapping[63:32];
   wire        wrap = (ssn < mapping[95:64]);
   wire [32:0] start_lo = {1'b0, mapping[31:0]} + {1'b0, ssn};
-  wire [33:0] end_lo = {2'b0, mapping[31:0]} + {2'b0, ssn} + {27'd0, count};
+  wire [33:0] end_lo = {2'b0, mapping[31:0]} + {1'b0, b_ssn_end};
   wire [1:0]  start_carry = {1'b0, start_lo[32]} + {1'b0, wrap};
   wire [1:0]  end_carry = end_lo[33:32] + {1'b0, wrap};
   wire [31:0] key_hi_plus1 = key_hi + 32'd1;

@@ -100,11 +100,15 @@ module dsr_rotate (
 
   // WRITE MASKS
   // Bytes below the word's start position belong to the next ring word. In the straddle bank they are carried to
-  // the next cycle, where they merge with a following word at the same address or are written alone.
+  // the next cycle, where they merge with a following word at the same address or are written alone. The masks are
+  // built for the whole word and for the trimmed word side by side, so the trim and store decisions come last.
   wire [2:0]  straddle = d_pos[5:3];
   wire [5:0]  next_block = d_block + 6'd1;
-  wire [63:0] run = byte_run(trimmed ? trim_pos : d_pos, d_endpos);
   wire [63:0] first_block = from_pos(d_pos);
+  wire [63:0] word_run = byte_run(d_pos, d_endpos) & first_block;
+  wire [63:0] trim_run = byte_run(trim_pos, d_endpos) & first_block;
+  wire [63:0] word_spill = byte_run(d_pos, d_endpos) & ~first_block;
+  wire [63:0] trim_spill = byte_run(trim_pos, d_endpos) & ~first_block;
   reg  [2:0]  carry_bank;
   reg  [7:0]  carry_mask;
   reg  [63:0] carry_data;
@@ -118,12 +122,15 @@ module dsr_rotate (
     for (b = 0; b < 8; b = b + 1) begin : g_bank
       localparam [2:0] BANK = b;
       wire       carry_here = carry_valid && (carry_bank == BANK);
-      wire [7:0] word_bytes = (BANK == straddle) ? (run[8*b +: 8] & first_block[8*b +: 8]) : run[8*b +: 8];
+      wire [7:0] word_whole = word_run[8*b +: 8] | ((BANK == straddle) ? 8'd0 : word_spill[8*b +: 8]);
+      wire [7:0] word_trim = trim_run[8*b +: 8] | ((BANK == straddle) ? 8'd0 : trim_spill[8*b +: 8]);
+      wire [7:0] word_bytes = trimmed ? word_trim : word_whole;
+      wire       word_any = trimmed ? |word_trim : |word_whole;
       wire [7:0] write_bytes = (store ? word_bytes : 8'd0) | (carry_here ? carry_mask : 8'd0);
       wire [5:0] block = (BANK >= straddle) ? d_block : next_block;
 
       assign next_wmask[8*b +: 8] = write_bytes;
-      assign next_wen[b] = |write_bytes;
+      assign next_wen[b] = (store && word_any) || (carry_here && (carry_mask != 8'd0));
       assign next_waddr[7*b +: 7] = carry_here ? carry_addr : {d_conn, block};
 
       genvar n;
@@ -135,10 +142,10 @@ module dsr_rotate (
 
   // CARRY
   wire [63:0] straddle_data = rotate1[64*straddle +: 64];
-  wire [7:0]  straddle_run = run[8*straddle +: 8];
-  wire [7:0]  straddle_low = ~first_block[8*straddle +: 8];
-  wire [7:0]  carry_bytes = straddle_run & straddle_low;
-  wire        carry_next = store && (carry_bytes != 8'd0);
+  wire [7:0]  word_carry = word_spill[8*straddle +: 8];
+  wire [7:0]  trim_carry = trim_spill[8*straddle +: 8];
+  wire [7:0]  carry_bytes = trimmed ? trim_carry : word_carry;
+  wire        carry_next = store && (trimmed ? (trim_carry != 8'd0) : (word_carry != 8'd0));
   wire        carry_clk;
 
   always @(posedge clk) begin

@@ -57,57 +57,81 @@ module dsr_trim #(
   localparam signed [15:0] OFFSET_MIN = -16'sd16384;
   localparam signed [15:0] OFFSET_FAR = 16'sd12288;
 
-  // Offsets saturate at 16 KB, so a saturated end stays out of window after two advances of up to 4 KB each. The
-  // difference is taken in two halves with no borrow between them: the low half is exact to within one lap of
-  // 2^16, and the high half tells which lap, so neither carry chain spans more than 48 bits.
-  function [15:0] saturate;
+  // Offsets saturate at 16 KB, so a saturated end stays out of window after two advances of up to 4 KB each. An
+  // offset inside the saturation range puts X[63:16] within one of E[63:16], so the upper half is matched against
+  // registered copies of E[63:16] and its neighbours, and only its sign is subtracted, to pick the saturation side.
+  // The compares of the classification are taken on the low difference, so they need not wait for the saturation.
+  function [17:0] saturate;           // {offset > 0, offset >= OFFSET_FAR, offset}
     input [16:0] low;                 // {borrow, X[15:0] - E[15:0]}
-    input [47:0] high;                // X[63:16] - E[63:16]
-    reg          high_zero;
-    reg          high_one;
-    reg          high_minus;
+    input        upper_same;          // X[63:16] equals E[63:16]
+    input        upper_one;           // X[63:16] equals E[63:16] + 1
+    input        upper_minus;         // X[63:16] equals E[63:16] - 1
+    input        upper_below;         // X[63:16] - E[63:16] is negative in 48 bits
     reg          lap_up;              // low half wrapped up: true low difference at or above 2^15
     reg          lap_down;            // low half wrapped down: true low difference below -2^15
     reg          same_lap;
     reg          far_up;
+    reg          above;
+    reg          beyond;
     begin
-      high_zero = (high == 48'd0);
-      high_one = (high == 48'd1);
-      high_minus = (high == {48{1'b1}});
       lap_up = !low[16] && low[15];
       lap_down = low[16] && !low[15];
-      same_lap = (high_zero && !lap_up && !lap_down) || (high_one && lap_down) || (high_minus && lap_up);
-      far_up = (!high[47] && !high_zero && !(high_one && lap_down)) || (high_zero && lap_up);
+      same_lap = (upper_same && !lap_up && !lap_down) || (upper_one && lap_down) || (upper_minus && lap_up);
+      far_up = upper_same ? lap_up : (upper_one || (!upper_minus && !upper_below));
+      above = same_lap ? (!low[15] && (low[14:0] != 15'd0)) : far_up;
+      beyond = same_lap ? (!low[15] && (low[14:0] >= OFFSET_FAR[14:0])) : far_up;
       if (same_lap && (low[15] == low[14])) begin
-        saturate = low[15:0];
+        saturate = {above, beyond, low[15:0]};
       end else if (same_lap ? !low[15] : far_up) begin
-        saturate = OFFSET_MAX;
+        saturate = {above, beyond, OFFSET_MAX};
       end else begin
-        saturate = OFFSET_MIN;
+        saturate = {above, beyond, OFFSET_MIN};
       end
     end
   endfunction
 
   wire        open0;
   wire        open1;
+  wire [47:0] upper_up0;
+  wire [47:0] upper_up1;
+  wire [47:0] upper_down0;
+  wire [47:0] upper_down1;
   wire [5:0]  expect_pos0;
   wire [5:0]  expect_pos1;
 
   // CLASSIFICATION
   // Both connections are classified in parallel, so the connection select comes after the subtractions.
-  wire [15:0]        start_offset0 = saturate({1'b0, c_start[15:0]} - {1'b0, expect0[15:0]}, c_start[63:16] - expect0[63:16]);
-  wire [15:0]        start_offset1 = saturate({1'b0, c_start[15:0]} - {1'b0, expect1[15:0]}, c_start[63:16] - expect1[63:16]);
-  wire [15:0]        end_offset0 = saturate({1'b0, c_end[15:0]} - {1'b0, expect0[15:0]}, c_end[63:16] - expect0[63:16]);
-  wire [15:0]        end_offset1 = saturate({1'b0, c_end[15:0]} - {1'b0, expect1[15:0]}, c_end[63:16] - expect1[63:16]);
-  wire signed [15:0] class_start = c_cmd ? OFFSET_MIN : (c_conn ? start_offset1 : start_offset0);
-  wire signed [15:0] class_end = c_conn ? end_offset1 : end_offset0;
+  wire [47:0]        start_upper = c_start[63:16];
+  wire [47:0]        end_upper = c_end[63:16];
+  wire [47:0]        start_rise0 = start_upper - expect0[63:16];
+  wire [47:0]        start_rise1 = start_upper - expect1[63:16];
+  wire [47:0]        end_rise0 = end_upper - expect0[63:16];
+  wire [47:0]        end_rise1 = end_upper - expect1[63:16];
+  wire [16:0]        start_low0 = {1'b0, c_start[15:0]} - {1'b0, expect0[15:0]};
+  wire [16:0]        start_low1 = {1'b0, c_start[15:0]} - {1'b0, expect1[15:0]};
+  wire [16:0]        end_low0 = {1'b0, c_end[15:0]} - {1'b0, expect0[15:0]};
+  wire [16:0]        end_low1 = {1'b0, c_end[15:0]} - {1'b0, expect1[15:0]};
+  wire [17:0]        start_class0 = saturate(start_low0, start_upper == expect0[63:16], start_upper == upper_up0,
+                                             start_upper == upper_down0, start_rise0[47]);
+  wire [17:0]        start_class1 = saturate(start_low1, start_upper == expect1[63:16], start_upper == upper_up1,
+                                             start_upper == upper_down1, start_rise1[47]);
+  wire [17:0]        end_class0 = saturate(end_low0, end_upper == expect0[63:16], end_upper == upper_up0,
+                                           end_upper == upper_down0, end_rise0[47]);
+  wire [17:0]        end_class1 = saturate(end_low1, end_upper == expect1[63:16], end_upper == upper_up1,
+                                           end_upper == upper_down1, end_rise1[47]);
+  wire [14:0]        over0 = c_end[14:0] - window0;
+  wire [14:0]        over1 = c_end[14:0] - window1;
+  wire               beyond0 = !over0[14] && (over0 != 15'd0);
+  wire               beyond1 = !over1[14] && (over1 != 15'd0);
+  wire [17:0]        start_class = c_conn ? start_class1 : start_class0;
+  wire [17:0]        end_class = c_conn ? end_class1 : end_class0;
+  wire signed [15:0] class_start = c_cmd ? OFFSET_MIN : start_class[15:0];
+  wire signed [15:0] class_end = end_class[15:0];
   wire               class_open = c_conn ? open1 : open0;
-  wire [14:0]        class_window = c_conn ? window1 : window0;
-  wire [14:0]        class_over = c_end[14:0] - class_window;
-  wire               class_beyond = !class_over[14] && (class_over != 15'd0);
-  wire               end_positive = (class_end > 16'sd0);
-  wire               end_far = (class_end >= OFFSET_FAR);
-  wire               start_positive = (class_start > 16'sd0);
+  wire               class_beyond = c_conn ? beyond1 : beyond0;
+  wire               end_positive = end_class[17];
+  wire               end_far = end_class[16];
+  wire               start_positive = !c_cmd && start_class[17];
   wire               host_tight = (host_level >= HOST_DEPTH - 1);
   wire               class_data = class_open && c_mapped;
 
@@ -174,6 +198,28 @@ module dsr_trim #(
     end
   end
 
+  // OPEN NEIGHBOURS
+  // An OPEN commits two cycles after it loads at the earliest, so the neighbours of its DSN are built a cycle ahead,
+  // in halves like those of E.
+  reg  [23:0] dsn_low_up;
+  reg         dsn_low_full;
+  reg  [23:0] dsn_high_up;
+  reg  [23:0] dsn_low_down;
+  reg         dsn_low_empty;
+  reg  [23:0] dsn_high_down;
+
+  always @(posedge clk) begin
+    dsn_low_up <= d_dsn[39:16] + 24'd1;
+    dsn_low_full <= &d_dsn[39:16];
+    dsn_high_up <= d_dsn[63:40] + 24'd1;
+    dsn_low_down <= d_dsn[39:16] - 24'd1;
+    dsn_low_empty <= ~|d_dsn[39:16];
+    dsn_high_down <= d_dsn[63:40] - 24'd1;
+  end
+
+  wire [47:0] dsn_upper_up = {dsn_low_full ? dsn_high_up : d_dsn[63:40], dsn_low_up};
+  wire [47:0] dsn_upper_down = {dsn_low_empty ? dsn_high_down : d_dsn[63:40], dsn_low_down};
+
   // CONNECTIONS
   wire        dup0;
   wire        dup1;
@@ -189,55 +235,63 @@ module dsr_trim #(
   wire signed [15:0] gap1;
 
   dsr_trim_conn #(
-    .RANGES (OOO_RANGES)
+    .RANGES          (OOO_RANGES)
   ) u_conn0 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .apply         (commit && !d_conn),
-    .word_cmd      (d_cmd),
-    .word_code     (d_code),
-    .word_data     (d_data),
-    .word_start    (d_start),
-    .word_end      (d_end),
-    .word_dsn      (d_dsn),
-    .open          (open0),
-    .expect_prev   (expect0),
-    .advance       (advance0),
-    .expect_pos    (expect_pos0),
-    .dup           (dup0),
-    .out_of_window (out_of_window0),
-    .in_order      (in_order0),
-    .trimmed       (trimmed0),
-    .full          (full0),
-    .start_rebased (start_rebased0),
-    .end_rebased   (end_rebased0),
-    .gap           (gap0)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .apply           (commit && !d_conn),
+    .word_cmd        (d_cmd),
+    .word_code       (d_code),
+    .word_data       (d_data),
+    .word_start      (d_start),
+    .word_end        (d_end),
+    .word_dsn        (d_dsn),
+    .word_upper_up   (dsn_upper_up),
+    .word_upper_down (dsn_upper_down),
+    .open            (open0),
+    .expect_prev     (expect0),
+    .upper_up        (upper_up0),
+    .upper_down      (upper_down0),
+    .advance         (advance0),
+    .expect_pos      (expect_pos0),
+    .dup             (dup0),
+    .out_of_window   (out_of_window0),
+    .in_order        (in_order0),
+    .trimmed         (trimmed0),
+    .full            (full0),
+    .start_rebased   (start_rebased0),
+    .end_rebased     (end_rebased0),
+    .gap             (gap0)
   );
 
   dsr_trim_conn #(
-    .RANGES (OOO_RANGES)
+    .RANGES          (OOO_RANGES)
   ) u_conn1 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .apply         (commit && d_conn),
-    .word_cmd      (d_cmd),
-    .word_code     (d_code),
-    .word_data     (d_data),
-    .word_start    (d_start),
-    .word_end      (d_end),
-    .word_dsn      (d_dsn),
-    .open          (open1),
-    .expect_prev   (expect1),
-    .advance       (advance1),
-    .expect_pos    (expect_pos1),
-    .dup           (dup1),
-    .out_of_window (out_of_window1),
-    .in_order      (in_order1),
-    .trimmed       (trimmed1),
-    .full          (full1),
-    .start_rebased (start_rebased1),
-    .end_rebased   (end_rebased1),
-    .gap           (gap1)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .apply           (commit && d_conn),
+    .word_cmd        (d_cmd),
+    .word_code       (d_code),
+    .word_data       (d_data),
+    .word_start      (d_start),
+    .word_end        (d_end),
+    .word_dsn        (d_dsn),
+    .word_upper_up   (dsn_upper_up),
+    .word_upper_down (dsn_upper_down),
+    .open            (open1),
+    .expect_prev     (expect1),
+    .upper_up        (upper_up1),
+    .upper_down      (upper_down1),
+    .advance         (advance1),
+    .expect_pos      (expect_pos1),
+    .dup             (dup1),
+    .out_of_window   (out_of_window1),
+    .in_order        (in_order1),
+    .trimmed         (trimmed1),
+    .full            (full1),
+    .start_rebased   (start_rebased1),
+    .end_rebased     (end_rebased1),
+    .gap             (gap1)
   );
 
   // DECISIONS

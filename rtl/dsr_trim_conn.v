@@ -7,13 +7,17 @@ module dsr_trim_conn #(
   input  wire               apply,
   input  wire               word_cmd,
   input  wire [1:0]         word_code,
-  input  wire               word_data,      // data word on an open connection with a mapping
+  input  wire               word_data,       // data word on an open connection with a mapping
   input  wire signed [15:0] word_start,
   input  wire signed [15:0] word_end,
   input  wire [63:0]        word_dsn,
+  input  wire [47:0]        word_upper_up,   // word_dsn[63:16] + 1
+  input  wire [47:0]        word_upper_down, // word_dsn[63:16] - 1
   output reg                open,
-  output reg  [63:0]        expect_prev,    // E as it was one cycle ago
-  output wire [12:0]        advance,        // E minus expect_prev
+  output reg  [63:0]        expect_prev,     // E as it was one cycle ago
+  output wire [47:0]        upper_up,        // expect_prev[63:16] + 1
+  output wire [47:0]        upper_down,      // expect_prev[63:16] - 1
+  output wire [12:0]        advance,         // E minus expect_prev
   output wire [5:0]         expect_pos,
   output wire               dup,
   output wire               out_of_window,
@@ -71,6 +75,26 @@ module dsr_trim_conn #(
     upper_low_full <= &expect_prev[39:16];
     upper_high_next <= expect_prev[63:40] + 24'd1;
   end
+
+  // The neighbours of the upper part follow a carry one cycle late, which keeps the carry off their enables. For
+  // that cycle they come from copies of the upper part taken before the carry.
+  reg  [47:0] upper_before;
+  reg  [23:0] upper_low_two;
+  reg         upper_low_wrap;
+  reg  [47:0] upper_up_held;
+  reg  [47:0] upper_down_held;
+  reg         upper_carried;
+
+  always @(posedge clk) begin
+    upper_before <= expect_prev[63:16];
+    upper_low_two <= expect_prev[39:16] + 24'd2;
+    upper_low_wrap <= (expect_prev[39:16] >= 24'hfffffe);
+  end
+
+  wire [47:0] upper_plus_two = {upper_low_wrap ? upper_high_next : upper_before[47:24], upper_low_two};
+
+  assign upper_up = upper_carried ? upper_plus_two : upper_up_held;
+  assign upper_down = upper_carried ? upper_before : upper_down_held;
 
   assign expect_pos = expect_now[5:0];
 
@@ -188,6 +212,9 @@ module dsr_trim_conn #(
     if (!rst_n) begin
       open <= 1'b0;
       expect_prev <= 64'd0;
+      upper_up_held <= 48'd1;
+      upper_down_held <= {48{1'b1}};
+      upper_carried <= 1'b0;
       ahead <= {W{1'b0}};
       step <= {W{1'b0}};
       step_prev <= {W{1'b0}};
@@ -195,6 +222,9 @@ module dsr_trim_conn #(
     end else if (open_cmd) begin
       open <= 1'b1;
       expect_prev <= word_dsn;
+      upper_up_held <= word_upper_up;
+      upper_down_held <= word_upper_down;
+      upper_carried <= 1'b0;
       ahead <= {W{1'b0}};
       step <= {W{1'b0}};
       step_prev <= {W{1'b0}};
@@ -204,6 +234,11 @@ module dsr_trim_conn #(
         open <= 1'b0;
       end
       expect_prev <= expect_now;
+      upper_carried <= expect_low[16];
+      if (upper_carried) begin
+        upper_up_held <= upper_plus_two;
+        upper_down_held <= upper_before;
+      end
       step_prev <= step;
       if (take_in_order) begin
         ahead <= merged_end;

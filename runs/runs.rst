@@ -85,6 +85,17 @@ has reached global routing yet, so overflow and DRC counts are not available.
      - 65,257
      - 172.8 x 172.8 um, 46%
      - :doc:`slice_placement_timing`
+   * - s7
+     - slice
+     - placement
+     - -155.9
+     - -14.8
+     - -16.2
+     - n/a
+     - n/a
+     - 62,994
+     - 172.8 x 172.8 um, 45%
+     - :doc:`slice_placement_timing`
    * - t1
      - top
      - placement

@@ -74,18 +74,37 @@ RTL rounds (s4, s5)
      - -252.4
      - -57.3
      - ``c_end[17]`` to ``u_trim.d_slow``
+   * - s7
+     - RTL round 4, ``OOO_RANGES`` 2
+     - -155.9
+     - -14.8
+     - ``u_dss.a_meta[90]`` to ``u_dss.b_own[60]``
+
+- Round 4 (s7): the classification compares the word's upper DSN bits for equality with registered copies of
+  E[63:16], E[63:16]+1 and E[63:16]-1, keeping only the sign of the high difference for the saturation choice. A SAT
+  miter proved the new function equal to the old one for every 64-bit word and expected number. The copies are
+  updated a cycle after a carry out of E's low 16 bits, which never come on consecutive cycles. The rotator builds the
+  write masks for the whole and the trimmed word and selects last; Yosys proved it sequentially equivalent. The run
+  also has ``OOO_RANGES`` at 2. WNS -155.9 ps, TNS -14.8 ns.
+
+Worst path of s7::
+
+    Startpoint: u_dss.a_meta[90]$_DFF_P_
+    Endpoint: u_dss.b_own[60]$_DFF_P_
+                               -155.9   slack (VIOLATED)
 
 What remains
 ------------
 
-The paths still over the goal of -55 ps, worst first, with the RTL change each needs:
+The 30 worst endpoints of s7 are all in the DSS unit. The paths still over the goal of -55 ps, worst first, with the
+RTL change each needs:
 
-- Classification into ``d_slow``, ``d_start`` and ``d_end``: the 48-bit high compare must become equality compares
-  against registered copies of the expected number's upper bits, plus one and minus one.
-- DSS stage B into ``c_start`` and ``c_end``: the subflow hit compare and the low 32-bit add move into stage A.
-- DSS stage A (``b_own``): the 32-bit subtract and its select.
-- Release pointer block increment and descriptor entries.
-- Update stage decision into the ring write masks and the carried bank.
+- DSS stage A into ``b_own`` (-156 ps) and ``a_base`` (-120 ps): the extension's plus and minus one values of
+  E[63:32] must be registered ahead, off the path.
+- DSS stage B into ``c_end`` (-112 ps) and ``c_start`` (-107 ps): the mapping select followed by the add.
+- Classification into ``d_start``, ``d_slow`` and ``d_end`` (-60 to -80 ps): ABC maps the 17-bit low subtract as a
+  ripple chain.
+- ``expect0`` and ``expect1`` (-63 ps).
 
 ABC maps every path to the 1111 ps target and slows paths that meet it, and its delay model leaves out clock to
 output and wire load, so a path must show margin at synthesis to survive placement.

@@ -21,25 +21,25 @@ levels, at full size. Clock trees, routing, GDS and the whole sign-off run have 
 | Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload` |
-| Slice cells | about 26,000 | 63,384 synthesized, 65,257 placed | s6 |
+| Slice cells | about 26,000 | 62,862 synthesized, 62,994 placed | s7 |
 | Top cells | about 18,000 | 28,917 synthesized, 42,151 placed | t2 |
-| Slice setup at SS, placed | WNS no worse than -55 ps | -252.4 ps | s6 |
+| Slice setup at SS, placed | WNS no worse than -55 ps | -155.9 ps | s7 |
 | Top setup at SS, placed | WNS no worse than -55 ps | +35.4 ps (against the slice model of run s3) | t2 |
-| Slice utilization | 46% | 46% | s6 |
+| Slice utilization | 46% | 45% | s7 |
 | Top aspect | 2:1 | 760.3 x 380.2 um | t2 |
-| SLVT share | at most 25% | 0% (no repair yet) | s6, t2 |
+| SLVT share | at most 25% | 0% (no repair yet) | s7, t2 |
 | Clock, hold, IR drop, DRC, LVS | sign-off | not run | |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures are from the commits that added them to that table.
 
 Open:
 
-- Slice timing is 200 ps short of the placement goal. The remaining paths and their RTL changes are listed in
+- Slice timing is 101 ps short of the placement goal. The remaining paths and their RTL changes are listed in
   [runs/slice_placement_timing.rst](runs/slice_placement_timing.rst).
 - Top timing meets the placement goal (+35 ps), but against a slice model from an earlier slice RTL, and the
   top's global placement needed 83% routability inflation, so the spine is crowded.
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
-  `OOO_RANGES` is 2, the nearest setting. The placed slice runs so far used 4.
+  `OOO_RANGES` is 2, the nearest setting. Runs s2 to s6 used 4.
 - Scan chains are not stitched, and the shift mode is not timed by the flow.
 - Everything after placement: clock trees, routing, GDS, sign-off in both modes at every corner, the project's own
   scripts (flat timing, scan shift simulation, four-state reset simulation, IR and skew), coverage and RTL freeze.

@@ -221,6 +221,33 @@
     probe_ranges(0, "connection 0 around a word of connection 1");
   endtask
 
+  // The word ahead moves E from e to e + 64, which moves the nearest value of the first crafted word from below E
+  // to above the window.
+  task automatic flip_in_every_slice();
+    dsn_t b;
+    dsn_t e;
+    dsn_t base [CONNS];
+
+    for (int c = 0; c < CONNS; c++) begin
+      b = random_base();
+      b[15:0] = 16'h4000 + 16'($urandom_range(0, 255) * 64);
+      base[c] = b;
+      open_conn(c, b);
+      send_in_order(c, 64);
+    end
+    drain();
+    for (int c = 0; c < CONNS; c++) begin
+      e = base[c] + 64;
+      send_in_order(c, 64);
+      send(sender.crafted(c, 30, e + 64'h8000_0020, 32, e[31:0] + 32'h8000_0020, 32'h2222_0000, 32'h2222_0000));
+      send(sender.crafted(c, 29, e + 64'h8000_0030, 16, e[31:0] + 32'h8000_0030, 32'h3333_0000, 32'h3333_0000));
+    end
+    wait_ingress_idle();
+    for (int c = 0; c < CONNS; c++)
+      expect_state(c, base[c] + 128, 0, "DSN extension behind an in-order word, every slice");
+    drain(1000);
+  endtask
+
   task automatic test_reorder();
     dsn_t b;
     dsn_t e;
@@ -405,6 +432,9 @@
     wait_ingress_idle();
     expect_state(13, e + 64, 0, "DSN extension behind an in-order word");
     drain(1000);
+
+    // the same in both connections of every slice, with map_dsn in the same 64 KB block as the flip point
+    flip_in_every_slice();
     if (model.full_words < 3 || model.oow_words < 1 || model.dup_words < 5 || model.trim_words < 2 ||
         model.drop_words < 5)
       fail($sformatf("bench: reorder cases gave dup %0d trim %0d oow %0d full %0d drop %0d", model.dup_words,

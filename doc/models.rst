@@ -181,7 +181,9 @@ Counterexamples
 
 Each trace below is given in the model's units first and then as the testbench case it calls for, in bytes. Two
 words of one connection reach the trimmer on consecutive cycles when they queue in the input FIFO, for example behind
-a word that waits on ``R``.
+a word that waits on ``R``. All five cases are in the bench: the earlier plan's deadlock, the saturation and the held
+word in the ``window`` run, and the double advance and the bypass across connections in the ``reorder`` run. Each was
+seen to fail with its design choice reverted in a scratch copy of the RTL, and all pass on the RTL.
 
 Earlier plan deadlock
 ~~~~~~~~~~~~~~~~~~~~~

@@ -48,7 +48,6 @@ module dsr_dss (
   reg         a_cmd;
   reg [127:0] a_meta;
   reg [511:0] a_data;
-  reg  [32:0] a_base;             // map_dsn - map_ssn
   reg         b_valid;
   wire        a_clk;
   wire        a_hold;
@@ -72,43 +71,70 @@ module dsr_dss (
     a_cmd <= issue_cmd;
     a_meta <= issue_meta;
     a_data <= issue_data;
-    a_base <= {1'b0, issue_meta[95:64]} - {1'b0, issue_meta[127:96]};
   end
 
   // MAPPING FROM THE WORD ITSELF
   wire        a_conn = a_meta[0];
   wire [5:0]  a_entry = {a_meta[0], a_meta[8:4]};
   wire [31:0] map_dsn = a_meta[95:64];
-  wire [31:0] own_hi0;
-  wire [31:0] own_hi1;
+  wire [31:0] map_ssn = a_meta[127:96];
+  wire [31:0] map_base = map_dsn - map_ssn;
+  wire        base_borrow = (map_dsn < map_ssn);
 
-  // Both connections extend in parallel, so the connection select comes after the subtraction.
+  // EXTENSION CANDIDATES
+  // The upper halves are registered from E a cycle old. E moves forward by less than 2^14 a cycle, so a carry into
+  // E[63:32] shows as E[31] falling, and either E[31] set picks the candidates one higher. An OPEN sets E freely, but
+  // nothing issues behind it until it has committed, so stage A is empty for the cycle the copies lag.
+  reg  [31:0] upper0_up;
+  reg  [31:0] upper0;
+  reg  [31:0] upper0_down;
+  reg  [31:0] upper0_down2;
+  reg         top0;
+  reg  [31:0] upper1_up;
+  reg  [31:0] upper1;
+  reg  [31:0] upper1_down;
+  reg  [31:0] upper1_down2;
+  reg         top1;
+
+  always @(posedge clk) begin
+    upper0_up <= expect0[63:32] + 32'd1;
+    upper0 <= expect0[63:32];
+    upper0_down <= expect0[63:32] - 32'd1;
+    upper0_down2 <= expect0[63:32] - 32'd2;
+    top0 <= expect0[31];
+    upper1_up <= expect1[63:32] + 32'd1;
+    upper1 <= expect1[63:32];
+    upper1_down <= expect1[63:32] - 32'd1;
+    upper1_down2 <= expect1[63:32] - 32'd2;
+    top1 <= expect1[31];
+  end
+
+  // DSS EXTENSION
+  // The extended DSN is E plus the signed 32-bit distance, taking the lower value at a tie. Its upper half is
+  // E[63:32] + E[31] below the flip point E[31:0] + 2^31 and one less from it on. K takes one more off when map_dsn
+  // is below map_ssn.
   function [31:0] extend_hi;
-    input [31:0] expect_hi;
-    input [32:0] near_diff;           // map_dsn - E[31:0]
-    input        base_borrow;
-    reg          below;
-    reg          behind;
+    input [127:0] upper;              // {+1, 0, -1, -2} around E[63:32] a cycle old
+    input         rise;
+    input         past_flip;
+    input         borrow;
+    reg   [95:0]  around;
     begin
-      below = near_diff[32];
-      behind = near_diff[31];
-      // The extended DSN is E plus the signed 32-bit distance, so "behind" picks the lower value at a tie.
-      case ({behind, below, base_borrow})
-        3'b000: extend_hi = expect_hi;
-        3'b001: extend_hi = expect_hi - 32'd1;
-        3'b010: extend_hi = expect_hi + 32'd1;
-        3'b011: extend_hi = expect_hi;
-        3'b100: extend_hi = expect_hi - 32'd1;
-        3'b101: extend_hi = expect_hi - 32'd2;
-        3'b110: extend_hi = expect_hi;
-        default: extend_hi = expect_hi - 32'd1;
+      around = rise ? upper[127:32] : upper[95:0];
+      case ({past_flip, borrow})
+        2'b00: extend_hi = around[95:64];
+        2'b11: extend_hi = around[31:0];
+        default: extend_hi = around[63:32];
       endcase
     end
   endfunction
 
-  assign own_hi0 = extend_hi(expect0[63:32], {1'b0, map_dsn} - {1'b0, expect0[31:0]}, a_base[32]);
-  assign own_hi1 = extend_hi(expect1[63:32], {1'b0, map_dsn} - {1'b0, expect1[31:0]}, a_base[32]);
-
+  wire        past_flip0 = (map_dsn >= {~expect0[31], expect0[30:0]});
+  wire        past_flip1 = (map_dsn >= {~expect1[31], expect1[30:0]});
+  wire        rise0 = expect0[31] || top0;
+  wire        rise1 = expect1[31] || top1;
+  wire [31:0] own_hi0 = extend_hi({upper0_up, upper0, upper0_down, upper0_down2}, rise0, past_flip0, base_borrow);
+  wire [31:0] own_hi1 = extend_hi({upper1_up, upper1, upper1_down, upper1_down2}, rise1, past_flip1, base_borrow);
   wire [31:0] own_hi = a_conn ? own_hi1 : own_hi0;
 
   // HOLD NEAR THE FLIP POINT
@@ -204,9 +230,9 @@ module dsr_dss (
   wire        a_hit2 = history_shift ? (history1_valid && (history1_entry == a_entry)) : (history2_valid && (history2_entry == a_entry));
 
   // STAGE B
-  reg  b_hit1;
-  reg  b_hit2;
-  wire b_clk;
+  reg  [3:0] b_pick;              // own, history 1, history 2, table
+  wire       a_own = a_meta[16] && !a_cmd;
+  wire       b_clk;
 
   dsr_clock_gate u_b_gate (
     .clk         (clk),
@@ -227,10 +253,12 @@ module dsr_dss (
   always @(posedge b_clk) begin
     b_cmd <= a_cmd;
     b_meta <= a_meta;
-    b_own <= {own_hi, a_base[31:0]};
+    b_own <= {own_hi, map_base};
     b_known <= valid_bits[a_entry];
-    b_hit1 <= a_hit1;
-    b_hit2 <= a_hit2;
+    b_pick[0] <= a_own;
+    b_pick[1] <= !a_own && a_hit1;
+    b_pick[2] <= !a_own && !a_hit1 && a_hit2;
+    b_pick[3] <= !a_own && !a_hit1 && !a_hit2;
     b_table <= table_rdata[95:0];
     b_ssn_end <= {1'b0, a_meta[63:32]} + {26'd0, a_meta[15:9]};
     b_data <= a_data;
@@ -274,49 +302,67 @@ module dsr_dss (
     end
   end
 
-  // MAPPING SELECT
-  reg  [95:0] mapping;
-
-  always @* begin
-    if (b_map_valid) begin
-      mapping = {b_meta[127:96], b_own};
-    end else if (b_hit1) begin
-      mapping = history1_map;
-    end else if (b_hit2) begin
-      mapping = history2_map;
-    end else begin
-      mapping = b_table;
-    end
-  end
-
   // DATA SEQUENCE NUMBER
+  // Every mapping a word can use gets its own low sums, so the mapping select comes after the adds.
+  function [66:0] low_sums;       // {wrap, end, start}
+    input [31:0] key_lo;
+    input [31:0] key_ssn;
+    input [31:0] word_ssn;
+    input [31:0] word_ssn_end;
+    begin
+      low_sums[32:0] = {1'b0, key_lo} + {1'b0, word_ssn};
+      low_sums[65:33] = {1'b0, key_lo} + {1'b0, word_ssn_end};
+      low_sums[66] = (word_ssn < key_ssn);
+    end
+  endfunction
+
   wire [31:0] ssn = b_meta[63:32];
   wire [6:0]  count = b_meta[15:9];
-  wire [31:0] key_hi = mapping[63:32];
-  wire        wrap = (ssn < mapping[95:64]);
-  wire [32:0] start_lo = {1'b0, mapping[31:0]} + {1'b0, ssn};
-  wire [33:0] end_lo = {2'b0, mapping[31:0]} + {1'b0, b_ssn_end};
-  wire [1:0]  start_carry = {1'b0, start_lo[32]} + {1'b0, wrap};
-  wire [1:0]  end_carry = end_lo[33:32] + {1'b0, wrap};
+  wire [95:0] own_map = {b_meta[127:96], b_own};
+  wire [66:0] own_sums = low_sums(own_map[31:0], own_map[95:64], ssn, b_ssn_end[31:0]);
+  wire [66:0] history1_sums = low_sums(history1_map[31:0], history1_map[95:64], ssn, b_ssn_end[31:0]);
+  wire [66:0] history2_sums = low_sums(history2_map[31:0], history2_map[95:64], ssn, b_ssn_end[31:0]);
+  wire [66:0] table_sums = low_sums(b_table[31:0], b_table[95:64], ssn, b_ssn_end[31:0]);
+
+  // MAPPING SELECT
+  wire [66:0] sums = ({67{b_pick[0]}} & own_sums) | ({67{b_pick[1]}} & history1_sums) |
+                     ({67{b_pick[2]}} & history2_sums) | ({67{b_pick[3]}} & table_sums);
+  wire [31:0] key_hi = ({32{b_pick[0]}} & own_map[63:32]) | ({32{b_pick[1]}} & history1_map[63:32]) |
+                       ({32{b_pick[2]}} & history2_map[63:32]) | ({32{b_pick[3]}} & b_table[63:32]);
+
+  // UPPER HALVES
+  // The wrap and the count's carry into bit 32 pick a pair of upper halves early, and the low carry picks last.
+  wire [32:0] start_lo = sums[32:0];
+  wire [32:0] end_lo = sums[65:33];
+  wire        wrap = sums[66];
+  wire [1:0]  end_rise = {1'b0, wrap} + {1'b0, b_ssn_end[32]};
   wire [31:0] key_hi_plus1 = key_hi + 32'd1;
   wire [31:0] key_hi_plus2 = key_hi + 32'd2;
   wire [31:0] key_hi_plus3 = key_hi + 32'd3;
-  reg  [31:0] start_hi;
-  reg  [31:0] end_hi;
+  wire [31:0] start_hi_stay = wrap ? key_hi_plus1 : key_hi;
+  wire [31:0] start_hi_carry = wrap ? key_hi_plus2 : key_hi_plus1;
+  reg  [31:0] end_hi_stay;
+  reg  [31:0] end_hi_carry;
 
   always @* begin
-    case (start_carry)
-      2'd0: start_hi = key_hi;
-      2'd1: start_hi = key_hi_plus1;
-      default: start_hi = key_hi_plus2;
-    endcase
-    case (end_carry)
-      2'd0: end_hi = key_hi;
-      2'd1: end_hi = key_hi_plus1;
-      2'd2: end_hi = key_hi_plus2;
-      default: end_hi = key_hi_plus3;
+    case (end_rise)
+      2'd0: begin
+        end_hi_stay = key_hi;
+        end_hi_carry = key_hi_plus1;
+      end
+      2'd1: begin
+        end_hi_stay = key_hi_plus1;
+        end_hi_carry = key_hi_plus2;
+      end
+      default: begin
+        end_hi_stay = key_hi_plus2;
+        end_hi_carry = key_hi_plus3;
+      end
     endcase
   end
+
+  wire [31:0] start_hi = start_lo[32] ? start_hi_carry : start_hi_stay;
+  wire [31:0] end_hi = end_lo[32] ? end_hi_carry : end_hi_stay;
 
   // STAGE C
   wire c_clk;
@@ -344,7 +390,7 @@ module dsr_dss (
     c_count <= count;
     c_start <= b_cmd ? b_meta[95:32] : {start_hi, start_lo[31:0]};
     c_end <= b_cmd ? b_meta[95:32] : {end_hi, end_lo[31:0]};
-    c_mapped <= b_map_valid || b_hit1 || b_hit2 || b_known;
+    c_mapped <= !b_pick[3] || b_known;
     c_data <= b_data;
   end
 

@@ -215,8 +215,8 @@ Cell counts
      - Placed
    * - Slice
      - 26,000
-     - 62,862 (15,906 flip-flops)
-     - 62,994 (run s7)
+     - 65,047 (16,063 flip-flops)
+     - 64,533 (run s8)
    * - Top
      - 18,000
      - 28,917 (10,771 flip-flops)
@@ -224,7 +224,7 @@ Cell counts
 
 The slice's count is dominated by flip-flops and 512-bit multiplexing (the FIFO head, the rotator, the release queue),
 not by the range logic. ``OOO_RANGES`` moves it by about 2,800 cells per two ranges. The placed runs s2 to s6 were
-made with ``OOO_RANGES`` at 4, before it was set to 2, and s7 with 2.
+made with ``OOO_RANGES`` at 4, before it was set to 2, and s7 and s8 with 2.
 
 Floorplan
 ---------

@@ -96,6 +96,17 @@ has reached global routing yet, so overflow and DRC counts are not available.
      - 62,994
      - 172.8 x 172.8 um, 45%
      - :doc:`slice_placement_timing`
+   * - s8
+     - slice
+     - placement
+     - -103.5
+     - -5.5
+     - -16.3
+     - n/a
+     - n/a
+     - 64,533
+     - 175.0 x 175.0 um, 45%
+     - :doc:`slice_placement_timing`
    * - t1
      - top
      - placement

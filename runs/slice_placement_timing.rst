@@ -79,6 +79,11 @@ RTL rounds (s4, s5)
      - -155.9
      - -14.8
      - ``u_dss.a_meta[90]`` to ``u_dss.b_own[60]``
+   * - s8
+     - RTL round 5
+     - -103.5
+     - -5.5
+     - ``u_dss.b_ssn_end[0]`` to ``u_dss.c_end[52]``
 
 - Round 4 (s7): the classification compares the word's upper DSN bits for equality with registered copies of
   E[63:16], E[63:16]+1 and E[63:16]-1, keeping only the sign of the high difference for the saturation choice. A SAT
@@ -93,18 +98,40 @@ Worst path of s7::
     Endpoint: u_dss.b_own[60]$_DFF_P_
                                -155.9   slack (VIOLATED)
 
+- Round 5 (s8): the 32-to-64-bit extension in DSS stage A now compares ``map_dsn`` with the flip point (the
+  expected number with bit 31 inverted) and selects one of four candidates of E[63:32] registered a cycle after E. The
+  lag is corrected exactly, because a carry into E[63:32] always shows as E[31] falling. Stage B adds for each of the
+  four possible mappings (the word's own, two history entries, the table) and selects last. The new unit was compared
+  with the old one cycle by cycle over 3 million cycles of random traffic, with no mismatch. WNS -103.5 ps, TNS
+  -5.5 ns, for 2,185 more cells.
+
 What remains
 ------------
 
-The 30 worst endpoints of s7 are all in the DSS unit. The paths still over the goal of -55 ps, worst first, with the
-RTL change each needs:
+Worst slack of s8 by group:
 
-- DSS stage A into ``b_own`` (-156 ps) and ``a_base`` (-120 ps): the extension's plus and minus one values of
-  E[63:32] must be registered ahead, off the path.
-- DSS stage B into ``c_end`` (-112 ps) and ``c_start`` (-107 ps): the mapping select followed by the add.
-- Classification into ``d_start``, ``d_slow`` and ``d_end`` (-60 to -80 ps): ABC maps the 17-bit low subtract as a
-  ripple chain.
-- ``expect0`` and ``expect1`` (-63 ps).
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst slack (ps)
+   * - ``u_dss.c_end``
+     - -103.5
+   * - ``u_dss.c_start``
+     - -75.7
+   * - ``u_dss.b_own``
+     - -35.4
+   * - ``ring_wmask``
+     - -24.5
+   * - ``u_trim.d_start``
+     - -22.0
+   * - ``u_trim.d_slow``
+     - -5.1
+
+The end and start adds of DSS stage B are the cause: ABC maps the 32-bit add as a chain of about twelve OA211 gates
+(about 890 ps), followed by the carry select, the fan-out to 32 bits and the final multiplexer. The next change must
+take the add out of stage B, for example by moving the sums of the word's own mapping and of the history entries into
+stage A, so that stage B adds only for the table entry.
 
 ABC maps every path to the 1111 ps target and slows paths that meet it, and its delay model leaves out clock to
 output and wire load, so a path must show margin at synthesis to survive placement.

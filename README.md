@@ -9,7 +9,7 @@ top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through 
 ![Placed top, eight slices about the spine (run t2)](doc/images/top_placed.png)
 
 The picture shows cell density (blue) and the slices (grey) of the placed top (run t2), drawn by `scripts/layout_boxes.tcl`
-and `scripts/layout_picture.py`. The placed slice is in `doc/images/slice_placed.png`.
+and `scripts/layout_picture.py`. The placed slice (run s8) is in `doc/images/slice_placed.png`.
 
 ## Status
 
@@ -21,20 +21,20 @@ levels, at full size. Clock trees, routing, GDS and the whole sign-off run have 
 | Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload` |
-| Slice cells | about 26,000 | 62,862 synthesized, 62,994 placed | s7 |
+| Slice cells | about 26,000 | 65,047 synthesized, 64,533 placed | s8 |
 | Top cells | about 18,000 | 28,917 synthesized, 42,151 placed | t2 |
-| Slice setup at SS, placed | WNS no worse than -55 ps | -155.9 ps | s7 |
+| Slice setup at SS, placed | WNS no worse than -55 ps | -103.5 ps | s8 |
 | Top setup at SS, placed | WNS no worse than -55 ps | +35.4 ps (against the slice model of run s3) | t2 |
-| Slice utilization | 46% | 45% | s7 |
+| Slice utilization | 46% | 45% | s8 |
 | Top aspect | 2:1 | 760.3 x 380.2 um | t2 |
-| SLVT share | at most 25% | 0% (no repair yet) | s7, t2 |
+| SLVT share | at most 25% | 0% (no repair yet) | s8, t2 |
 | Clock, hold, IR drop, DRC, LVS | sign-off | not run | |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures are from the commits that added them to that table.
 
 Open:
 
-- Slice timing is 101 ps short of the placement goal. The remaining paths and their RTL changes are listed in
+- Slice timing is 49 ps short of the placement goal (-103.5 ps against -55 ps). The remaining paths and their RTL changes are listed in
   [runs/slice_placement_timing.rst](runs/slice_placement_timing.rst).
 - Top timing meets the placement goal (+35 ps), but against a slice model from an earlier slice RTL, and the
   top's global placement needed 83% routability inflation, so the spine is crowded.

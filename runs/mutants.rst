@@ -44,4 +44,13 @@ runs before this record, at the slice level (3.5 minutes) and at the top (9.5 mi
      - not visible: read data enters the release queue only with a fill flag that has a reset, and a read never
        changes the memory
 
-The two open survivors need long or rare sequences. They stay as listed misses until a case reaches them.
+   * - ``dsr_rotate``, spill of a word into the next ring word (top)
+     - a constant bit in the comparison ``n >= pos`` of ``word_spill``, slice 4
+     - open: not analysed yet; the top is too large for the check's proof, and the slice draw does not contain it
+   * - ``dsr_merge_node``, descriptor of input B (top)
+     - bit 29 of ``desc_b`` stuck at 0
+     - open: bit 29 is a reserved descriptor bit that the slices drive to 0, so it is probably not visible, but the
+       check's proof did not finish at the top
+
+The last two came from the top's mutant run after the bench change for coverage; the same run with the earlier
+bench missed them too. The open survivors need long or rare sequences, or a proof that finishes. They stay as listed misses until a case reaches them.

@@ -27,8 +27,8 @@ step() {
 make THREADS=6 slice-gpl top-synth > "$out/flow.log" 2>&1 &
 flow=$!
 
-step slice_function signoff run signoff/dsr_slice.toml --only lock,design,bench,mutants --out "$out/slice_function" -j 8
-step top_function signoff run signoff/dsr_top.toml --only lock,design,bench,mutants --out "$out/top_function" -j 8
+step slice_function signoff run signoff/dsr_slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice_function" -j 8
+step top_function signoff run signoff/dsr_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function" -j 8
 
 echo "== flow"
 if wait "$flow"; then

@@ -1081,6 +1081,8 @@ module dsr_tb;
   // START
   // ---------------------------------------------------------------------------------------------------------------
 
+  int start_pending;
+
   // Inputs toggle at random with every reset released, then all three resets are applied at their minimum length,
   // so each run also starts from an arbitrary state.
   task automatic random_start();
@@ -1100,10 +1102,23 @@ module dsr_tb;
       s_axil_bready  = 1'($urandom);
       s_axil_rready  = 1'($urandom);
     end
+
+    // The branches count down start_pending in place of a join. With --coverage-line, Verilator 5.046 splits this
+    // long process between the declaration of a join's counter and its first use, and the C++ does not compile.
+    start_pending = 5;
     fork
-      pulse_core_reset(16);
-      pulse_reg_reset(8);
-      pt_reset_pulse(0.1 + 0.05 * (seed % 13), 16);
+      begin
+        pulse_core_reset(16);
+        start_pending--;
+      end
+      begin
+        pulse_reg_reset(8);
+        start_pending--;
+      end
+      begin
+        pt_reset_pulse(0.1 + 0.05 * (seed % 13), 16);
+        start_pending--;
+      end
       begin
         @(negedge reg_rst_n);
         @(posedge reg_clk);
@@ -1113,13 +1128,16 @@ module dsr_tb;
         s_axil_arvalid = 0;
         s_axil_bready  = 0;
         s_axil_rready  = 0;
+        start_pending--;
       end
       begin
         @(negedge rst_n);
         @(posedge clk);
         ingress_junk = 0;
+        start_pending--;
       end
-    join
+    join_none
+    wait (start_pending == 0);
     ready_mode = 0;
     pt_percent = 20;
     wait_in_ready();

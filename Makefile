@@ -22,7 +22,7 @@ TIME := /usr/bin/time -f '%e s, %M KB'
 .PHONY: all slice slice-synth slice-scan slice-floorplan slice-gpl slice-place slice-views \
         top top-synth top-scan top-floorplan top-gpl top-place floorplan-check clean-slice clean-top FORCE
 
-all: top-place
+all: top-final
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns on
@@ -53,12 +53,17 @@ define yosys
 endef
 
 # SLICE
-slice: slice-place
+slice: slice-final slice-views
 slice-synth: $(SLICE)/1_synth.v
 slice-scan: $(SLICE)/2_scan.odb
 slice-floorplan: $(SLICE)/6_pdn.odb
 slice-gpl: $(SLICE)/7_gpl.odb
 slice-place: $(SLICE)/8_place.odb
+slice-cts: $(SLICE)/9_cts.odb
+slice-repair: $(SLICE)/11_repair.odb
+slice-grt: $(SLICE)/12_grt.odb
+slice-route: $(SLICE)/13_route.odb
+slice-final: $(SLICE)/final.gds
 slice-views: $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_tt.lib $(SLICE)/dsr_slice_ff.lib
 
 $(SLICE)/stamps/synth.sha1: FORCE
@@ -77,6 +82,20 @@ $(SLICE)/stamps/gpl.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/global_place.tcl $(SLICE_SDC))
 $(SLICE)/stamps/place.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/place.tcl $(SLICE_SDC))
+$(SLICE)/stamps/cts.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/cts.tcl $(SLICE_SDC))
+$(SLICE)/stamps/stitch.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/scan_stitch.tcl $(SLICE_SDC))
+$(SLICE)/stamps/repair.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/repair.tcl $(SLICE_SDC))
+$(SLICE)/stamps/grt.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/global_route.tcl $(SLICE_SDC))
+$(SLICE)/stamps/route.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/detail_route.tcl)
+$(SLICE)/stamps/final.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/final.tcl $(SLICE_SDC))
+$(SLICE)/stamps/gds.sha1: FORCE
+	$(call stamp,flow/gds.sh)
 $(SLICE)/stamps/views.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/abstract.tcl flow/timing_model.tcl $(SLICE_SDC))
 
@@ -97,9 +116,24 @@ $(SLICE)/7_gpl.odb: $(SLICE)/6_pdn.odb $(SLICE)/stamps/gpl.sha1
 $(SLICE)/8_place.odb: $(SLICE)/7_gpl.odb $(SLICE)/stamps/place.sha1
 	$(call openroad,$(SLICE),dsr_slice,flow/place.tcl,8_place)
 
-$(SLICE)/dsr_slice.lef: $(SLICE)/8_place.odb $(SLICE)/stamps/views.sha1
+$(SLICE)/9_cts.odb: $(SLICE)/8_place.odb $(SLICE)/stamps/cts.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/cts.tcl,9_cts)
+$(SLICE)/10_stitch.odb: $(SLICE)/9_cts.odb $(SLICE)/stamps/stitch.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/scan_stitch.tcl,10_stitch)
+$(SLICE)/11_repair.odb: $(SLICE)/10_stitch.odb $(SLICE)/stamps/repair.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/repair.tcl,11_repair)
+$(SLICE)/12_grt.odb: $(SLICE)/11_repair.odb $(SLICE)/stamps/grt.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/global_route.tcl,12_grt)
+$(SLICE)/13_route.odb: $(SLICE)/12_grt.odb $(SLICE)/stamps/route.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/detail_route.tcl,13_route)
+$(SLICE)/final.odb: $(SLICE)/13_route.odb $(SLICE)/stamps/final.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/final.tcl,final)
+$(SLICE)/final.gds: $(SLICE)/final.odb $(SLICE)/stamps/gds.sha1
+	flow/gds.sh $(SLICE) dsr_slice
+
+$(SLICE)/dsr_slice.lef: $(SLICE)/final.odb $(SLICE)/stamps/views.sha1
 	$(call openroad,$(SLICE),dsr_slice,flow/abstract.tcl,abstract)
-$(SLICE)/dsr_slice_%.lib: $(SLICE)/8_place.odb $(SLICE)/stamps/views.sha1
+$(SLICE)/dsr_slice_%.lib: $(SLICE)/final.odb $(SLICE)/stamps/views.sha1
 	$(call openroad,$(SLICE),dsr_slice,flow/timing_model.tcl,timing_model_$*,CORNER=$(shell echo $* | tr a-z A-Z))
 
 # TOP
@@ -107,12 +141,17 @@ $(SLICE)/dsr_slice_%.lib: $(SLICE)/8_place.odb $(SLICE)/stamps/views.sha1
 SLICE_VIEWS := $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_tt.lib $(SLICE)/dsr_slice_ff.lib
 TOP_ENV := SLICE_DIR=$(SLICE)
 
-top: top-place
+top: top-final
 top-synth: $(TOP)/1_synth.v
 top-scan: $(TOP)/2_scan.odb
 top-floorplan: $(TOP)/6_pdn.odb
 top-gpl: $(TOP)/7_gpl.odb
 top-place: $(TOP)/8_place.odb
+top-cts: $(TOP)/9_cts.odb
+top-repair: $(TOP)/11_repair.odb
+top-grt: $(TOP)/12_grt.odb
+top-route: $(TOP)/13_route.odb
+top-final: $(TOP)/final.gds
 
 $(TOP)/stamps/synth.sha1: FORCE
 	$(call stamp,$(TOP_RTL) flow/synth.tcl flow/platform.tcl flow/dsr_top.tcl)
@@ -130,6 +169,20 @@ $(TOP)/stamps/gpl.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/global_place.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/place.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/place.tcl $(TOP_SDC) $(SLICE_VIEWS))
+$(TOP)/stamps/cts.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/cts.tcl $(TOP_SDC) $(SLICE_VIEWS))
+$(TOP)/stamps/stitch.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/scan_stitch.tcl $(TOP_SDC))
+$(TOP)/stamps/repair.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/repair.tcl $(TOP_SDC) $(SLICE_VIEWS))
+$(TOP)/stamps/grt.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/global_route.tcl $(TOP_SDC) $(SLICE_VIEWS))
+$(TOP)/stamps/route.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/detail_route.tcl)
+$(TOP)/stamps/final.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/final.tcl $(TOP_SDC) $(SLICE_VIEWS))
+$(TOP)/stamps/gds.sha1: FORCE
+	$(call stamp,flow/gds.sh $(SLICE)/final.gds)
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.sha1
 	$(call yosys,$(TOP),dsr_top,RTL_FILES="$(TOP_RTL)" BLACKBOXES=dsr_slice $(TOP_ENV))
@@ -147,6 +200,20 @@ $(TOP)/7_gpl.odb: $(TOP)/6_pdn.odb $(TOP)/stamps/gpl.sha1
 	$(call openroad,$(TOP),dsr_top,flow/global_place.tcl,7_gpl,$(TOP_ENV))
 $(TOP)/8_place.odb: $(TOP)/7_gpl.odb $(TOP)/stamps/place.sha1
 	$(call openroad,$(TOP),dsr_top,flow/place.tcl,8_place,$(TOP_ENV))
+$(TOP)/9_cts.odb: $(TOP)/8_place.odb $(TOP)/stamps/cts.sha1
+	$(call openroad,$(TOP),dsr_top,flow/cts.tcl,9_cts,$(TOP_ENV))
+$(TOP)/10_stitch.odb: $(TOP)/9_cts.odb $(TOP)/stamps/stitch.sha1
+	$(call openroad,$(TOP),dsr_top,flow/scan_stitch.tcl,10_stitch,$(TOP_ENV))
+$(TOP)/11_repair.odb: $(TOP)/10_stitch.odb $(TOP)/stamps/repair.sha1
+	$(call openroad,$(TOP),dsr_top,flow/repair.tcl,11_repair,$(TOP_ENV))
+$(TOP)/12_grt.odb: $(TOP)/11_repair.odb $(TOP)/stamps/grt.sha1
+	$(call openroad,$(TOP),dsr_top,flow/global_route.tcl,12_grt,$(TOP_ENV))
+$(TOP)/13_route.odb: $(TOP)/12_grt.odb $(TOP)/stamps/route.sha1
+	$(call openroad,$(TOP),dsr_top,flow/detail_route.tcl,13_route,$(TOP_ENV))
+$(TOP)/final.odb: $(TOP)/13_route.odb $(TOP)/stamps/final.sha1
+	$(call openroad,$(TOP),dsr_top,flow/final.tcl,final,$(TOP_ENV))
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stamps/gds.sha1
+	flow/gds.sh $(TOP) dsr_top $(SLICE)/dsr_slice.lef $(SLICE)/final.gds
 
 # CHECKS
 # CI places the slice through global placement and holds it to the floorplan and scan

@@ -9,8 +9,15 @@ if {![info exists ::timing_view]} {
 }
 
 # MODE
-# Functional mode: scan shift is off.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode: scan shift is off. The flow leaves scan_en free instead, so that
+# repair after the tree also sees the shift paths, whose hold is the tightest.
+if {[info exists ::scan_en_free]} {
+  set_input_delay -clock clk 0 [get_ports scan_en]
+  # Sign-off holds scan_en constant in both modes, so the flow does not time it either.
+  set_false_path -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source constraints/dsr_electrical.sdc
 

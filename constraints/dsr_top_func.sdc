@@ -26,10 +26,20 @@ if {![info exists ::timing_view]} {
 
 # MODE
 # Functional mode: scan shift is off and the reset synchronizers are in use.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that repair after the tree also sees the shift paths,
+# whose hold is the tightest.
+if {[info exists ::scan_en_free]} {
+  set_input_delay -clock clk 0 [get_ports scan_en]
+  # Sign-off holds scan_en constant in both modes, so the flow does not time it either.
+  set_false_path -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/dsr_electrical.sdc
 
-set scan_budgets {clk 500 reg_clk 1000 pt_clk 400}
+# The scan ports are static in functional mode, so their budgets only keep those paths
+# bounded. They are small because a chain's input crosses the die to its slice.
+set scan_budgets {clk 100 reg_clk 100 pt_clk 100}
 source constraints/dsr_top_ports.sdc

@@ -1,4 +1,4 @@
 source flow/common.tcl
-read_db $out_dir/8_place.odb
+read_db $out_dir/final.odb
 
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef

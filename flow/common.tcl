@@ -9,6 +9,8 @@ set_thread_count $::env(THREADS)
 set block_lefs {}
 set block_libs {}
 set unconstrained_allowed {}
+set hardened_blocks {}
+set sdc_warnings_allowed {}
 source flow/$design.tcl
 
 proc read_physical {} {
@@ -54,10 +56,18 @@ proc save_stage {stage} {
   write_db $::out_dir/$stage.odb
 }
 
-# A constraint that matches nothing is only a warning in OpenSTA, so fail on any.
+# A constraint that matches nothing is only a warning in OpenSTA, so fail on any but
+# those that the level's settings name with their reason.
 proc read_constraints {sdc} {
   tee -variable messages "read_sdc $sdc"
-  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  set warnings {}
+  foreach warning [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages] {
+    set allowed 0
+    foreach pattern $::sdc_warnings_allowed {
+      if {[string match $pattern $warning]} { set allowed 1 }
+    }
+    if {!$allowed} { lappend warnings $warning }
+  }
   if {[llength $warnings]} {
     error "$sdc: [llength $warnings] warnings:\n[join $warnings \n]"
   }
@@ -153,7 +163,11 @@ proc check_constraints {} {
 # Slack figures and worst paths for a stage, setup at SS and hold at FF where loaded.
 proc report_stage_timing {stage} {
   set file [open $::report_dir/${stage}_timing.txt w]
-  puts $file "clocks ideal, before the tree; parasitics estimated from placement"
+  if {[info exists ::clock_tree_built]} {
+    puts $file "clocks propagated through the tree"
+  } else {
+    puts $file "clocks ideal, before the tree"
+  }
   foreach name [sta::scenes] {
     set scene [sta::find_scene $name]
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]

@@ -27,7 +27,21 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
 
+# SCAN
+# Chain number and the clock port of its flops.
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+
+# CLOCK TREE AND REPAIR
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set remove_clock_padding 1
+set macro_leaf_buffer BUFx8_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5                         ;# flat timing reads hold inside a block a little worse
+set max_utilization 70
+
 # PLACEMENT AND ROUTING
 set min_signal_layer M2
 set max_signal_layer M5
 set placement_density 0.60
+set routing_adjustment 0.25

@@ -14,9 +14,14 @@ for {set chain 0} {$chain < 32} {incr chain} {
   lappend unconstrained_allowed "scan_out\\\[$chain\\\]"
 }
 
+# reg_clk is generated from clk but arrives on a port of its own, so OpenSTA finds no path
+# from its master once clocks are propagated. Its latency is that of its own tree.
+set sdc_warnings_allowed {{*STA-1062* generated clock reg_clk source pin reg_clk missing paths from master clock clk*}}
+
 # FLOORPLAN
 # The end columns follow from the 2:1 die once the spine and channels are set.
 set slice_master dsr_slice
+set hardened_blocks [list $slice_master]
 set slice_channel 10.0                    ;# between slice columns, at most 12
 set spine 36.0                            ;# between the two rows
 set aspect 2.0
@@ -39,7 +44,21 @@ set top_strap_width 1.6                   ;# M8 and M9
 set m8_pitch 10.8
 set m9_pitch 21.6
 
+# SCAN
+# Chains 0 to 31 run through the slices; these are the top's own.
+set scan_chains {32 clk 33 clk 34 reg_clk 35 pt_clk}
+
 # PLACEMENT AND ROUTING
 set min_signal_layer M2
 set max_signal_layer M7
 set placement_density 0.55
+set routing_adjustment 0.25
+
+# CLOCK TREE AND REPAIR
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set remove_clock_padding 0
+set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5
+set max_utilization 95                    ;# the slices fill most of the core

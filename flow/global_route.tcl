@@ -1,0 +1,41 @@
+source flow/common.tcl
+open_stage 11_repair {SS FF}
+
+set scan_en_free 1
+# scan_en stays untimed here, so the scan enables count as unconstrained.
+lappend unconstrained_allowed {*/SE}
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTING
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+pin_access
+# The overflow left is a few hundred edges at the ring banks' pin edges, where gcells lie
+# mostly under the macro halo. The detailed router reaches those pins, so global routing
+# goes on with it and the report records where it stands.
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $report_dir/12_grt_congestion.rpt -verbose
+
+# REPAIR
+# Parasitics from the routes; repaired cells are legalized and their nets rerouted.
+estimate_parasitics -global_routing
+report_stage_timing 12_grt_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/12_grt_congestion_after_repair.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5
+
+# CHECKS AND REPORTS
+check_placement -verbose -report_file_name $report_dir/12_grt_check_placement.rpt
+check_constraints
+estimate_parasitics -global_routing
+report_stage_timing 12_grt
+report_cell_counts $report_dir/12_grt_cells.txt
+save_stage 12_grt

@@ -1,0 +1,33 @@
+source flow/common.tcl
+open_stage 10_stitch {SS FF}
+
+set scan_en_free 1
+# scan_en stays untimed here, so the scan enables count as unconstrained.
+lappend unconstrained_allowed {*/SE}
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# REPAIR AFTER THE TREE
+# The port budgets follow the tree's mean arrival, so the SDC is read once the tree exists.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/11_repair_check_placement.rpt
+
+# CHECKS AND REPORTS
+check_macros
+check_supplies
+check_constraints
+estimate_parasitics -placement
+report_stage_timing 11_repair
+report_clock_skew > $report_dir/11_repair_skew.txt
+report_cell_counts $report_dir/11_repair_cells.txt
+tee -file $report_dir/11_repair_area.txt "report_design_area"
+
+save_stage 11_repair

@@ -153,10 +153,11 @@ edge at which it samples ``in_valid``.
      - issue from the FIFO head, or straight from the port register when the FIFO is empty; table read
    * - slice 2
      - DSS stage B
-     - the word's own mapping, 32-to-64-bit extension; table read data registered
+     - the word's own mapping, 32-to-64-bit extension; mapping select (own, write history or table); low 16 bits of
+       the DSN and end
    * - slice 3
      - stage C
-     - mapping select (own, write history or table); DSN and end
+     - upper 48 bits of the DSN and end
    * - slice 4
      - update-stage register
      - classification against the expected number; rotation by 32, 16 and 8 bytes

@@ -74,12 +74,16 @@ module dsr_dss (
   end
 
   // MAPPING FROM THE WORD ITSELF
+  // The subtract is split at bit 16 with both upper results ready, so its borrow chain stays short.
   wire        a_conn = a_meta[0];
   wire [5:0]  a_entry = {a_meta[0], a_meta[8:4]};
   wire [31:0] map_dsn = a_meta[95:64];
   wire [31:0] map_ssn = a_meta[127:96];
-  wire [31:0] map_base = map_dsn - map_ssn;
-  wire        base_borrow = (map_dsn < map_ssn);
+  wire [16:0] base_low = {1'b0, map_dsn[15:0]} - {1'b0, map_ssn[15:0]};
+  wire [15:0] base_high = map_dsn[31:16] - map_ssn[31:16];
+  wire [15:0] base_high_less = map_dsn[31:16] + ~map_ssn[31:16];
+  wire [31:0] map_base = {base_low[16] ? base_high_less : base_high, base_low[15:0]};
+  wire        base_borrow = (map_dsn[31:16] < map_ssn[31:16]) || ((map_dsn[31:16] == map_ssn[31:16]) && base_low[16]);
 
   // EXTENSION CANDIDATES
   // The upper halves are registered from E a cycle old. E moves forward by less than 2^14 a cycle, so a carry into
@@ -112,30 +116,43 @@ module dsr_dss (
   // DSS EXTENSION
   // The extended DSN is E plus the signed 32-bit distance, taking the lower value at a tie. Its upper half is
   // E[63:32] + E[31] below the flip point E[31:0] + 2^31 and one less from it on. K takes one more off when map_dsn
-  // is below map_ssn.
-  function [31:0] extend_hi;
-    input [127:0] upper;              // {+1, 0, -1, -2} around E[63:32] a cycle old
+  // is below map_ssn. Each candidate carries a flag that its bits 17 to 2 are all ones, for stage B's increment.
+  function [32:0] extend_hi;
+    input [131:0] upper;              // {+1, 0, -1, -2} around E[63:32] a cycle old
     input         rise;
     input         past_flip;
     input         borrow;
-    reg   [95:0]  around;
+    reg   [98:0]  around;
     begin
-      around = rise ? upper[127:32] : upper[95:0];
+      around = rise ? upper[131:33] : upper[98:0];
       case ({past_flip, borrow})
-        2'b00: extend_hi = around[95:64];
-        2'b11: extend_hi = around[31:0];
-        default: extend_hi = around[63:32];
+        2'b00: extend_hi = around[98:66];
+        2'b11: extend_hi = around[32:0];
+        default: extend_hi = around[65:33];
       endcase
     end
   endfunction
 
-  wire        past_flip0 = (map_dsn >= {~expect0[31], expect0[30:0]});
-  wire        past_flip1 = (map_dsn >= {~expect1[31], expect1[30:0]});
+  // The compare with the flip point is split at bit 16 like the subtract.
+  function at_or_past;
+    input [31:0] dsn;
+    input [31:0] point;
+    begin
+      at_or_past = (dsn[31:16] > point[31:16]) || ((dsn[31:16] == point[31:16]) && (dsn[15:0] >= point[15:0]));
+    end
+  endfunction
+
+  wire        past_flip0 = at_or_past(map_dsn, {~expect0[31], expect0[30:0]});
+  wire        past_flip1 = at_or_past(map_dsn, {~expect1[31], expect1[30:0]});
   wire        rise0 = expect0[31] || top0;
   wire        rise1 = expect1[31] || top1;
-  wire [31:0] own_hi0 = extend_hi({upper0_up, upper0, upper0_down, upper0_down2}, rise0, past_flip0, base_borrow);
-  wire [31:0] own_hi1 = extend_hi({upper1_up, upper1, upper1_down, upper1_down2}, rise1, past_flip1, base_borrow);
-  wire [31:0] own_hi = a_conn ? own_hi1 : own_hi0;
+  wire [131:0] around0 = {&upper0_up[17:2], upper0_up, &upper0[17:2], upper0,
+                          &upper0_down[17:2], upper0_down, &upper0_down2[17:2], upper0_down2};
+  wire [131:0] around1 = {&upper1_up[17:2], upper1_up, &upper1[17:2], upper1,
+                          &upper1_down[17:2], upper1_down, &upper1_down2[17:2], upper1_down2};
+  wire [32:0] own_hi0 = extend_hi(around0, rise0, past_flip0, base_borrow);
+  wire [32:0] own_hi1 = extend_hi(around1, rise1, past_flip1, base_borrow);
+  wire [32:0] own_hi = a_conn ? own_hi1 : own_hi0;   // {bits 17 to 2 set, upper half}
 
   // HOLD NEAR THE FLIP POINT
   // The extension reads E before the words ahead of this one have moved it. The nearest value flips where map_dsn
@@ -179,17 +196,17 @@ module dsr_dss (
   // TABLE
   reg  [63:0] valid_bits;
   reg         b_cmd;
-  reg [127:0] b_meta;
-  reg  [63:0] b_own;
+  reg  [95:0] b_meta;
+  reg  [95:0] b_key;              // {mapping SSN, K} of the mapping the word uses
+  reg         b_hi_ones;          // K bits 49 to 34 all set
   reg         b_known;
-  reg  [95:0] b_table;
-  reg  [32:0] b_ssn_end;          // SSN plus count
+  reg         b_from_table;
   reg [511:0] b_data;
   wire [5:0]  b_entry = {b_meta[0], b_meta[8:4]};
   wire        b_map_valid = b_meta[16] && !b_cmd;
   wire        table_write = !clear_done || (b_valid && b_map_valid);
   wire [5:0]  table_waddr = clear_done ? b_entry : clear_index;
-  wire [127:0] table_wdata = clear_done ? {32'd0, b_meta[127:96], b_own} : 128'd0;
+  wire [127:0] table_wdata = clear_done ? {32'd0, b_key} : 128'd0;
   wire [5:0]  issue_entry = {issue_meta[0], issue_meta[8:4]};
   wire        table_read = issue_valid && !issue_cmd && !(table_write && (table_waddr == issue_entry));
   wire [127:0] table_rdata;
@@ -229,10 +246,54 @@ module dsr_dss (
   wire        a_hit1 = history_shift ? (b_entry == a_entry) : (history1_valid && (history1_entry == a_entry));
   wire        a_hit2 = history_shift ? (history1_valid && (history1_entry == a_entry)) : (history2_valid && (history2_entry == a_entry));
 
+  // MAPPING SELECT
+  // A shifting history moves B's mapping into entry 1 and entry 1 into entry 2, so five sources can serve.
+  wire        a_own = a_meta[16] && !a_cmd;
+  wire        pick_b = !a_own && a_hit1 && history_shift;
+  wire        pick_history1 = !a_own && ((a_hit1 && !history_shift) || (!a_hit1 && a_hit2 && history_shift));
+  wire        pick_history2 = !a_own && !a_hit1 && a_hit2 && !history_shift;
+  wire        pick_table = !a_own && !a_hit1 && !a_hit2;
+
+  // The table arrives late from its macro, so it enters each select last.
+  wire [95:0] own_map = {map_ssn, own_hi[31:0], map_base};
+  wire [95:0] early_key = ({96{a_own}} & own_map) | ({96{pick_b}} & b_key) |
+                          ({96{pick_history1}} & history1_map) | ({96{pick_history2}} & history2_map);
+  wire [95:0] a_key = pick_table ? table_rdata[95:0] : early_key;
+  wire        early_hi_ones = (a_own && own_hi[32]) || (pick_b && (&b_key[49:34])) ||
+                              (pick_history1 && (&history1_map[49:34])) || (pick_history2 && (&history2_map[49:34]));
+  wire        a_hi_ones = pick_table ? (&table_rdata[49:34]) : early_hi_ones;
+
+  // LOW SUMS
+  // The lower 16 bits of the start and end sums and of the wrap compare are taken here for every source, and the
+  // carries into bit 16 go to stage B with them. The end adds the count here, so its carry can be 2.
+  function [35:0] low_sums;       // {below, end, start}
+    input [15:0] key_low;
+    input [15:0] key_ssn;
+    input [15:0] word_ssn;
+    input [6:0]  word_count;
+    begin
+      low_sums[16:0] = {1'b0, key_low} + {1'b0, word_ssn};
+      low_sums[34:17] = {2'b0, key_low} + {2'b0, word_ssn} + {11'd0, word_count};
+      low_sums[35] = (word_ssn < key_ssn);
+    end
+  endfunction
+
+  wire [15:0] a_ssn = a_meta[47:32];
+  wire [6:0]  a_count = a_meta[15:9];
+  wire [35:0] own_sums = low_sums(map_base[15:0], map_ssn[15:0], a_ssn, a_count);
+  wire [35:0] b_sums = low_sums(b_key[15:0], b_key[79:64], a_ssn, a_count);
+  wire [35:0] history1_sums = low_sums(history1_map[15:0], history1_map[79:64], a_ssn, a_count);
+  wire [35:0] history2_sums = low_sums(history2_map[15:0], history2_map[79:64], a_ssn, a_count);
+  wire [35:0] table_sums = low_sums(table_rdata[15:0], table_rdata[79:64], a_ssn, a_count);
+  wire [35:0] early_sums = ({36{a_own}} & own_sums) | ({36{pick_b}} & b_sums) |
+                           ({36{pick_history1}} & history1_sums) | ({36{pick_history2}} & history2_sums);
+  wire [35:0] a_sums = pick_table ? table_sums : early_sums;
+
   // STAGE B
-  reg  [3:0] b_pick;              // own, history 1, history 2, table
-  wire       a_own = a_meta[16] && !a_cmd;
-  wire       b_clk;
+  reg  [16:0] b_start_low;
+  reg  [17:0] b_end_low;
+  reg         b_below_low;
+  wire        b_clk;
 
   dsr_clock_gate u_b_gate (
     .clk         (clk),
@@ -252,15 +313,14 @@ module dsr_dss (
 
   always @(posedge b_clk) begin
     b_cmd <= a_cmd;
-    b_meta <= a_meta;
-    b_own <= {own_hi, map_base};
+    b_meta <= a_meta[95:0];
+    b_key <= a_key;
+    b_hi_ones <= a_hi_ones;
     b_known <= valid_bits[a_entry];
-    b_pick[0] <= a_own;
-    b_pick[1] <= !a_own && a_hit1;
-    b_pick[2] <= !a_own && !a_hit1 && a_hit2;
-    b_pick[3] <= !a_own && !a_hit1 && !a_hit2;
-    b_table <= table_rdata[95:0];
-    b_ssn_end <= {1'b0, a_meta[63:32]} + {26'd0, a_meta[15:9]};
+    b_from_table <= pick_table;
+    b_start_low <= a_sums[16:0];
+    b_end_low <= a_sums[34:17];
+    b_below_low <= a_sums[35];
     b_data <= a_data;
   end
 
@@ -296,73 +356,40 @@ module dsr_dss (
   always @(posedge clk) begin
     if (history_shift) begin
       history1_entry <= b_entry;
-      history1_map <= {b_meta[127:96], b_own};
+      history1_map <= b_key;
       history2_entry <= history1_entry;
       history2_map <= history1_map;
     end
   end
 
   // DATA SEQUENCE NUMBER
-  // Every mapping a word can use gets its own low sums, so the mapping select comes after the adds.
-  function [66:0] low_sums;       // {wrap, end, start}
-    input [31:0] key_lo;
-    input [31:0] key_ssn;
-    input [31:0] word_ssn;
-    input [31:0] word_ssn_end;
+  wire [15:0] ssn_high = b_meta[63:48];
+  wire [6:0]  count = b_meta[15:9];
+  wire [16:0] start_mid = {1'b0, b_key[31:16]} + {1'b0, ssn_high} + {16'd0, b_start_low[16]};
+  wire [17:0] end_mid = {2'b0, b_key[31:16]} + {2'b0, ssn_high} + {16'd0, b_end_low[17:16]};
+  wire        wrap = (ssn_high < b_key[95:80]) || ((ssn_high == b_key[95:80]) && b_below_low);
+
+  // UPPER HALVES
+  // K[63:32] takes a step of 0 to 3, so one increment of bits 31 to 2 serves every step. Its carry into bit 18 comes
+  // registered from stage A. The wrap picks the steps early, and the carry out of bit 31 picks last.
+  function [31:0] step_up;
+    input [31:0] key_hi;
+    input [29:0] key_hi_up;           // key_hi[31:2] + 1
+    input [1:0]  step;
+    reg   [2:0]  low;
     begin
-      low_sums[32:0] = {1'b0, key_lo} + {1'b0, word_ssn};
-      low_sums[65:33] = {1'b0, key_lo} + {1'b0, word_ssn_end};
-      low_sums[66] = (word_ssn < key_ssn);
+      low = {1'b0, key_hi[1:0]} + {1'b0, step};
+      step_up = {low[2] ? key_hi_up : key_hi[31:2], low[1:0]};
     end
   endfunction
 
-  wire [31:0] ssn = b_meta[63:32];
-  wire [6:0]  count = b_meta[15:9];
-  wire [95:0] own_map = {b_meta[127:96], b_own};
-  wire [66:0] own_sums = low_sums(own_map[31:0], own_map[95:64], ssn, b_ssn_end[31:0]);
-  wire [66:0] history1_sums = low_sums(history1_map[31:0], history1_map[95:64], ssn, b_ssn_end[31:0]);
-  wire [66:0] history2_sums = low_sums(history2_map[31:0], history2_map[95:64], ssn, b_ssn_end[31:0]);
-  wire [66:0] table_sums = low_sums(b_table[31:0], b_table[95:64], ssn, b_ssn_end[31:0]);
-
-  // MAPPING SELECT
-  wire [66:0] sums = ({67{b_pick[0]}} & own_sums) | ({67{b_pick[1]}} & history1_sums) |
-                     ({67{b_pick[2]}} & history2_sums) | ({67{b_pick[3]}} & table_sums);
-  wire [31:0] key_hi = ({32{b_pick[0]}} & own_map[63:32]) | ({32{b_pick[1]}} & history1_map[63:32]) |
-                       ({32{b_pick[2]}} & history2_map[63:32]) | ({32{b_pick[3]}} & b_table[63:32]);
-
-  // UPPER HALVES
-  // The wrap and the count's carry into bit 32 pick a pair of upper halves early, and the low carry picks last.
-  wire [32:0] start_lo = sums[32:0];
-  wire [32:0] end_lo = sums[65:33];
-  wire        wrap = sums[66];
-  wire [1:0]  end_rise = {1'b0, wrap} + {1'b0, b_ssn_end[32]};
-  wire [31:0] key_hi_plus1 = key_hi + 32'd1;
-  wire [31:0] key_hi_plus2 = key_hi + 32'd2;
-  wire [31:0] key_hi_plus3 = key_hi + 32'd3;
-  wire [31:0] start_hi_stay = wrap ? key_hi_plus1 : key_hi;
-  wire [31:0] start_hi_carry = wrap ? key_hi_plus2 : key_hi_plus1;
-  reg  [31:0] end_hi_stay;
-  reg  [31:0] end_hi_carry;
-
-  always @* begin
-    case (end_rise)
-      2'd0: begin
-        end_hi_stay = key_hi;
-        end_hi_carry = key_hi_plus1;
-      end
-      2'd1: begin
-        end_hi_stay = key_hi_plus1;
-        end_hi_carry = key_hi_plus2;
-      end
-      default: begin
-        end_hi_stay = key_hi_plus2;
-        end_hi_carry = key_hi_plus3;
-      end
-    endcase
-  end
-
-  wire [31:0] start_hi = start_lo[32] ? start_hi_carry : start_hi_stay;
-  wire [31:0] end_hi = end_lo[32] ? end_hi_carry : end_hi_stay;
+  wire [31:0] key_hi = b_key[63:32];
+  wire [29:0] key_hi_up = {key_hi[31:18] + {13'd0, b_hi_ones}, key_hi[17:2] + 16'd1};
+  wire [31:0] hi_stay = step_up(key_hi, key_hi_up, {1'b0, wrap});
+  wire [31:0] hi_carry = step_up(key_hi, key_hi_up, {wrap, !wrap});
+  wire [31:0] hi_carry2 = step_up(key_hi, key_hi_up, {1'b1, wrap});
+  wire [31:0] start_hi = start_mid[16] ? hi_carry : hi_stay;
+  wire [31:0] end_hi = end_mid[17] ? hi_carry2 : (end_mid[16] ? hi_carry : hi_stay);
 
   // STAGE C
   wire c_clk;
@@ -388,9 +415,9 @@ module dsr_dss (
     c_code <= b_meta[1:0];
     c_conn <= b_cmd ? b_meta[4] : b_meta[0];
     c_count <= count;
-    c_start <= b_cmd ? b_meta[95:32] : {start_hi, start_lo[31:0]};
-    c_end <= b_cmd ? b_meta[95:32] : {end_hi, end_lo[31:0]};
-    c_mapped <= !b_pick[3] || b_known;
+    c_start <= b_cmd ? b_meta[95:32] : {start_hi, start_mid[15:0], b_start_low[15:0]};
+    c_end <= b_cmd ? b_meta[95:32] : {end_hi, end_mid[15:0], b_end_low[15:0]};
+    c_mapped <= !b_from_table || b_known;
     c_data <= b_data;
   end
 

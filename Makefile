@@ -230,6 +230,28 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP)
 
+# OWN CHECKS
+# What the sign-off command does not measure: flat timing across the levels, a shift
+# through every scan chain, a four-state reset simulation and the floorplan targets.
+.PHONY: checks flat-timing scan-shift reset-xcheck targets signoff
+checks: flat-timing scan-shift reset-xcheck targets
+
+flat-timing:
+	SLICE_OUT=build/signoff/dsr_slice TOP_OUT=build/signoff/dsr_top FLAT_OUT=$(BUILD)/checks/flat_sta \
+	  THREADS=4 scripts/flat_sta.sh
+scan-shift:
+	BUILD=$(BUILD) SCAN_SIM_OUT=$(BUILD)/checks/scan_shift_sim/dsr_slice scripts/scan_shift_sim.sh dsr_slice
+	BUILD=$(BUILD) SCAN_SIM_OUT=$(BUILD)/checks/scan_shift_sim/dsr_top scripts/scan_shift_sim.sh dsr_top
+reset-xcheck:
+	scripts/reset_xcheck.py --out $(BUILD)/checks/reset_xcheck
+targets:
+	scripts/check_targets.py --slice-db $(SLICE)/final.odb --top-db $(TOP)/final.odb \
+	  --slice-report build/signoff/dsr_slice/report.json --top-report build/signoff/dsr_top/report.json
+
+# Both levels to GDS, the sign-off command whole at each level, then the checks above.
+signoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
+
 # MURPHI MODELS
 include model/model.mk
 

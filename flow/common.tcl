@@ -209,3 +209,27 @@ proc report_cell_counts {path} {
   close $file
   puts [string trim [exec cat $path]]
 }
+
+# Cell and macro area over the core, as the floorplan counts it.
+proc report_area {path} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $scale}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / $scale}]
+  set file [open $path w]
+  puts $file [format "cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+    $cells $macros $core_area [expr {100 * ($cells + $macros) / $core_area}]]
+  close $file
+  puts [string trim [exec cat $path]]
+}

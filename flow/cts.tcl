@@ -18,11 +18,9 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# A hardened block's timing view gives the insertion delay of its own tree, which the
-# tree builder balances against, so a block stays on the tree.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $hardened_blocks} continue
+  if {![[$inst getMaster] isBlock]} continue
   set pins {}
   set nearest ""
   foreach iterm [$inst getITerms] {
@@ -47,10 +45,35 @@ puts "[llength $macro_clocks] macros taken off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -dont_use_dummy_load
 
+# DELAY BUFFERS
+# The tree builder pads the free registers' root to match the clock gates' branches and
+# overshoots: in the slice the free registers came about 100 ps behind the gated ones at
+# FF. The padding is taken out again.
+set padding 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads { $iterm connect $input }
+  odb::dbNet_destroy $output
+  incr padding
+}
+puts "$padding delay buffers removed"
+
 # MACRO LEAF BUFFERS
 set leaf_master [[ord::get_db] findMaster $macro_leaf_buffer]
+set block_pins {}
 foreach macro $macro_clocks {
   lassign $macro inst pins flop
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    lappend block_pins {*}$pins
+    continue
+  }
   set leaf [[[$flop findITerm CLK] getNet] getFirstOutput]
   if {$leaf eq "NULL"} { fail "[$flop getName]: clock net has no driver" }
   set parent [[[$leaf getInst] findITerm A] getNet]
@@ -67,26 +90,84 @@ foreach macro $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
-# DELAY BUFFERS
-# In the slice the tree builder pads the free registers' root to match the clock gates'
-# branches and overshoots, leaving the free registers about 100 ps behind the gated ones
-# at FF. There the padding is taken out again.
-set padding 0
-if {$remove_clock_padding} {
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    odb::dbInst_destroy $inst
-    foreach iterm $loads { $iterm connect $input }
-    odb::dbNet_destroy $output
-    incr padding
+# BLOCK CLOCK TREE
+# A hardened block brings a tree of its own, so its clock pin must arrive one block
+# insertion delay ahead of our registers. The tree builder's balancing against the
+# blocks' views overshot by several hundred picoseconds, so the blocks get a tree of their
+# own from the clock port: a buffer at the centre of each group of pins, halving the
+# group until one pin is left. Buffers are then added at its root until the pins arrive
+# one insertion delay ahead of the mean of our registers.
+proc centre_of {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
   }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
 }
-puts "$padding delay buffers removed"
+
+proc tree_buffer {name master input location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc block_tree {input pins name} {
+  set net [tree_buffer $name $::block_tree_buffer $input [centre_of $pins]]
+  if {[llength $pins] == 1} {
+    [lindex $pins 0] connect $net
+    return
+  }
+  set keyed {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend keyed [list $x $y $pin]
+  }
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  block_tree $net [lrange $sorted 0 [expr {$half - 1}]] ${name}_0
+  block_tree $net [lrange $sorted $half end] ${name}_1
+}
+
+if {[llength $block_pins]} {
+  set root [$block findNet $block_clock]
+  block_tree $root $block_pins clkbuf_blocks
+  set pad_input $root
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set registers {}
+  foreach pin [all_registers -clock $block_clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $hardened_blocks} continue
+    lappend registers [get_property $pin arrival_max_rise]
+  }
+  set target [expr {[tcl::mathfunc::max {*}$registers] / 2 + [tcl::mathfunc::min {*}$registers] / 2 - $block_insertion}]
+  set padding 0
+  lassign [centre_of $block_pins] x y
+  while 1 {
+    set pins [lmap pin $block_pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
+    if {$mean >= $target - 10 || $padding >= 40} break
+    set pad_input [tree_buffer clkbuf_blocks_pad_$padding $block_tree_buffer $pad_input [list $x $y]]
+    [[$block findInst clkbuf_blocks] findITerm A] disconnect
+    [[$block findInst clkbuf_blocks] findITerm A] connect $pad_input
+    incr padding
+    estimate_parasitics -placement
+  }
+  puts [format "block tree: %d pins at %.0f ps, registers at %.0f to %.0f ps, %d padding buffers" \
+    [llength $block_pins] $mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $padding]
+}
 
 save_stage 9_cts

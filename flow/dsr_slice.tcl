@@ -34,8 +34,8 @@ set scan_chains {0 clk 1 clk 2 clk 3 clk}
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set remove_clock_padding 1
 set macro_leaf_buffer BUFx8_ASAP7_75t_L
+set max_wire_length 150                 ;# um, between repeaters
 set setup_margin 10
 set hold_margin 5                         ;# flat timing reads hold inside a block a little worse
 set max_utilization 70

@@ -7,13 +7,6 @@ set slice_dir $::env(SLICE_DIR)
 set block_lefs [list $slice_dir/dsr_slice.lef]
 set block_libs [dict create SS $slice_dir/dsr_slice_ss.lib FF $slice_dir/dsr_slice_ff.lib]
 
-# The slices' scan outputs stay tied low until their chains are stitched, so the top's
-# scan outputs 0 to 31 have no path to time until then.
-set unconstrained_allowed {}
-for {set chain 0} {$chain < 32} {incr chain} {
-  lappend unconstrained_allowed "scan_out\\\[$chain\\\]"
-}
-
 # reg_clk is generated from clk but arrives on a port of its own, so OpenSTA finds no path
 # from its master once clocks are propagated. Its latency is that of its own tree.
 set sdc_warnings_allowed {{*STA-1062* generated clock reg_clk source pin reg_clk missing paths from master clock clk*}}
@@ -22,6 +15,16 @@ set sdc_warnings_allowed {{*STA-1062* generated clock reg_clk source pin reg_clk
 # The end columns follow from the 2:1 die once the spine and channels are set.
 set slice_master dsr_slice
 set hardened_blocks [list $slice_master]
+
+# The slice's mean clock insertion delay at SS, from its view.
+set file [open $slice_dir/dsr_slice_ss.lib]
+set text [read $file]
+close $file
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> late] ||
+    ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> early]} {
+  error "no clock insertion delay in $slice_dir/dsr_slice_ss.lib"
+}
+set block_insertion [expr {($early + $late) / 2}]
 set slice_channel 10.0                    ;# between slice columns, at most 12
 set spine 36.0                            ;# between the two rows
 set aspect 2.0
@@ -57,8 +60,10 @@ set routing_adjustment 0.25
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set remove_clock_padding 0
 set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+set block_clock clk
+set block_tree_buffer BUFx16f_ASAP7_75t_L
+set max_wire_length 200                 ;# um, between repeaters
 set setup_margin 10
 set hold_margin 5
 set max_utilization 95                    ;# the slices fill most of the core

@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 report_stage_timing final
 report_cell_counts $report_dir/final_cells.txt
-tee -file $report_dir/final_area.txt "report_design_area"
+report_area $report_dir/final_area.txt
 check_antennas -report_file $report_dir/final_antennas.rpt
 
 # OUTPUTS

@@ -12,22 +12,23 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
 pin_access
-# The overflow left is a few hundred edges at the ring banks' pin edges, where gcells lie
-# mostly under the macro halo. The detailed router reaches those pins, so global routing
-# goes on with it and the report records where it stands.
+# The overflow left sits at the ring banks' pin edges, where gcells lie mostly under the
+# macro halo. Global routing goes on with it and the report records where it stands, and
+# detailed routing decides.
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $report_dir/12_grt_congestion.rpt -verbose
 
 # REPAIR
-# Parasitics from the routes; repaired cells are legalized and their nets rerouted.
+# Parasitics from the routes. The incremental router refuses a design that carries
+# overflow (GRT-0232), so the repaired design is routed again from scratch.
 estimate_parasitics -global_routing
 report_stage_timing 12_grt_before_repair
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/12_grt_congestion_after_repair.rpt
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $report_dir/12_grt_congestion_after_repair.rpt -verbose
 
 # ANTENNAS
 repair_antennas -iterations 5

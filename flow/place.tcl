@@ -26,6 +26,6 @@ check_constraints
 estimate_parasitics -placement
 report_stage_timing 8_place
 report_cell_counts $report_dir/8_place_cells.txt
-tee -file $report_dir/8_place_area.txt "report_design_area"
+report_area $report_dir/8_place_area.txt
 
 save_stage 8_place

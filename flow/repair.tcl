@@ -12,8 +12,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 # REPAIR AFTER THE TREE
 # The port budgets follow the tree's mean arrival, so the SDC is read once the tree exists.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+# A hold pass can stop early with endpoints left (RSZ-0064, 399 buffers on run s8), so a
+# second pass follows.
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 
 detailed_placement
@@ -28,6 +31,6 @@ estimate_parasitics -placement
 report_stage_timing 11_repair
 report_clock_skew > $report_dir/11_repair_skew.txt
 report_cell_counts $report_dir/11_repair_cells.txt
-tee -file $report_dir/11_repair_area.txt "report_design_area"
+report_area $report_dir/11_repair_area.txt
 
 save_stage 11_repair

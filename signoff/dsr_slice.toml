@@ -3,8 +3,8 @@ design = "designs/dsr_slice.json"
 
 [files]
 synth = "build/dsr_slice/1_synth.v"
-odb = "build/dsr_slice/6_final.odb"
-gds = "build/dsr_slice/6_final.gds"
+odb = "build/dsr_slice/final.odb"
+gds = "build/dsr_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/dsr_top.json"
 
 [files]
 synth = "build/dsr_top/1_synth.v"
-odb = "build/dsr_top/6_final.odb"
-gds = "build/dsr_top/6_final.gds"
+odb = "build/dsr_top/final.odb"
+gds = "build/dsr_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -41,7 +41,7 @@ load_ff = 4.0
 [[macro]]
 name = "dsr_slice"
 lef = "build/dsr_slice/dsr_slice.lef"
-gds = "build/dsr_slice/6_final.gds"
+gds = "build/dsr_slice/final.gds"
 lib = { slow = "build/dsr_slice/dsr_slice_ss.lib", typical = "build/dsr_slice/dsr_slice_tt.lib", fast = "build/dsr_slice/dsr_slice_ff.lib" }
 
 [[macro]]

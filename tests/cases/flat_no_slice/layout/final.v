@@ -1,0 +1,3 @@
+module dsr_other (clk);
+ input clk;
+endmodule

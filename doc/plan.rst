@@ -117,6 +117,29 @@ Test and clock gating
   data registers that load only with a valid word.
 - SLVT cells are at most 25% of the cells of each level. Synthesis maps to LVT and RVT, and repair may use SLVT.
 
+Clock trees
+-----------
+
+The trees are built by OpenROAD's tree builder on ``M2`` to ``M5`` with LVT buffers, and three things are done
+around it.
+
+- The register files come off the clock net before the tree is built, because the builder would give them a macro
+  tree of their own clocked far ahead of the flip-flops. Afterwards each register file gets a leaf buffer beside its
+  pins, driven from the parent net of the leaf that clocks the nearest flip-flop on the same clock.
+- The builder pads the root of the free registers' tree with delay buffers to match the clock gates' branches. In
+  the slice this left the free registers about 100 ps behind the gated ones at FF, so the padding is removed.
+- A slice carries its own tree (about 240 ps at SS, the mean of the view's earliest and latest insertion), so the
+  top drives the eight slice clock pins from a separate tree that starts at the ``clk`` port and halves the group of
+  pins at each level. Buffers are added at its root until the pins arrive one slice insertion delay ahead of the mean
+  of the top's registers. The builder's own balancing against the slice views overshot by several hundred
+  picoseconds.
+
+The scan chains are stitched once the tree exists. A domain's flip-flops are cut into its chains by x, and within a
+chain the flip-flops of one clock leaf stay together, so that neighbours on a chain see almost no skew. This took the
+slice's hold violations after the tree from about 12,700 endpoints to about 3,200. The flow leaves ``scan_en`` free
+(and untimed) in its constraints, so that repair after the tree also fixes hold on the shift paths, which sign-off
+times in the ``shift`` mode.
+
 Power and IR drop
 -----------------
 

@@ -142,6 +142,14 @@ proc block_tree {input pins name} {
 }
 
 if {[llength $block_pins]} {
+  set file [open [dict get $block_libs SS]]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> late] ||
+      ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> early]} {
+    fail "no clock insertion delay in [dict get $block_libs SS]"
+  }
+  set block_insertion [expr {($early + $late) / 2}]
   set root [$block findNet $block_clock]
   block_tree $root $block_pins clkbuf_blocks
   set pad_input $root

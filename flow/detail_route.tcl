@@ -3,7 +3,7 @@ open_stage 12_grt SS
 
 # DETAILED ROUTING
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+detailed_route \
   -output_drc $report_dir/13_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
@@ -11,7 +11,7 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -iterations 5
-  detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  detailed_route \
     -output_drc $report_dir/13_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr rounds
 }

@@ -45,3 +45,4 @@ set min_signal_layer M2
 set max_signal_layer M5
 set placement_density 0.60
 set routing_adjustment 0.25
+set congestion_iterations 30

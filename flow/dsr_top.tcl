@@ -16,15 +16,6 @@ set sdc_warnings_allowed {{*STA-1062* generated clock reg_clk source pin reg_clk
 set slice_master dsr_slice
 set hardened_blocks [list $slice_master]
 
-# The slice's mean clock insertion delay at SS, from its view.
-set file [open $slice_dir/dsr_slice_ss.lib]
-set text [read $file]
-close $file
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> late] ||
-    ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> early]} {
-  error "no clock insertion delay in $slice_dir/dsr_slice_ss.lib"
-}
-set block_insertion [expr {($early + $late) / 2}]
 set slice_channel 10.0                    ;# between slice columns, at most 12
 set spine 36.0                            ;# between the two rows
 set aspect 2.0
@@ -56,6 +47,7 @@ set min_signal_layer M2
 set max_signal_layer M7
 set placement_density 0.55
 set routing_adjustment 0.25
+set congestion_iterations 5                  ;# each takes about four minutes at the top
 
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx12f_ASAP7_75t_L

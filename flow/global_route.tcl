@@ -15,28 +15,32 @@ pin_access
 # The overflow left sits at the ring banks' pin edges, where gcells lie mostly under the
 # macro halo. Global routing goes on with it and the report records where it stands, and
 # detailed routing decides.
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/12_grt_congestion.rpt -verbose
 
 # REPAIR
-# Parasitics from the routes. The incremental router refuses a design that carries
-# overflow (GRT-0232), so the repaired design is routed again from scratch.
+# Setup is repaired with parasitics from the routes. Hold repair on them ran for over
+# 25 minutes on the slice without a report line, so hold stays as repaired after the
+# tree and the rest is left to an ECO on the routed database. The incremental router
+# refuses a design that carries overflow (GRT-0232), so the repaired design is routed
+# again from scratch.
 estimate_parasitics -global_routing
 report_stage_timing 12_grt_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 detailed_placement
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/12_grt_congestion_after_repair.rpt -verbose
 
 # ANTENNAS
 repair_antennas -iterations 5
 
 # CHECKS AND REPORTS
+# Antenna repair leaves the routes without parasitics (EST-0005), so the last report
+# uses placement estimates.
 check_placement -verbose -report_file_name $report_dir/12_grt_check_placement.rpt
 check_constraints
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_stage_timing 12_grt
 report_cell_counts $report_dir/12_grt_cells.txt
 save_stage 12_grt

@@ -1,4 +1,5 @@
 """Draws cell density and macros from scripts/layout_boxes.tcl output as a PNG."""
+import re
 import struct
 import sys
 import zlib
@@ -6,6 +7,7 @@ import zlib
 import numpy
 
 boxes_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+congestion_file = sys.argv[4] if len(sys.argv) > 4 else None
 rows = [line.split() for line in open(boxes_file)]
 die = [float(value) for value in rows[0][1:]]
 scale = width / (die[2] - die[0])
@@ -29,6 +31,17 @@ image[..., 0] = (255 - 200 * level).astype(numpy.uint8)
 image[..., 1] = (255 - 150 * level).astype(numpy.uint8)
 image[..., 2] = 255
 image[macro] = (90, 90, 90)
+# Overflowing gcells from a global-route congestion report, in red
+if congestion_file:
+    for line in open(congestion_file):
+        if "bbox" not in line:
+            continue
+        numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line.split("=", 1)[1])[:4]]
+        x0, y0, x1, y1 = ((value - origin) * scale for value, origin in zip(numbers, (die[0], die[1], die[0], die[1])))
+        left, right = max(0, int(x0) - 1), min(width - 1, int(x1) + 1)
+        bottom, top = max(0, int(y0) - 1), min(height - 1, int(y1) + 1)
+        image[height - 1 - top:height - bottom, left:right + 1] = (220, 30, 30)
+
 image[[0, -1], :] = 0
 image[:, [0, -1]] = 0
 

@@ -31,6 +31,9 @@ Levels
      - steering, release merge, register block, pass-through bus
      - the eight slices
 
+The RTL was frozen at commit ``bd2fdb9``. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
 The slice takes no parameter override. ``OOO_RANGES``, the number of out-of-order ranges per connection, is 2, the
 setting that comes nearest the planned cell count (the plan started from 4). The design works for 2 to 6, and
 throughput does not depend on it.
@@ -239,12 +242,12 @@ Cell counts
      - Placed
    * - Slice
      - 26,000
-     - 65,047 (16,063 flip-flops)
-     - 64,533 (run s8)
+     - 64,432 (15,968 flip-flops)
+     - 64,332 (run s9), 74,335 after the tree and hold repair
    * - Top
      - 18,000
      - 28,917 (10,771 flip-flops)
-     - 42,151 (run t2)
+     - 42,885 (run t3), 55,597 after the trees and hold repair
 
 The slice's count is dominated by flip-flops and 512-bit multiplexing (the FIFO head, the rotator, the release queue),
 not by the range logic. ``OOO_RANGES`` moves it by about 2,800 cells per two ranges. The placed runs s2 to s6 were

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is at the slow corner (SS) with 5% OCV and the clock uncertainty, before the
-clock tree (ideal clocks) and with parasitics estimated from placement. Hold is at FF, before any hold repair. No run
-has reached global routing yet, so overflow and DRC counts are not available.
+Each row is one run of the flow at one stage. Slack is at the slow corner (SS) with 5% OCV and the clock uncertainty,
+and hold at FF. Up to placement the clocks are ideal and no hold repair has been done; from the tree on the clocks are
+propagated and hold is repaired. Parasitics are estimated from placement unless the row says otherwise; no row has
+extracted parasitics yet.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,58 @@ has reached global routing yet, so overflow and DRC counts are not available.
      - 42,151
      - 760.3 x 380.2 um
      - :doc:`top_placement`
+   * - s9
+     - slice
+     - placement
+     - +13.1
+     - 0
+     - -16.3
+     - n/a
+     - n/a
+     - 64,332
+     - 175.0 x 175.0 um, 45%
+     - :doc:`slice_first_pass`
+   * - s9
+     - slice
+     - tree and repair
+     - +2.9
+     - 0
+     - -0.9
+     - n/a
+     - n/a
+     - 74,335
+     - 175.0 x 175.0 um, 49%
+     - :doc:`slice_first_pass`
+   * - s9
+     - slice
+     - global route
+     - +28.6
+     - 0
+     - -1.1
+     - 50
+     - n/a
+     - 74,357
+     - 175.0 x 175.0 um, 49%
+     - :doc:`slice_first_pass`
+   * - t3
+     - top
+     - placement
+     - +19.4
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - 42,885
+     - 760.3 x 380.2 um
+     - :doc:`top_first_pass`
+   * - t3
+     - top
+     - tree and repair
+     - -81.9
+     - -0.66
+     - +2.9
+     - n/a
+     - n/a
+     - 55,597
+     - 760.3 x 380.2 um
+     - :doc:`top_first_pass`

@@ -13,37 +13,46 @@ and `scripts/layout_picture.py`. The placed slice (run s8) is in `doc/images/sli
 
 ## Status
 
-The design is not signed off. The RTL, testbench, models, constraints and the flow through placement exist for both
-levels, at full size. Clock trees, routing, GDS and the whole sign-off run have not been done yet.
+The design is not signed off. Both levels are built at full size from the RTL through the clock tree, repair and
+global routing. The slice is in detailed routing in run s9 and the top (run t3) in global routing; neither has a
+GDS or a whole sign-off run yet. The RTL is frozen (see below).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload` |
-| Slice cells | about 26,000 | 65,047 synthesized, 64,533 placed | s8 |
-| Top cells | about 18,000 | 28,917 synthesized, 42,151 placed | t2 |
-| Slice setup at SS, placed | WNS no worse than -55 ps | -103.5 ps | s8 |
-| Top setup at SS, placed | WNS no worse than -55 ps | +35.4 ps (against the slice model of run s3) | t2 |
-| Slice utilization | 46% | 45% | s8 |
-| Top aspect | 2:1 | 760.3 x 380.2 um | t2 |
-| SLVT share | at most 25% | 0% (no repair yet) | s8, t2 |
-| Clock, hold, IR drop, DRC, LVS | sign-off | not run | |
+| Coverage | 90% of lines and branches | slice 100% / 100%, top 99.5% / 98.6% | `signoff --only coverage` |
+| Slice cells | about 26,000 | 64,432 synthesized, 74,335 after the tree and repair | s9 |
+| Top cells | about 18,000 | 28,917 synthesized, 55,597 after the tree and repair | t3 |
+| Slice setup at SS | WNS 0 | +28.6 ps at global route (estimated parasitics) | s9 |
+| Slice hold at FF | WNS 0 | -1.1 ps at global route (estimated parasitics) | s9 |
+| Top setup at SS | WNS 0 | -81.9 ps after the tree (reset synchronizer input `pt_rst_n`) | t3 |
+| Top hold at FF | WNS 0 | +2.9 ps after the tree | t3 |
+| Slice utilization | 46% | 45% placed, 49% after the tree and hold buffers | s9 |
+| Top aspect, channels | 2:1, channels at most 12 um | 760.3 x 380.2 um, 10 um channels | t3 |
+| SLVT share | at most 25% | slice 0.1%, top 0.45% | s9, t3 |
+| IR drop, DRC, LVS, extracted timing, flat timing | sign-off | not run yet | |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures are from the commits that added them to that table.
+Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: the RTL of commit
+bd2fdb9 and the flow of commit 66d443f, whose earlier stages ran on the commits before it with the same settings.
 
 Open:
 
-- Slice timing is 49 ps short of the placement goal (-103.5 ps against -55 ps). The remaining paths and their RTL changes are listed in
-  [runs/slice_placement_timing.rst](runs/slice_placement_timing.rst).
-- Top timing meets the placement goal (+35 ps), but against a slice model from an earlier slice RTL, and the
-  top's global placement needed 83% routability inflation, so the spine is crowded.
+- Detailed routing, GDS and the whole sign-off runs of both levels, and the project's own checks on them
+  (`make checks`: flat timing, scan shift simulation of the final netlists, floorplan targets with IR drop).
+- The top's clock tree: the slices' own tree arrives about 100 ps later than it should, and the `pt_clk` and
+  `clk` port nets are long ([runs/top_first_pass.rst](runs/top_first_pass.rst)).
+- Hold after global routing is left to an ECO on the routed database (the slice read -64 ps at FF before setup
+  repair there).
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
-  `OOO_RANGES` is 2, the nearest setting. Runs s2 to s6 used 4.
-- Scan chains are not stitched, and the shift mode is not timed by the flow.
-- Everything after placement: clock trees, routing, GDS, sign-off in both modes at every corner, the project's own
-  scripts (flat timing, scan shift simulation, four-state reset simulation, IR and skew), coverage and RTL freeze.
+  `OOO_RANGES` is 2, the nearest setting.
 - Items that fail now stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit bd2fdb9 (DSS stage change for slice timing). A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Documents
 
@@ -56,8 +65,8 @@ Open:
 
 ## Tools
 
-The flow uses the tools installed on the machine: Yosys (with `read_slang`), OpenROAD, Verilator, KLayout and GNU
-make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The project's sign-off is the installed
+The flow uses the tools installed on the machine: Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
+Verilog, KLayout, Python 3 with NumPy and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The project's sign-off is the installed
 `signoff` command, and only its verdict SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`.
 
 ## Use
@@ -65,11 +74,13 @@ make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The proj
 ```
 make ci               # the test command: what CI runs
 make model            # Murphi models (outside CI, about 3 minutes)
-make slice-place      # slice through placement into build/dsr_slice
-make slice-views      # slice abstract and timing models for the top
-make top-place        # top through placement into build/dsr_top
-make floorplan-check  # floorplan and scan targets on the placed design
+make slice            # slice to GDS and its views (LEF, Liberty SS/TT/FF) in build/dsr_slice
+make top              # top to GDS in build/dsr_top, with the slice's views
+make checks           # the project's own checks on the final databases and sign-off runs
+make signoff          # both levels from a clean checkout, the sign-off command whole, then make checks
 ```
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels, the slice's flow through global
-placement, the floorplan check, and `signoff run --early` at both levels. `build/` is output only.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice's flow through
+global placement, the floorplan check, the four-state reset simulation with its bad-input cases, the scan shift
+simulation's bad-input cases, and `signoff run --early` at both levels. `build/` is output only. `make signoff`
+takes several hours and runs outside CI.

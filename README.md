@@ -6,10 +6,11 @@ cut, out-of-window data goes to a host path, and in-order runs leave towards the
 900 MHz as eight copies of one hardened slice partition (`dsr_slice`, two connections each, ten SRAM macros) and a
 top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through bus.
 
-![Placed top, eight slices about the spine (run t2)](doc/images/top_placed.png)
+![Top after the clock trees and repair, eight slices about the spine (run t3)](doc/images/top_placed.png)
 
-The picture shows cell density (blue) and the slices (grey) of the placed top (run t2), drawn by `scripts/layout_boxes.tcl`
-and `scripts/layout_picture.py`. The placed slice (run s8) is in `doc/images/slice_placed.png`.
+The picture shows cell density (blue) and the slices (grey) of the top after its clock trees and repair (run t3),
+drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`. The slice after global routing (run s9), with
+its overflowing gcells in red at the mouth of a ring-bank channel, is in `doc/images/slice_global_route.png`.
 
 ## Status
 

@@ -67,8 +67,26 @@ wire from the south edge::
 Global routing
 --------------
 
-The top routes signals on M2 to M7, and over the slices only M6 and M7 are free. Global routing with five overflow
-iterations took about 15 minutes per iteration while the slice was in detailed routing, and had not finished when
-this record was written.
+The top routes signals on M2 to M7, and over the slices only M6 and M7 are free. With five overflow iterations the
+global router did not finish: after every fifth iteration it took the non-default rule off another clock net and
+started again (GRT-0273), for over 45 minutes, and the run was stopped. A probe with no overflow iterations, on the
+same database, shows why::
 
-Not run yet in t3: detailed routing, extraction, GDS, sign-off.
+    Layer   Resource   Demand    Usage    Max H / Max V / Total Overflow
+    M2      1673659    1209997   72.30%   25 / 1 / 457344
+    M3      2144715     466545   21.75%    1 / 7 /    460
+    M4      1629319     984498   60.42%   21 / 0 / 203995
+    M5      1583758     131952    8.33%    1 / 5 /    312
+    M6      3155630     881509   27.93%   17 / 0 / 188380
+    M7      5572397      89152    1.60%    1 / 5 /    273
+    Total                                 66 / 18 / 850764
+
+The overflow is horizontal and fills the whole spine (``doc/images/top_congestion.png``, overflowing gcells in red).
+The spine is 36 um high and carries, at every column, the ingress bus to the slices (640 bits), the release bus
+(608 bits), the pass-through bus and its pipeline (about 580 bits) and the slices' port connections, against about
+2,100 horizontal tracks on M2, M4 and M6 there before the 25% adjustment. M2 is also taken by the spine's cells. The
+vertical layers are nearly empty, and M6 over the slices is not used, because a net would have to climb 175 um over
+a slice and back. The next floorplan must give the spine more horizontal capacity: a taller spine (the die then
+grows, at 2:1), the pass-through bus over the slices on M6, or fewer bits in flight across the spine.
+
+Not run in t3: detailed routing, extraction, GDS, sign-off.

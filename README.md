@@ -15,8 +15,9 @@ its overflowing gcells in red at the mouth of a ring-bank channel, is in `doc/im
 ## Status
 
 The design is not signed off. Both levels are built at full size from the RTL through the clock tree, repair and
-global routing. The slice is in detailed routing in run s9 and the top (run t3) in global routing; neither has a
-GDS or a whole sign-off run yet. The RTL is frozen (see below).
+global routing. The slice is in detailed routing in run s9. The top's global routing (run t3) overflows by 850,764
+edges, all horizontal in the spine, so the top has no detailed routing yet. Neither level has a GDS or a whole
+sign-off run yet. The RTL is frozen (see below).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -32,6 +33,7 @@ GDS or a whole sign-off run yet. The RTL is frozen (see below).
 | Top hold at FF | WNS 0 | +2.9 ps after the tree | t3 |
 | Slice utilization | 46% | 45% placed, 49% after the tree and hold buffers | s9 |
 | Top aspect, channels | 2:1, channels at most 12 um | 760.3 x 380.2 um, 10 um channels | t3 |
+| Top global routing | no overflow | 850,764 edges over, horizontal, in the spine | t3 |
 | SLVT share | at most 25% | slice 0.1%, top 0.45% | s9, t3 |
 | IR drop, DRC, LVS, extracted timing, flat timing | sign-off | not run yet | |
 
@@ -40,6 +42,8 @@ bd2fdb9 and the flow of commit 66d443f, whose earlier stages ran on the commits 
 
 Open:
 
+- The top's spine lacks horizontal routing capacity ([runs/top_first_pass.rst](runs/top_first_pass.rst),
+  `doc/images/top_congestion.png`). The floorplan must change before the top can be routed.
 - Detailed routing, GDS and the whole sign-off runs of both levels, and the project's own checks on them
   (`make checks`: flat timing, scan shift simulation of the final netlists, floorplan targets with IR drop).
 - The top's clock tree: the slices' own tree arrives about 100 ps later than it should, and the `pt_clk` and

@@ -183,15 +183,17 @@ proc report_stage_timing {stage} {
     -digits 1 >> $::report_dir/${stage}_timing.txt
 }
 
-# Cells by kind and Vt. Taps and endcaps are counted apart from logic.
+# Cells by kind and Vt. Taps and fill are counted apart from logic.
 proc report_cell_counts {path} {
-  set counts [dict create cells 0 taps 0 macros 0 flops 0 scan_flops 0 clock_gates 0 L 0 R 0 SL 0]
+  set counts [dict create cells 0 taps 0 fill 0 macros 0 flops 0 scan_flops 0 clock_gates 0 L 0 R 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
       dict incr counts macros
     } elseif {[string match TAPCELL* $master]} {
       dict incr counts taps
+    } elseif {[regexp {^(FILLER|DECAP)} $master]} {
+      dict incr counts fill
     } else {
       dict incr counts cells
       regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
@@ -221,7 +223,7 @@ proc report_area {path} {
     set area [expr {[$master getWidth] * [$master getHeight] / $scale}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
-    } elseif {![$master isFiller]} {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set cells [expr {$cells + $area}]
     }
   }

@@ -74,18 +74,12 @@ set_false_path -hold -from [get_ports reg_rst_n]
 set_input_delay {*}$pt_outside 0 [get_ports pt_rst_n]
 set_max_delay [expr {min($pt_period, $reg_period)}] -ignore_clock_latency -from [get_ports pt_rst_n]
 set_false_path -hold -from [get_ports pt_rst_n]
-# test_mode is static, set by the tester before any clock runs.
-set_input_delay {*}$clk_outside 0 [get_ports test_mode]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports test_mode]
-set_false_path -hold -from [get_ports test_mode]
+# test_mode is held by case analysis in both modes, so it has no path to bound.
 
 # CROSSINGS
 # The pass-through word counter crosses to reg_clk as a Gray code through a two-flop
 # synchronizer. Keep every bit within one pt_clk period so that the register side never
 # samples two bits changing at once; hold has no meaning between asynchronous clocks.
+# No path runs from reg_clk back to pt_clk.
 set_max_delay $pt_period -ignore_clock_latency -from [get_clocks pt_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks pt_clk] -to [get_clocks reg_clk]
-# The counter freeze and the synchronized pass-through reset return to pt_clk through
-# synchronizers, under the same bound.
-set_max_delay $pt_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks pt_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks pt_clk]

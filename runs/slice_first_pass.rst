@@ -73,4 +73,56 @@ placement estimates. Hold repair with global-route parasitics ran for over 25 mi
 stopped. Hold after global routing (-64.3 ps before setup repair, at the ring macros' ``wmask_in``) is left for an
 ECO on the routed database.
 
-Not run yet in s9: detailed routing to the end, extraction, GDS, views, sign-off.
+Detailed routing and final stage
+--------------------------------
+
+Detailed routing took 43.5 minutes on 12 threads (30 GB) and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 27915.     (first pass)
+    [INFO DRT-0199]   Number of violations = 3043.      (first optimization iteration)
+    [INFO DRT-0199]   Number of violations = 0.         (seventh stubborn-tiles iteration)
+    [INFO ANT-0002] Found 0 net violations.
+
+The first final stage stopped at ``filler_placement`` (DPL-0050, no fillers for LVT): each Vt has its own implant
+layer, so the fill list now holds the fillers of all three. With OpenRCX parasitics the final stage read setup
+-17.6 ps at SS (TNS -0.18 ns) and hold -60.1 ps at FF, at 48.7% utilization. The GDS, abstract and the SS, TT and FF
+views were then written, each view in a session of its own; the views give a clock insertion of 181 to 350 ps at SS
+and 125 to 253 ps at FF.
+
+The scan shift simulation of the final netlist passed: 4 chains of 3,992 flip-flops, 32,096 bits compared with none
+wrong (113 s).
+
+Sign-off
+--------
+
+The whole run of ``signoff run signoff/dsr_slice.toml`` on this database gave, among others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - structure
+     - fail
+     - 22 constant outputs and 17 unread inputs, the reserved descriptor and metadata bits, not yet listed under
+       ``[[allow]]``
+   * - lvs
+     - fail (``gds/wires``)
+     - 11 M2 wires or vias of the database missing from the GDS; KLayout warns of joining paths with short-edged
+       segments while streaming the DEF; not analysed yet
+   * - electrical
+     - fail (slew)
+     - 28 pins over 0.32 ns at SS, worst ``u_rotate.carry_mask[7]`` at 0.76 ns; no repair after global routing
+   * - slack
+     - fail
+     - setup -17.6 ps at SS (19 endpoints, DSS ``c_end``); hold -60.1 ps at FF (1,452 endpoints, -22 ns in all),
+       worst from ``scan_in[1]`` into a ring write-data flip-flop whose clock leaf took 102 ps once routed
+   * - lock, placement, size, grid, design, coverage, equiv, crossings, parasitics, corners, macros
+     - pass
+     -
+
+Hold after routing is the main miss. Hold was not repaired after global routing, and on the worst path the routed
+clock leaf of the rotator's write gate (``clkbuf_leaf_5_u_rotate.u_write_gate.gated_clk``) took 102 ps. The next step is a scripted
+hold and slew ECO on the routed database.
+

@@ -14,45 +14,48 @@ its overflowing gcells in red at the mouth of a ring-bank channel, is in `doc/im
 
 ## Status
 
-The design is not signed off. Both levels are built at full size from the RTL through the clock tree, repair and
-global routing. The slice is in detailed routing in run s9. The top's global routing (run t3) overflows by 850,764
-edges, all horizontal in the spine, so the top has no detailed routing yet. Neither level has a GDS or a whole
-sign-off run yet. The RTL is frozen (see below).
+The design is not signed off. The slice (run s9) is built from the frozen RTL to a routed database and a GDS with
+no detailed-routing violation, its views are written, and its whole sign-off run has been made: it fails on hold and
+setup after routing, slew, port-register skew and 11 wires missing from the GDS (`signoff/pending`). The top (run
+t3) is built through its clock trees and repair, but its global routing overflows by 850,764 edges, all
+horizontal in the spine, so it has no detailed routing, GDS or whole sign-off run yet, and flat timing across the
+levels has not been measured.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload` |
-| Coverage | 90% of lines and branches | slice 100% / 100%, top 99.5% / 98.6% | `signoff --only coverage` |
-| Slice cells | about 26,000 | 64,432 synthesized, 74,335 after the tree and repair | s9 |
-| Top cells | about 18,000 | 28,917 synthesized, 55,597 after the tree and repair | t3 |
-| Slice setup at SS | WNS 0 | +28.6 ps at global route (estimated parasitics) | s9 |
-| Slice hold at FF | WNS 0 | -1.1 ps at global route (estimated parasitics) | s9 |
-| Top setup at SS | WNS 0 | -81.9 ps after the tree (reset synchronizer input `pt_rst_n`) | t3 |
-| Top hold at FF | WNS 0 | +2.9 ps after the tree | t3 |
-| Slice utilization | 46% | 45% placed, 49% after the tree and hold buffers | s9 |
+| Coverage | 90% of lines and branches | slice 100% / 100%, top 99.5% / 98.6% | sign-off `coverage` |
+| Slice cells | about 26,000 | 64,432 synthesized, 74,357 routed | s9 |
+| Top cells | about 18,000 | 28,917 synthesized, 55,597 after the trees and repair | t3 |
+| Slice setup at SS | WNS 0 | -17.6 ps, extracted | s9 sign-off |
+| Slice hold at FF | WNS 0 | -60.1 ps, extracted | s9 sign-off |
+| Slice port-register skew | at most 55.6 ps | 82.9 ps at SS | s9 sign-off |
+| Top setup at SS | WNS 0 | -81.9 ps after the trees (reset synchronizer input `pt_rst_n`), estimated | t3 |
+| Top hold at FF | WNS 0 | +2.9 ps after the trees, estimated | t3 |
+| Slice utilization | 46% | 45% placed, 48.7% routed | s9 |
 | Top aspect, channels | 2:1, channels at most 12 um | 760.3 x 380.2 um, 10 um channels | t3 |
 | Top global routing | no overflow | 850,764 edges over, horizontal, in the spine | t3 |
-| SLVT share | at most 25% | slice 0.1%, top 0.45% | s9, t3 |
-| IR drop, DRC, LVS, extracted timing, flat timing | sign-off | not run yet | |
+| SLVT share | at most 25% | slice 0.24% routed, top 0.45% after the trees | s9, t3 |
+| Slice DRC after routing (router) | 0 | 0 violations, 0 antenna violations | s9 |
+| IR drop, flat timing, top sign-off | sign-off | not run yet | |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: the RTL of commit
-bd2fdb9 and the flow of commit 66d443f, whose earlier stages ran on the commits before it with the same settings.
+bd2fdb9 and the flow of the commits up to 4d29d91, whose stages ran with the settings committed there.
 
 Open:
 
 - The top's spine lacks horizontal routing capacity ([runs/top_first_pass.rst](runs/top_first_pass.rst),
   `doc/images/top_congestion.png`). The floorplan must change before the top can be routed.
-- Detailed routing, GDS and the whole sign-off runs of both levels, and the project's own checks on them
-  (`make checks`: flat timing, scan shift simulation of the final netlists, floorplan targets with IR drop).
-- The top's clock tree: the slices' own tree arrives about 100 ps later than it should, and the `pt_clk` and
-  `clk` port nets are long ([runs/top_first_pass.rst](runs/top_first_pass.rst)).
-- Hold after global routing is left to an ECO on the routed database (the slice read -64 ps at FF before setup
-  repair there).
+- Slice hold and slew after routing, to be fixed by a scripted ECO on the routed database; slice port-register skew;
+  the GDS streaming fault ([runs/slice_first_pass.rst](runs/slice_first_pass.rst)).
+- The top's clock tree: the slices' own tree arrives about 100 ps later than it should, and the `pt_clk` and `clk`
+  port nets are long.
+- The project's own checks that need both levels routed: flat timing and the floorplan targets with IR drop
+  (`make checks`). The scan shift simulation of the slice's final netlist passes.
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
   `OOO_RANGES` is 2, the nearest setting.
-- Items that fail now stand in `signoff/pending`.
 
 ## RTL freeze
 

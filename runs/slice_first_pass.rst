@@ -95,7 +95,8 @@ wrong (113 s).
 Sign-off
 --------
 
-The whole run of ``signoff run signoff/dsr_slice.toml`` on this database gave, among others:
+The whole run of ``signoff run signoff/dsr_slice.toml`` on this database gave the results below. The checks ir,
+mutants, goals, levels and record had not reported when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +105,9 @@ The whole run of ``signoff run signoff/dsr_slice.toml`` on this database gave, a
      - Result
      - Cause
    * - structure
-     - fail
-     - 22 constant outputs and 17 unread inputs, the reserved descriptor and metadata bits, not yet listed under
-       ``[[allow]]``
+     - fail, passes now
+     - 22 constant outputs and 17 unread inputs, the reserved and slice-number descriptor and metadata bits; they are
+       now listed under ``[[allow]]`` with their reasons, and ``--only structure`` passes
    * - lvs
      - fail (``gds/wires``)
      - 11 M2 wires or vias of the database missing from the GDS; KLayout warns of joining paths with short-edged
@@ -118,7 +119,16 @@ The whole run of ``signoff run signoff/dsr_slice.toml`` on this database gave, a
      - fail
      - setup -17.6 ps at SS (19 endpoints, DSS ``c_end``); hold -60.1 ps at FF (1,452 endpoints, -22 ns in all),
        worst from ``scan_in[1]`` into a ring write-data flip-flop whose clock leaf took 102 ps once routed
-   * - lock, placement, size, grid, design, coverage, equiv, crossings, parasitics, corners, macros
+   * - drc
+     - fail
+     - the deck finds V1.M2.EN.2 (14,945), M3.S.6 (1,396), M2.S.6 (156), M4.S.2 (8) and V1.S.3 (1), classes that
+       stock blocks do not have, and the same 11 missing shapes; the detailed router reported none
+   * - routing
+     - fail
+     - the LEF rules check finds Min_Area (21,649 on M2), Corner_Spacing (6,092 on M3) and a few end-of-line
+       violations that the detailed router did not report
+   * - lock, placement, size, grid, design, coverage, equiv, rtl, crossings, parasitics, corners, macros, bench,
+       gatesim, power, exceptions, constrained, sdc
      - pass
      -
 

@@ -16,7 +16,8 @@ its overflowing gcells in red at the mouth of a ring-bank channel, is in `doc/im
 
 The design is not signed off. The slice (run s9) is built from the frozen RTL to a routed database and a GDS with
 no detailed-routing violation, its views are written, and its whole sign-off run has been made: it fails on hold and
-setup after routing, slew, port-register skew and 11 wires missing from the GDS (`signoff/pending`). The top (run
+setup after routing, slew, port-register skew, DRC and LEF-rule classes that the detailed router did not report, and
+11 wires missing from the GDS (`signoff/pending`). The top (run
 t3) is built through its clock trees and repair, but its global routing overflows by 850,764 edges, all
 horizontal in the spine, so it has no detailed routing, GDS or whole sign-off run yet, and flat timing across the
 levels has not been measured.
@@ -38,7 +39,7 @@ levels has not been measured.
 | Top aspect, channels | 2:1, channels at most 12 um | 760.3 x 380.2 um, 10 um channels | t3 |
 | Top global routing | no overflow | 850,764 edges over, horizontal, in the spine | t3 |
 | SLVT share | at most 25% | slice 0.24% routed, top 0.45% after the trees | s9, t3 |
-| Slice DRC after routing (router) | 0 | 0 violations, 0 antenna violations | s9 |
+| Slice DRC | no class beyond a stock block's | router 0, but the kit's deck finds 5 classes (V1.M2.EN.2 14,945) | s9 sign-off |
 | IR drop, flat timing, top sign-off | sign-off | not run yet | |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: the RTL of commit
@@ -49,7 +50,8 @@ Open:
 - The top's spine lacks horizontal routing capacity ([runs/top_first_pass.rst](runs/top_first_pass.rst),
   `doc/images/top_congestion.png`). The floorplan must change before the top can be routed.
 - Slice hold and slew after routing, to be fixed by a scripted ECO on the routed database; slice port-register skew;
-  the GDS streaming fault ([runs/slice_first_pass.rst](runs/slice_first_pass.rst)).
+  the DRC and LEF-rule violations that the router did not report, and the GDS streaming fault
+  ([runs/slice_first_pass.rst](runs/slice_first_pass.rst)).
 - The top's clock tree: the slices' own tree arrives about 100 ps later than it should, and the `pt_clk` and `clk`
   port nets are long.
 - The project's own checks that need both levels routed: flat timing and the floorplan targets with IR drop

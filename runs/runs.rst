@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow at one stage. Slack is at the slow corner (SS) with 5% OCV and the clock uncertainty,
 and hold at FF. Up to placement the clocks are ideal and no hold repair has been done; from the tree on the clocks are
 propagated and hold is repaired. Parasitics are estimated from placement unless the row says otherwise; no row has
-extracted parasitics yet.
+extracted parasitics except s9's routed row (OpenRCX, with the flow's own report).
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +185,14 @@ extracted parasitics yet.
      - 55,597
      - 760.3 x 380.2 um
      - :doc:`top_first_pass`
+   * - s9
+     - slice
+     - routed, extracted
+     - -17.6
+     - -0.18
+     - -60.1
+     - 50
+     - 0 (router)
+     - 74,357
+     - 175.0 x 175.0 um, 48.7%
+     - :doc:`slice_first_pass`

@@ -95,8 +95,9 @@ wrong (113 s).
 Sign-off
 --------
 
-The whole run of ``signoff run signoff/dsr_slice.toml`` on this database gave the results below. The checks ir,
-mutants, goals, levels and record had not reported when this record was written.
+The whole run of ``signoff run signoff/dsr_slice.toml`` on this database took 27 minutes and ended in SIGNOFF FAIL,
+with 20 checks passed. Static IR drop is 0.77% on VDD and 0.75% on VSS (at most 1.0%), and power on the workload is
+86.2 mW. The record check failed because ``runs/signoff.csv`` has no row yet.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +129,7 @@ mutants, goals, levels and record had not reported when this record was written.
      - the LEF rules check finds Min_Area (21,649 on M2), Corner_Spacing (6,092 on M3) and a few end-of-line
        violations that the detailed router did not report
    * - lock, placement, size, grid, design, coverage, equiv, rtl, crossings, parasitics, corners, macros, bench,
-       gatesim, power, exceptions, constrained, sdc
+       gatesim, power, ir, mutants, exceptions, constrained, sdc
      - pass
      -
 

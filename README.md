@@ -15,7 +15,7 @@ its overflowing gcells in red at the mouth of a ring-bank channel, is in `doc/im
 ## Status
 
 The design is not signed off. The slice (run s9) is built from the frozen RTL to a routed database and a GDS with
-no detailed-routing violation, its views are written, and its whole sign-off run has been made: it fails on hold and
+no detailed-routing violation, its views are written, and its whole sign-off run has been made (20 checks pass): it fails on hold and
 setup after routing, slew, port-register skew, DRC and LEF-rule classes that the detailed router did not report, and
 11 wires missing from the GDS (`signoff/pending`). The top (run
 t3) is built through its clock trees and repair, but its global routing overflows by 850,764 edges, all
@@ -40,7 +40,9 @@ levels has not been measured.
 | Top global routing | no overflow | 850,764 edges over, horizontal, in the spine | t3 |
 | SLVT share | at most 25% | slice 0.24% routed, top 0.45% after the trees | s9, t3 |
 | Slice DRC | no class beyond a stock block's | router 0, but the kit's deck finds 5 classes (V1.M2.EN.2 14,945) | s9 sign-off |
-| IR drop, flat timing, top sign-off | sign-off | not run yet | |
+| Slice static IR drop | at most 1.0% of the 3% shared | 0.77% on VDD, 0.75% on VSS | s9 sign-off |
+| Slice power | | 86.2 mW on the workload | s9 sign-off |
+| Top IR drop, flat timing, top sign-off | sign-off | not run yet | |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: the RTL of commit
 bd2fdb9 and the flow of the commits up to 4d29d91, whose stages ran with the settings committed there.

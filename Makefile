@@ -63,6 +63,7 @@ slice-cts: $(SLICE)/9_cts.odb
 slice-repair: $(SLICE)/11_repair.odb
 slice-grt: $(SLICE)/12_grt.odb
 slice-route: $(SLICE)/13_route.odb
+slice-eco: $(SLICE)/14_eco.odb
 slice-final: $(SLICE)/final.gds
 slice-views: $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_tt.lib $(SLICE)/dsr_slice_ff.lib
 
@@ -92,8 +93,12 @@ $(SLICE)/stamps/grt.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/global_route.tcl $(SLICE_SDC))
 $(SLICE)/stamps/route.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/detail_route.tcl)
+$(SLICE)/stamps/extract.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/extract.tcl flow/extract_route.tcl)
+$(SLICE)/stamps/eco.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/eco.tcl $(SLICE_SDC))
 $(SLICE)/stamps/final.sha1: FORCE
-	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/final.tcl $(SLICE_SDC))
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/extract.tcl flow/final.tcl $(SLICE_SDC))
 $(SLICE)/stamps/gds.sha1: FORCE
 	$(call stamp,flow/gds.sh)
 $(SLICE)/stamps/views.sha1: FORCE
@@ -126,7 +131,11 @@ $(SLICE)/12_grt.odb: $(SLICE)/11_repair.odb $(SLICE)/stamps/grt.sha1
 	$(call openroad,$(SLICE),dsr_slice,flow/global_route.tcl,12_grt)
 $(SLICE)/13_route.odb: $(SLICE)/12_grt.odb $(SLICE)/stamps/route.sha1
 	$(call openroad,$(SLICE),dsr_slice,flow/detail_route.tcl,13_route)
-$(SLICE)/final.odb: $(SLICE)/13_route.odb $(SLICE)/stamps/final.sha1
+$(SLICE)/13_route.spef: $(SLICE)/13_route.odb $(SLICE)/stamps/extract.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/extract_route.tcl,13_extract)
+$(SLICE)/14_eco.odb: $(SLICE)/13_route.odb $(SLICE)/13_route.spef $(SLICE)/stamps/eco.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/eco.tcl,14_eco)
+$(SLICE)/final.odb: $(SLICE)/14_eco.odb $(SLICE)/stamps/final.sha1
 	$(call openroad,$(SLICE),dsr_slice,flow/final.tcl,final)
 $(SLICE)/final.gds: $(SLICE)/final.odb $(SLICE)/stamps/gds.sha1
 	flow/gds.sh $(SLICE) dsr_slice
@@ -151,6 +160,7 @@ top-cts: $(TOP)/9_cts.odb
 top-repair: $(TOP)/11_repair.odb
 top-grt: $(TOP)/12_grt.odb
 top-route: $(TOP)/13_route.odb
+top-eco: $(TOP)/14_eco.odb
 top-final: $(TOP)/final.gds
 
 $(TOP)/stamps/synth.sha1: FORCE
@@ -179,8 +189,12 @@ $(TOP)/stamps/grt.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/global_route.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/route.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/detail_route.tcl)
+$(TOP)/stamps/extract.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/extract.tcl flow/extract_route.tcl $(SLICE_VIEWS))
+$(TOP)/stamps/eco.sha1: FORCE
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/final.sha1: FORCE
-	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/final.tcl $(TOP_SDC) $(SLICE_VIEWS))
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/extract.tcl flow/final.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/gds.sha1: FORCE
 	$(call stamp,flow/gds.sh $(SLICE)/final.gds)
 
@@ -210,7 +224,11 @@ $(TOP)/12_grt.odb: $(TOP)/11_repair.odb $(TOP)/stamps/grt.sha1
 	$(call openroad,$(TOP),dsr_top,flow/global_route.tcl,12_grt,$(TOP_ENV))
 $(TOP)/13_route.odb: $(TOP)/12_grt.odb $(TOP)/stamps/route.sha1
 	$(call openroad,$(TOP),dsr_top,flow/detail_route.tcl,13_route,$(TOP_ENV))
-$(TOP)/final.odb: $(TOP)/13_route.odb $(TOP)/stamps/final.sha1
+$(TOP)/13_route.spef: $(TOP)/13_route.odb $(TOP)/stamps/extract.sha1
+	$(call openroad,$(TOP),dsr_top,flow/extract_route.tcl,13_extract,$(TOP_ENV))
+$(TOP)/14_eco.odb: $(TOP)/13_route.odb $(TOP)/13_route.spef $(TOP)/stamps/eco.sha1
+	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,14_eco,$(TOP_ENV))
+$(TOP)/final.odb: $(TOP)/14_eco.odb $(TOP)/stamps/final.sha1
 	$(call openroad,$(TOP),dsr_top,flow/final.tcl,final,$(TOP_ENV))
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stamps/gds.sha1
 	flow/gds.sh $(TOP) dsr_top $(SLICE)/dsr_slice.lef $(SLICE)/final.gds

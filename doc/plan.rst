@@ -265,9 +265,16 @@ data flow (controls and ``in_meta`` at the west end, then the byte lanes with ``
 over their banks, then the descriptor and event outputs). Signals use M2 to M5. The grid has M1 and M2 rails and M5
 straps, which are the slice's supply pins.
 
-Top. The slices are placed in two rows of four either side of a west-east spine of 36.7 um, the south row R0 with its
+Top. The slices are placed in two rows of four either side of a west-east spine of 73.4 um, the south row R0 with its
 ports up and the north row MX with its ports down. Channels between slices are 10 um. With a 2:1 aspect the end
-columns are 22.8 um, and the die is 760.3 x 380.2 um. Ingress and ``pt_in_`` pins are on the west edge, egress and
+columns are 59.5 um, and the die is 851.0 x 425.5 um. Ingress and ``pt_in_`` pins are on the west edge, egress and
 ``pt_out_`` on the east edge, with the pass-through bus at the spine. AXI4-Lite, clocks, resets and test pins are on
 the south edge under the middle channel. An M6 band 42 um deep over the north-east slice and the east column is kept
 for revision B. Signals use M2 to M7, and the M8 and M9 grid reaches the slices' M5 straps by via stacks.
+
+The spine was first 36.7 um (die 760.3 x 380.2 um). At global routing (run t3) it overflowed by 850,764 edges, all
+horizontal: at every column it carries the ingress bus (640 bits), the release bus (608 bits), the pass-through bus
+and its pipeline (about 580 bits) and the slices' port connections, against about 1,700 horizontal tracks on M2, M4
+and M6 after the routing adjustment. At 73.4 um the same probe (global routing with no overflow iterations) overflows
+by 140,672 edges (run t4), all at the slices' port edges, with the middle of the spine nearly empty
+(``doc/images/top_congestion.png``); the overflow iterations spread those wires into it.

@@ -42,8 +42,14 @@ foreach inst [$block getInsts] {
 puts "[llength $macro_clocks] macros taken off the tree"
 
 # CLOCK TREE
+# Where a level asks for it, the wire from each clock port to the tree's root buffer gets
+# repeaters too: at the top the root stands far from the ports on the south edge.
+set cts_args {}
+if {[info exists repair_clock_port_nets] && $repair_clock_port_nets} {
+  lappend cts_args -repair_clock_nets
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}$cts_args
 
 # DELAY BUFFERS
 # The tree builder pads the free registers' root to match the clock gates' branches and
@@ -90,13 +96,38 @@ foreach macro $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
+# Clock arrival of each register at SS, by the database's instance name; the hardened
+# blocks are left out.
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $::hardened_blocks} continue
+    dict set arrivals [[sta::sta_to_db_inst $cell] getName] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# The database's name of the instance of a timing pin; empty for a port.
+proc pin_instance {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} { return "" }
+  return [[$iterm getInst] getName]
+}
+
+proc mean_of {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
 # BLOCK CLOCK TREE
 # A hardened block brings a tree of its own, so its clock pin must arrive one block
 # insertion delay ahead of our registers. The tree builder's balancing against the
 # blocks' views overshot by several hundred picoseconds, so the blocks get a tree of their
-# own from the clock port: a buffer at the centre of each group of pins, halving the
-# group until one pin is left. Buffers are then added at its root until the pins arrive
-# one insertion delay ahead of the mean of our registers.
+# own from the clock port: a trunk of buffers from the port to the centre of the pins, and
+# from there a buffer at the centre of each group of pins, halving the group until one pin
+# is left. No stretch of it is longer than $block_tree_step um without a buffer (run t3
+# had a 290 ps port net). Buffers are then added next to the port until the pins arrive
+# one insertion delay ahead of the midpoint of our registers' earliest and latest arrival.
 proc centre_of {pins} {
   set x 0
   set y 0
@@ -120,8 +151,28 @@ proc tree_buffer {name master input location} {
   return $net
 }
 
-proc block_tree {input pins name} {
-  set net [tree_buffer $name $::block_tree_buffer $input [centre_of $pins]]
+# Buffers on the straight line from one point to another, the last one at the end point
+# and named NAME; returns the net that the last one drives.
+proc buffer_chain {name input from to} {
+  lassign $from fx fy
+  lassign $to tx ty
+  set step [expr {round($::block_tree_step * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set steps [expr {max(1, int(ceil(double(abs($tx - $fx) + abs($ty - $fy)) / $step)))}]
+  set net $input
+  for {set k 1} {$k <= $steps} {incr k} {
+    set point [list [expr {$fx + ($tx - $fx) * $k / $steps}] [expr {$fy + ($ty - $fy) * $k / $steps}]]
+    set buffer_name [expr {$k == $steps ? $name : "${name}_r$k"}]
+    set net [tree_buffer $buffer_name $::block_tree_buffer $net $point]
+  }
+  return $net
+}
+
+proc block_tree {input from pins name} {
+  set centre [centre_of $pins]
+  block_split [buffer_chain $name $input $from $centre] $centre $pins $name
+}
+
+proc block_split {net centre pins name} {
   if {[llength $pins] == 1} {
     [lindex $pins 0] connect $net
     return
@@ -137,8 +188,15 @@ proc block_tree {input pins name} {
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
   set half [expr {[llength $sorted] / 2}]
-  block_tree $net [lrange $sorted 0 [expr {$half - 1}]] ${name}_0
-  block_tree $net [lrange $sorted $half end] ${name}_1
+  block_tree $net $centre [lrange $sorted 0 [expr {$half - 1}]] ${name}_0
+  block_tree $net $centre [lrange $sorted $half end] ${name}_1
+}
+
+proc port_location {net} {
+  set bterm [[ord::get_db_block] findBTerm [$net getName]]
+  if {$bterm eq "NULL"} { fail "[$net getName] is not a port" }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 if {[llength $block_pins]} {
@@ -151,31 +209,65 @@ if {[llength $block_pins]} {
   }
   set block_insertion [expr {($early + $late) / 2}]
   set root [$block findNet $block_clock]
-  block_tree $root $block_pins clkbuf_blocks
+  set port [port_location $root]
+  block_tree $root $port $block_pins clkbuf_blocks
+  set first [$block findInst clkbuf_blocks_r1]
+  if {$first eq "NULL"} { set first [$block findInst clkbuf_blocks] }
   set pad_input $root
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set registers {}
-  foreach pin [all_registers -clock $block_clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $hardened_blocks} continue
-    lappend registers [get_property $pin arrival_max_rise]
-  }
+  set registers [dict values [clock_arrivals $block_clock]]
   set target [expr {[tcl::mathfunc::max {*}$registers] / 2 + [tcl::mathfunc::min {*}$registers] / 2 - $block_insertion}]
   set padding 0
-  lassign [centre_of $block_pins] x y
+  lassign $port x y
   while 1 {
     set pins [lmap pin $block_pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
     set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
     set mean [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
     if {$mean >= $target - 10 || $padding >= 40} break
     set pad_input [tree_buffer clkbuf_blocks_pad_$padding $block_tree_buffer $pad_input [list $x $y]]
-    [[$block findInst clkbuf_blocks] findITerm A] disconnect
-    [[$block findInst clkbuf_blocks] findITerm A] connect $pad_input
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $pad_input
     incr padding
     estimate_parasitics -placement
   }
   puts [format "block tree: %d pins at %.0f ps, registers at %.0f to %.0f ps, %d padding buffers" \
     [llength $block_pins] $mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $padding]
+
+  # ROOT PADDING
+  # Where the blocks' pins cannot arrive early enough (the port is far from them), our
+  # registers are made later instead: buffers next to the port of each clock in
+  # $balanced_clocks, ahead of all of its tree but the blocks' own, until the midpoint of
+  # its registers' arrivals is one block insertion delay after the blocks' pins. The port
+  # budgets follow the tree's mean arrival, so the later tree costs the ports nothing.
+  set target [expr {$mean + $block_insertion}]
+  foreach clock $balanced_clocks {
+    set port_net [$block findNet $clock]
+    lassign [port_location $port_net] x y
+    set padding 0
+    while 1 {
+      set arrivals [clock_arrivals $clock]
+      set low [tcl::mathfunc::min {*}[dict values $arrivals]]
+      set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+      set middle [expr {($low + $high) / 2}]
+      if {$middle >= $target - 10 || $padding >= 40} break
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_blocks* [[$iterm getInst] getName]]} {
+          lappend loads $iterm
+        }
+      }
+      set pad_net [tree_buffer clkbuf_${clock}_pad_$padding $root_pad_buffer $port_net [list $x $y]]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $pad_net
+      }
+      incr padding
+      estimate_parasitics -placement
+    }
+    puts [format "root padding: %s registers at %.0f to %.0f ps, midpoint %.0f against %.0f ps, %d buffers" \
+      $clock $low $high $middle $target $padding]
+  }
 }
 
 save_stage 9_cts

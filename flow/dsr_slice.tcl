@@ -38,6 +38,7 @@ set macro_leaf_buffer BUFx8_ASAP7_75t_L
 set max_wire_length 150                 ;# um, between repeaters
 set setup_margin 10
 set hold_margin 5                         ;# flat timing reads hold inside a block a little worse
+set eco_hold_margin 10                     ;# on the routed database, where moved nets are routed again
 set max_utilization 70
 
 # PLACEMENT AND ROUTING

@@ -17,7 +17,7 @@ set slice_master dsr_slice
 set hardened_blocks [list $slice_master]
 
 set slice_channel 10.0                    ;# between slice columns, at most 12
-set spine 36.0                            ;# between the two rows
+set spine 72.0                            ;# between the two rows
 set aspect 2.0
 set core_margin 1.08
 
@@ -47,7 +47,8 @@ set min_signal_layer M2
 set max_signal_layer M7
 set placement_density 0.55
 set routing_adjustment 0.25
-set congestion_iterations 5                  ;# each takes about four minutes at the top
+set congestion_iterations 15
+set clock_ndr_off 1                       ;# the clock nets' wider spacing gave way one net a round (run t3)
 
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -55,7 +56,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set block_clock clk
 set block_tree_buffer BUFx16f_ASAP7_75t_L
+set block_tree_step 60.0                  ;# um between the block tree's buffers
+set root_pad_buffer BUFx8_ASAP7_75t_L       ;# delays the top's own trees where the slices come late
+set balanced_clocks {clk reg_clk}         ;# the slices' clock and the register clock that meets it
+set repair_clock_port_nets 1              ;# repeaters from the clock ports on the south edge to the roots
 set max_wire_length 200                 ;# um, between repeaters
 set setup_margin 10
 set hold_margin 5
+set eco_hold_margin 10                     ;# on the routed database, where moved nets are routed again
 set max_utilization 95                    ;# the slices fill most of the core

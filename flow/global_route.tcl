@@ -12,6 +12,20 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
 pin_access
+# A net with a non-default rule that does not fit gives its rule up only after a full
+# round of overflow iterations, one net at a time, and the round starts again (GRT-0273:
+# over 45 minutes at the top in run t3). Where a level says so, every net routes with the
+# technology's own rule.
+if {[info exists clock_ndr_off] && $clock_ndr_off} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "non-default rules taken off $cleared nets"
+}
 # The overflow left sits at the ring banks' pin edges, where gcells lie mostly under the
 # macro halo. Global routing goes on with it and the report records where it stands, and
 # detailed routing decides.

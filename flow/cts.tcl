@@ -103,7 +103,9 @@ proc clock_arrivals {clock} {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in $::hardened_blocks} continue
-    dict set arrivals [[sta::sta_to_db_inst $cell] getName] [get_property $pin arrival_max_rise]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+    set ::clock_pins($name) [sta::sta_to_db_pin $pin]
   }
   return $arrivals
 }
@@ -127,7 +129,7 @@ proc mean_of {arrivals} {
 # from there a buffer at the centre of each group of pins, halving the group until one pin
 # is left. No stretch of it is longer than $block_tree_step um without a buffer (run t3
 # had a 290 ps port net). Buffers are then added next to the port until the pins arrive
-# one insertion delay ahead of the midpoint of our registers' earliest and latest arrival.
+# one insertion delay ahead of the mean of our registers.
 proc centre_of {pins} {
   set x 0
   set y 0
@@ -142,6 +144,7 @@ proc centre_of {pins} {
 proc tree_buffer {name master input location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$buffer eq "NULL"} { fail "$name: an instance of that name exists" }
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -216,8 +219,10 @@ if {[llength $block_pins]} {
   set pad_input $root
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  # The mean is the plain mean of the registers' arrivals, as sign-off takes it for the port
+  # budgets.
   set registers [dict values [clock_arrivals $block_clock]]
-  set target [expr {[tcl::mathfunc::max {*}$registers] / 2 + [tcl::mathfunc::min {*}$registers] / 2 - $block_insertion}]
+  set target [expr {[mean_of [clock_arrivals $block_clock]] - $block_insertion}]
   set padding 0
   lassign $port x y
   while 1 {
@@ -237,9 +242,9 @@ if {[llength $block_pins]} {
   # ROOT PADDING
   # Where the blocks' pins cannot arrive early enough (the port is far from them), our
   # registers are made later instead: buffers next to the port of each clock in
-  # $balanced_clocks, ahead of all of its tree but the blocks' own, until the midpoint of
-  # its registers' arrivals is one block insertion delay after the blocks' pins. The port
-  # budgets follow the tree's mean arrival, so the later tree costs the ports nothing.
+  # $balanced_clocks, ahead of all of its tree but the blocks' own, until the mean of its
+  # registers is one block insertion delay after the blocks' pins. The port budgets follow
+  # the tree's mean arrival, so the later tree costs the ports nothing.
   set target [expr {$mean + $block_insertion}]
   foreach clock $balanced_clocks {
     set port_net [$block findNet $clock]
@@ -249,7 +254,7 @@ if {[llength $block_pins]} {
       set arrivals [clock_arrivals $clock]
       set low [tcl::mathfunc::min {*}[dict values $arrivals]]
       set high [tcl::mathfunc::max {*}[dict values $arrivals]]
-      set middle [expr {($low + $high) / 2}]
+      set middle [mean_of $arrivals]
       if {$middle >= $target - 10 || $padding >= 40} break
       set loads {}
       foreach iterm [$port_net getITerms] {
@@ -265,8 +270,76 @@ if {[llength $block_pins]} {
       incr padding
       estimate_parasitics -placement
     }
-    puts [format "root padding: %s registers at %.0f to %.0f ps, midpoint %.0f against %.0f ps, %d buffers" \
+    puts [format "root padding: %s registers at %.0f to %.0f ps, mean %.0f against %.0f ps, %d buffers" \
       $clock $low $high $middle $target $padding]
+  }
+}
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths to within a share of the period
+# ($port_skew_share) of the mean clock arrival of all registers, and the port budgets
+# count from that mean. Registers on the ungated root of a tree come far earlier (run t4:
+# in_ready 233 ps early at the top; run s9: 83 ps in the slice). Each port register that
+# is early by more than half the bound gets a buffer between its clock net and its clock
+# pin, shared with the other early port registers on that net, one level a round until it
+# is within half the bound. Late port registers are left: moving them up the tree could
+# pass a clock gate.
+# scan_en and test_mode are held constant in both of sign-off's modes.
+proc port_registers {clock members} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en test_mode}} { lappend inputs $port }
+  }
+  set found {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [pin_instance [get_property $path endpoint]]
+    if {[dict exists $members $cell]} { dict set found $cell 1 }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [pin_instance [get_property $path startpoint]]
+    if {[dict exists $members $cell]} { dict set found $cell 1 }
+  }
+  return [dict keys $found]
+}
+
+
+if {[info exists port_skew_share]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach clock $port_skew_clocks {
+    set limit [expr {$port_skew_share * [get_property [get_clocks $clock] period]}]
+    set registers [port_registers $clock [clock_arrivals $clock]]
+    set added 0
+    for {set round 0} {$round < 16} {incr round} {
+      set arrivals [clock_arrivals $clock]
+      set mean [mean_of $arrivals]
+      set groups {}
+      foreach name $registers {
+        if {[dict get $arrivals $name] >= $mean - $limit / 2} continue
+        set pin $::clock_pins($name)
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { fail "$name: no clock pin on a net" }
+        dict lappend groups [[$pin getNet] getName] $pin
+      }
+      if {$round == 0} { set first_low [expr {[tcl::mathfunc::min {*}[lmap r $registers {dict get $arrivals $r}]] - $mean}] }
+      if {![dict size $groups]} break
+      dict for {net_name pins} $groups {
+        set buffer_name [format "clkbuf_port_%s_%d_%d" $clock $round $added]
+        set net [tree_buffer $buffer_name $port_register_buffer [$block findNet $net_name] [centre_of $pins]]
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $net
+        }
+        incr added
+      }
+      estimate_parasitics -placement
+    }
+    set arrivals [clock_arrivals $clock]
+    set mean [mean_of $arrivals]
+    set offsets [lmap r $registers {expr {[dict get $arrivals $r] - $mean}}]
+    puts [format "port registers: %s %d, from %.0f ps to %.0f .. %.0f ps of the mean %.0f ps, %d buffers in %d rounds" \
+      $clock [llength $registers] $first_low [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $added $round]
   }
 }
 

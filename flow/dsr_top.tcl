@@ -48,6 +48,7 @@ set max_signal_layer M7
 set placement_density 0.55
 set routing_adjustment 0.25
 set congestion_iterations 15
+set grt_repair 0                          ;# repair after routing only, in the ECO (one global route takes over an hour)
 set clock_ndr_off 1                       ;# the clock nets' wider spacing gave way one net a round (run t3)
 
 # CLOCK TREE AND REPAIR
@@ -59,6 +60,9 @@ set block_tree_buffer BUFx16f_ASAP7_75t_L
 set block_tree_step 60.0                  ;# um between the block tree's buffers
 set root_pad_buffer BUFx8_ASAP7_75t_L       ;# delays the top's own trees where the slices come late
 set balanced_clocks {clk reg_clk}         ;# the slices' clock and the register clock that meets it
+set port_skew_share 0.05                  ;# port registers within 5% of the period of the mean arrival
+set port_skew_clocks {clk reg_clk pt_clk}
+set port_register_buffer BUFx4_ASAP7_75t_L
 set repair_clock_port_nets 1              ;# repeaters from the clock ports on the south edge to the roots
 set max_wire_length 200                 ;# um, between repeaters
 set setup_margin 10

@@ -29,9 +29,17 @@ mkdir -p "$out_dir/logs"
 python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
   --output "$out_dir/klayout.lyt" --lef-files "${lefs[@]}" --reference-dir "$out_dir" \
   > "$out_dir/logs/gds.log" 2>&1
+# KLayout reads a DEF wire whose first or last segment is shorter than its half width
+# wrongly unless it keeps the wire as one path, and drops the stub (11 M2 shapes of run s9).
+sed -i 's#<lefdef>#<lefdef>\n   <joined-paths>true</joined-paths>#' "$out_dir/klayout.lyt"
+grep -q '<joined-paths>true</joined-paths>' "$out_dir/klayout.lyt" || { echo "klayout.lyt: no lefdef section"; exit 1; }
 GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name="$design" -rd in_def="$out_dir/final.def" \
   -rd in_files="${gds[*]}" -rd seal_file= -rd out_file="$out_dir/final.gds" \
   -rd tech_file="$out_dir/klayout.lyt" -rd layer_map= -r "$FLOW_HOME/util/def2stream.py" \
   >> "$out_dir/logs/gds.log" 2>&1 || { tail -20 "$out_dir/logs/gds.log"; exit 1; }
 grep -q "No orphan cells" "$out_dir/logs/gds.log" || { tail -20 "$out_dir/logs/gds.log"; exit 1; }
+if grep -q "Joining path" "$out_dir/logs/gds.log"; then
+  grep "Joining path" "$out_dir/logs/gds.log" | head -5
+  exit 1
+fi
 echo "$design gds: $(du -h "$out_dir/final.gds" | cut -f1)"

@@ -38,13 +38,17 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
 # tree and the rest is left to an ECO on the routed database. The incremental router
 # refuses a design that carries overflow (GRT-0232), so the repaired design is routed
 # again from scratch.
+# A level may leave the repair to the ECO after detailed routing, where the incremental
+# router takes only the touched nets: at the top one global route takes over an hour.
 estimate_parasitics -global_routing
 report_stage_timing 12_grt_before_repair
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-detailed_placement
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $report_dir/12_grt_congestion_after_repair.rpt -verbose
+if {![info exists grt_repair] || $grt_repair} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+  detailed_placement
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $report_dir/12_grt_congestion_after_repair.rpt -verbose
+}
 
 # ANTENNAS
 repair_antennas -iterations 5

@@ -68,4 +68,7 @@ set max_wire_length 200                 ;# um, between repeaters
 set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 10                     ;# on the routed database, where moved nets are routed again
+# As in the slice, where the ECO's detailed routing did not converge (run s10), the repair
+# after routing is off.
+set eco_repair 0
 set max_utilization 95                    ;# the slices fill most of the core

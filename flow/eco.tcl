@@ -1,6 +1,13 @@
 source flow/common.tcl
 open_stage 13_route {SS FF}
 
+# A level can leave the repair out: the stage then passes the routed database on as it is.
+if {[info exists eco_repair] && !$eco_repair} {
+  puts "eco: no repair at this level"
+  save_stage 14_eco
+  exit
+}
+
 # ECO ON THE ROUTED DATABASE
 # Hold, slew and the last setup misses are repaired with the parasitics of the routes
 # (13_route.spef, extracted in a session of its own), and only the nets that the repair

@@ -131,11 +131,22 @@ around it.
   pins, driven from the parent net of the leaf that clocks the nearest flip-flop on the same clock.
 - The builder pads the root of the free registers' tree with delay buffers to match the clock gates' branches. In
   the slice this left the free registers about 100 ps behind the gated ones at FF, so the padding is removed.
-- A slice carries its own tree (about 240 ps at SS, the mean of the view's earliest and latest insertion), so the
-  top drives the eight slice clock pins from a separate tree that starts at the ``clk`` port and halves the group of
-  pins at each level. Buffers are added at its root until the pins arrive one slice insertion delay ahead of the mean
-  of the top's registers. The builder's own balancing against the slice views overshot by several hundred
-  picoseconds.
+- A slice carries its own tree (about 265 ps at SS in the routed slice's view, the mean of its earliest and
+  latest insertion), so the top drives the eight slice clock pins from a separate tree that starts at the ``clk``
+  port: a trunk of buffers up the middle channel to the centre of the pins, then a buffer at the centre of each
+  group of pins, halving the group at each level, with no stretch longer than 60 um unbuffered. The builder's own
+  balancing against the slice views overshot by several hundred picoseconds.
+- The slices' pins cannot arrive one slice insertion ahead of the top's registers, since the port is far from
+  them, so the top's ``clk`` tree is made later instead: buffers next to the port, ahead of all of the tree but the
+  slices', until the plain mean of the top's registers lies one slice insertion after the slices' pins. The
+  ``reg_clk`` tree, which meets ``clk`` in the register block, is padded to the same mean. The port budgets count
+  from the mean, so the later tree costs the ports nothing.
+- Each register on a port path that is earlier than its clock's mean by more than half of sign-off's port-skew
+  bound (5% of the period) gets a clock buffer of its own, shared with the other early port registers on its leaf,
+  one level at a time until it is within that half. At the top this took the ``clk`` port registers from 261 ps
+  early to 28 ps early (run t5). Late port registers are left, since moving them up the tree could pass a clock gate.
+- The wire from each of the top's clock ports on the south edge to its tree's root gets repeaters (run t3 had port
+  nets of 290 ps and 430 ps at SS).
 
 The scan chains are stitched once the tree exists. A domain's flip-flops are cut into its chains by x, and within a
 chain the flip-flops of one clock leaf stay together, so that neighbours on a chain see almost no skew. This took the

@@ -1,0 +1,80 @@
+Slice ECO on the routed database (run s10)
+=========================================
+
+Run s10 is run s9's routed database (:doc:`slice_first_pass`) taken through the flow's new stages after detailed
+routing, with the flow of commit ``713e49d``: extraction of the routed database in a session of its own, the ECO
+stage ``14_eco`` and the final stage, which now writes its database and DEF before it extracts.
+
+Why
+---
+
+Sign-off on s9 found hold misses at 1,452 endpoints at FF (worst -60.1 ps, ``scan_in[1]`` to ``ring_wdata[30]``),
+19 setup misses at SS (worst -17.6 ps, DSS ``c_end``), 28 pins over the slew limit, and about 40,000 markers of the
+LEF rules check (Min_Area, Corner_Spacing) and the DRC deck (V1.M2.EN.2) that the detailed router had not reported.
+Sign-off's own note names the cause of the last: no wire had a patch, since ``extract_parasitics`` drops the
+router's patches from the database in memory, and the final stage wrote its database after extracting.
+
+The misses at FF were at the slice's ports (``in_data`` to ``u_in.port_word``, 355 endpoints), at the ring macros'
+write inputs (``wmask_in`` 351, ``wdata_in`` 268, ``waddr_in`` 39), and on scan inputs, by up to 60 ps: after the
+tree, hold was repaired with placement estimates and a 5 ps margin, and not again after routing.
+
+ECO stage
+---------
+
+The stage reads the routed database with the SPEF of its own extraction (via resistances as the platform gives
+them), repairs slew, setup with a 10 ps margin and hold with a 10 ps margin, legalizes only the new and resized
+cells, and routes the touched nets again (incremental global routing, then the detailed router on the whole
+design, which keeps the wires that are left)::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 6 nets.
+    setup: 30 endpoints, -17.565 ps to +11.310 ps, 2 cells resized
+    [INFO RSZ-0046] Found 3290 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5159 hold buffers.
+    eco: 5164 new, resized or moved cells, 10034 nets, 4872 wires removed
+    [INFO GRT-0009] rerouting 9822 nets.
+
+The first attempt stopped in the detailed router's second optimization pass, 40 minutes in::
+
+    [ERROR DRT-1231] Pin u_in.entry_word\[2063\]$_DFF_P_/D does not have access point
+
+That net had not been touched. The likely cause is a new cell legalized beside the flip-flop, closing the pin's
+last access point; this was not confirmed, since the failed session saved no database. The stage now keeps a free site on either side of each new cell, computes pin access once the cells
+are legal, and pads and places again the new cells beside any pin left without access; on the second attempt
+the first check found none::
+
+    eco: round 0, 0 cells with a pin that has no access point
+
+Second attempt
+--------------
+
+The detailed router then kept too many violations to finish in time::
+
+    [INFO DRT-0199]   Number of violations = 39479.    0th pass, 19 minutes on 6 threads
+    [INFO DRT-0199]   Number of violations = 13758.    1st
+    [INFO DRT-0199]   Number of violations = 11929.    2nd
+    [INFO DRT-0199]   Number of violations = 8724.     3rd
+
+A fresh route of the same slice (run s9) went from 27,915 to 3,043, 1,866 and 44 in the same passes. The likely cause,
+not yet analysed, is that the wires kept from the first route leave the 5,159 new cells' nets little room.
+The run was stopped at the fourth pass to free the machine for the top's detailed routing, and the ECO's repair is
+off at both levels (``eco_repair``) until it routes the touched nets from scratch (all signal wires destroyed, the
+guides kept), which is the next attempt.
+
+Final stage again (run s11)
+---------------------------
+
+Run s11 is s9's routed database through the ECO stage with its repair off and the new final stage (flow of commit
+``dfb68ac``): fill, the database and DEF written before extraction, and the GDS streamed with KLayout's joined paths.
+Its DEF carries the router's 123,635 patches, and KLayout no longer warns of joined paths. The whole sign-off run on
+it (``signoff run signoff/dsr_slice.toml --record``, 21 checks passing) shows:
+
+- ``routing``: every LEF rule holds (s9: Min_Area 21,649 on M2, Corner_Spacing 6,092 on M3 and others).
+- ``drc``: no rule beyond those that stock blocks break (s9: V1.M2.EN.2 14,945, M3.S.6 1,396 and three more), on the
+  65 of 324 windows that the deck samples.
+- ``lvs``: every database wire is in the GDS (s9: 11 M2 shapes missing).
+- ``record``: the run's figures are in ``runs/signoff.csv``.
+
+Timing, slew and port-register skew are as in s9, since the routed database is the same: setup -17.6 ps at SS,
+hold -60.1 ps at FF, 28 pins over the slew limit, port-register skew 82.9 ps against 55.6 ps. These stay open in
+``signoff/pending``.

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow at one stage. Slack is at the slow corner (SS) with 5% OCV and the clock uncertainty,
 and hold at FF. Up to placement the clocks are ideal and no hold repair has been done; from the tree on the clocks are
 propagated and hold is repaired. Parasitics are estimated from placement unless the row says otherwise; no row has
-extracted parasitics except s9's routed row (OpenRCX, with the flow's own report).
+extracted parasitics except the slice's routed rows s9 and s11 (OpenRCX, with the flow's own report).
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,69 @@ extracted parasitics except s9's routed row (OpenRCX, with the flow's own report
      - 74,357
      - 175.0 x 175.0 um, 48.7%
      - :doc:`slice_first_pass`
+   * - s10
+     - slice
+     - ECO on s9's routes
+     - 
+     - 
+     - 
+     - 
+     - 8,724 (router, stopped)
+     - about 79,500
+     - 175.0 x 175.0 um
+     - :doc:`slice_eco`
+   * - s11
+     - slice
+     - s9's routes, final stage again
+     - -17.6
+     - -0.18
+     - -60.1
+     - 50
+     - 0 (router); sign-off DRC and LEF rules clean
+     - 74,357
+     - 175.0 x 175.0 um, 48.7%
+     - :doc:`slice_eco`
+   * - t4
+     - top
+     - trees and repair
+     - -332.3
+     - -3.30
+     - +0.7
+     - n/a
+     - n/a
+     - 55,073
+     - 851.0 x 425.5 um
+     - :doc:`top_second_pass`
+   * - t4
+     - top
+     - global route (first of two, stopped after it)
+     - 
+     - 
+     - 
+     - 5,246
+     - n/a
+     - 55,073
+     - 851.0 x 425.5 um
+     - :doc:`top_second_pass`
+   * - t5
+     - top
+     - trees and repair
+     - -285.3
+     - -1.09
+     - +2.1
+     - n/a
+     - n/a
+     - 54,597
+     - 851.0 x 425.5 um
+     - :doc:`top_second_pass`
+   * - t5
+     - top
+     - global route, routes' parasitics
+     - -896.1
+     - -677.4
+     - -360.0
+     - 5,194
+     - n/a
+     - 54,597
+     - 851.0 x 425.5 um
+     - :doc:`top_second_pass`

@@ -6,58 +6,75 @@ cut, out-of-window data goes to a host path, and in-order runs leave towards the
 900 MHz as eight copies of one hardened slice partition (`dsr_slice`, two connections each, ten SRAM macros) and a
 top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through bus.
 
-![Top after the clock trees and repair, eight slices about the spine (run t3)](doc/images/top_placed.png)
+![Top after global routing, eight slices about the spine (run t5)](doc/images/top_global_route.png)
 
-The picture shows cell density (blue) and the slices (grey) of the top after its clock trees and repair (run t3),
-drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`. The slice after global routing (run s9), with
-its overflowing gcells in red at the mouth of a ring-bank channel, is in `doc/images/slice_global_route.png`.
+The picture shows cell density (blue), the slices (grey) and the gcells that still overflow (red) of the top after
+global routing (run t5), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`. The same top before the
+overflow iterations is in `doc/images/top_congestion.png`, and the slice after global routing (run s9) in
+`doc/images/slice_global_route.png`.
 
 ## Status
 
-The design is not signed off. The slice (run s9) is built from the frozen RTL to a routed database and a GDS with
-no detailed-routing violation, its views are written, and its whole sign-off run has been made (20 checks pass): it fails on hold and
-setup after routing, slew, port-register skew, DRC and LEF-rule classes that the detailed router did not report, and
-11 wires missing from the GDS (`signoff/pending`). The top (run
-t3) is built through its clock trees and repair, but its global routing overflows by 850,764 edges, all
-horizontal in the spine, so it has no detailed routing, GDS or whole sign-off run yet, and flat timing across the
-levels has not been measured.
+The design is not signed off.
+
+The slice is routed (run s9) and taken through the final stage again (run s11): its whole sign-off run has 21 checks
+passing, among them routing, DRC, LVS, equivalence, crossings, gate-level simulation, mutants, coverage, IR drop and
+power, and fails on setup and hold after routing, slew, and port-register skew (`signoff/pending`). An ECO on the
+routed database (run s10) repaired hold, setup and slew but its detailed routing did not converge, so the ECO's
+repair is off for now.
+
+The top (run t5) has a spine of 73.4 um, new clock trees (repeaters from the clock ports, a buffered tree for the
+slices, the top's own trees padded to meet the slices, and port registers brought to their clock's mean) and is
+globally routed with 5,194 edges still over (from 850,764 in run t3 at a 36.7 um spine). Its detailed routing ran
+in this session but had not finished at the time of landing (53,735 violations after the first pass, 16,511 during
+the second), so the top has no routed database, GDS or whole sign-off run yet, and flat timing across the levels
+has not been measured. With the global routes' parasitics and no repair after the tree, its setup at SS is
+-896.1 ps (the spine's long nets) and hold at FF -360.0 ps.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
-| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload` |
-| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload` |
+| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s11 sign-off |
+| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s11 sign-off |
+| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s11 sign-off |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 99.5% / 98.6% | sign-off `coverage` |
 | Slice cells | about 26,000 | 64,432 synthesized, 74,357 routed | s9 |
-| Top cells | about 18,000 | 28,917 synthesized, 55,597 after the trees and repair | t3 |
-| Slice setup at SS | WNS 0 | -17.6 ps, extracted | s9 sign-off |
-| Slice hold at FF | WNS 0 | -60.1 ps, extracted | s9 sign-off |
-| Slice port-register skew | at most 55.6 ps | 82.9 ps at SS | s9 sign-off |
-| Top setup at SS | WNS 0 | -81.9 ps after the trees (reset synchronizer input `pt_rst_n`), estimated | t3 |
-| Top hold at FF | WNS 0 | +2.9 ps after the trees, estimated | t3 |
+| Top cells | about 18,000 | 28,917 synthesized, 54,597 after the trees and repair | t5 |
+| Slice setup at SS | WNS 0 | -17.6 ps, extracted | s11 sign-off |
+| Slice hold at FF | WNS 0 | -60.1 ps, extracted | s11 sign-off |
+| Slice port-register skew | at most 55.6 ps | 82.9 ps at SS | s11 sign-off |
+| Slice slew | at most 0.32 ns | 28 pins over, worst 0.76 ns | s11 sign-off |
+| Slice DRC, LEF rules, LVS | clean | clean (DRC on the deck's 65 sampled windows) | s11 sign-off |
+| Top setup at SS | WNS 0 | -285.3 ps after the trees (`in_valid` to a clock gate's enable), estimated; -896.1 ps on the global routes | t5 |
+| Top hold at FF | WNS 0 | +2.1 ps after the trees, estimated; -360.0 ps on the global routes | t5 |
+| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | `clk` -28 to +64 ps, `pt_clk` -18 to +124 ps of the mean, estimated | t5 tree stage |
+| Top global routing | no overflow | 5,194 edges over after 15 iterations | t5 |
+| Top detailed routing, GDS, sign-off, IR drop, flat timing | sign-off | not finished | |
 | Slice utilization | 46% | 45% placed, 48.7% routed | s9 |
-| Top aspect, channels | 2:1, channels at most 12 um | 760.3 x 380.2 um, 10 um channels | t3 |
-| Top global routing | no overflow | 850,764 edges over, horizontal, in the spine | t3 |
-| SLVT share | at most 25% | slice 0.24% routed, top 0.45% after the trees | s9, t3 |
-| Slice DRC | no class beyond a stock block's | router 0, but the kit's deck finds 5 classes (V1.M2.EN.2 14,945) | s9 sign-off |
-| Slice static IR drop | at most 1.0% of the 3% shared | 0.77% on VDD, 0.75% on VSS | s9 sign-off |
-| Slice power | | 86.2 mW on the workload | s9 sign-off |
-| Top IR drop, flat timing, top sign-off | sign-off | not run yet | |
+| Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
+| SLVT share | at most 25% | slice 0.24% routed, top 0.18% after the trees | s9, t5 |
+| Slice static IR drop | at most 1.0% of the 3% shared | 0.77% on VDD, 0.75% on VSS | s11 sign-off |
+| Slice power | | 86.2 mW on the workload | s11 sign-off |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: the RTL of commit
-bd2fdb9 and the flow of the commits up to 4d29d91, whose stages ran with the settings committed there.
+bd2fdb9 and the flow of the commits named in each run's record (slice s11: dfb68ac; top t5: 9f7691f up to global
+routing, dfb68ac after it).
 
 Open:
 
-- The top's spine lacks horizontal routing capacity ([runs/top_first_pass.rst](runs/top_first_pass.rst),
-  `doc/images/top_congestion.png`). The floorplan must change before the top can be routed.
-- Slice hold and slew after routing, to be fixed by a scripted ECO on the routed database; slice port-register skew;
-  the DRC and LEF-rule violations that the router did not report, and the GDS streaming fault
-  ([runs/slice_first_pass.rst](runs/slice_first_pass.rst)).
-- The top's clock tree: the slices' own tree arrives about 100 ps later than it should, and the `pt_clk` and `clk`
-  port nets are long.
-- The project's own checks that need both levels routed: flat timing and the floorplan targets with IR drop
-  (`make checks`). The scan shift simulation of the slice's final netlist passes.
+- The top's detailed routing (about 100 minutes and not converged when stopped), then its GDS, whole sign-off run,
+  IR drop, flat timing across the levels, the top's scan shift simulation and the floorplan targets (`make checks`)
+  ([runs/top_second_pass.rst](runs/top_second_pass.rst)).
+- Top timing: repair after global routing (left out at the top, since one global route takes 85 minutes), the
+  `in_valid` to clock-gate-enable path of the steering unit's skid stage (-285 ps; needs an RTL change, with its
+  reason from this report), and the late port registers of `u_steer.skid_data` and `pt_out_data`.
+- The ECO on the routed slice: it repairs hold, setup and slew, but its detailed routing did not converge with the
+  old wires kept (run s10, [runs/slice_eco.rst](runs/slice_eco.rst)); the next attempt routes every signal net again
+  from its guides. Until then the ECO's repair is off at both levels.
+- Slice slew: synthesis maps every constant to one tie cell and the flow never splits it, so one TIELOx1 drives a
+  flip-flop and 22 buffers (0.76 ns). `repair_tie_fanout` must leave the scan stage's own tie net (which holds every
+  SI until stitching) alone.
+- Slice port-register skew (82.9 ps at SS): the flow's port-register step, used at the top since run t5, has not
+  been run on the slice.
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
   `OOO_RANGES` is 2, the nearest setting.
 
@@ -94,5 +111,10 @@ make signoff          # both levels from a clean checkout, the sign-off command 
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice's flow through
 global placement, the floorplan check, the four-state reset simulation with its bad-input cases, the scan shift
-simulation's bad-input cases, and `signoff run --early` at both levels. `build/` is output only. `make signoff`
+simulation's bad-input cases, and `signoff run --early` at both levels.
+
+The flow's stages for each level are synthesis, scan, floorplan, macros, pins, power grid, global and detailed
+placement, clock tree, scan stitching, repair, global routing, detailed routing, extraction, the ECO on the routed
+database, the final stage (fill, database, DEF, SPEF) and the GDS; each saves its database under `build/`, and a
+stage runs again only when the content of its inputs changes. `build/` is output only. `make signoff`
 takes several hours and runs outside CI.

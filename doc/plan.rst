@@ -288,4 +288,5 @@ horizontal: at every column it carries the ingress bus (640 bits), the release b
 and its pipeline (about 580 bits) and the slices' port connections, against about 1,700 horizontal tracks on M2, M4
 and M6 after the routing adjustment. At 73.4 um the same probe (global routing with no overflow iterations) overflows
 by 140,672 edges (run t4), all at the slices' port edges, with the middle of the spine nearly empty
-(``doc/images/top_congestion.png``); the overflow iterations spread those wires into it.
+(``doc/images/top_congestion.png``); fifteen overflow iterations took it to 5,194 edges (run t5), left at the
+slices' port edges beside the east channel (``doc/images/top_global_route.png``).

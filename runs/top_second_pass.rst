@@ -105,3 +105,25 @@ With the parasitics of these routes, before any repair, setup at SS is -896.1 ps
 ``column_data`` (-896 ps), slice outputs to the event counters in ``u_regs`` (-618 ps), and the ``pt_out_data``
 registers to their ports on the east edge (-646 ps). Repair after global routing is needed at the top; with one
 global route taking 85 minutes, it was left out of this pass.
+
+Detailed routing
+----------------
+
+t5's detailed routing ran on 10 threads (about 17 GB) from its global routes, with the routed slice's views (run
+s11) in place of s9's from here on::
+
+    [INFO DRT-0199]   Number of violations = 53735.    0th pass, 32 minutes
+    [INFO DRT-0199]   Number of violations = 11424.    1st pass, 33 minutes
+DRT_TAIL
+
+A fresh route of the slice reached 3,043 after its first pass. The top's passes are slower and its count higher,
+where the global routes left 5,194 edges over; the router had not finished when the session's work was landed,
+and the run ended with the session. Not run on the top in this session: extraction, the final stage, GDS, the
+whole sign-off run, flat timing, the scan shift simulation of its netlist and the floorplan targets.
+
+Next
+----
+
+- Repair after global routing at the top (setup with the routes' parasitics), or more room at the east channel,
+  where the last overflow sits; detailed routing then starts with less to do.
+- The ``in_valid`` to clock-gate path and the late port registers (above).

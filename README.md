@@ -73,8 +73,9 @@ Open:
 - Slice slew: synthesis maps every constant to one tie cell and the flow never splits it, so one TIELOx1 drives a
   flip-flop and 22 buffers (0.76 ns). `repair_tie_fanout` must leave the scan stage's own tie net (which holds every
   SI until stitching) alone.
-- Slice port-register skew (82.9 ps at SS): the flow's port-register step, used at the top since run t5, has not
-  been run on the slice.
+- Slice port-register skew (82.9 ps at SS): the flow's port-register step, used at the top since run t5, is not yet
+  in the slice's flow. Run alone at the slice's tree stage (a probe on s9's placement, estimated parasitics) it took
+  the 1,929 port registers from 90 ps early to between 28 ps early and 22 ps late of the mean, with 406 buffers.
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
   `OOO_RANGES` is 2, the nearest setting.
 

@@ -262,3 +262,14 @@ extracted parasitics except the slice's routed rows s9 and s11 (OpenRCX, with th
      - 54,597
      - 851.0 x 425.5 um
      - :doc:`top_second_pass`
+   * - t5
+     - top
+     - routed, extracted (flow's report)
+     - -497.5
+     - -70.2
+     - -348.0
+     - 5,194
+     - 1 (router)
+     - 54,597
+     - 851.0 x 425.5 um
+     - :doc:`top_second_pass`

@@ -114,12 +114,29 @@ s11) in place of s9's from here on::
 
     [INFO DRT-0199]   Number of violations = 53735.    0th pass, 32 minutes
     [INFO DRT-0199]   Number of violations = 11424.    1st pass, 33 minutes
-DRT_TAIL
+    [INFO DRT-0199]   Number of violations = 9382.     2nd, 13 minutes
+    [INFO DRT-0199]   Number of violations = 1410.     3rd
+    [INFO DRT-0199]   Number of violations = 443.      4th
+    ...
+    [INFO DRT-0199]   Number of violations = 1.        to the 64th pass; 130 minutes in all, 20 GB
 
-A fresh route of the slice reached 3,043 after its first pass. The top's passes are slower and its count higher,
-where the global routes left 5,194 edges over; the router had not finished when the session's work was landed,
-and the run ended with the session. Not run on the top in this session: extraction, the final stage, GDS, the
-whole sign-off run, flat timing, the scan shift simulation of its netlist and the floorplan targets.
+The one violation left is a short on M6 at (637.2, 423.6) um, against an obstruction by the north edge, where
+the band kept for revision B lies::
+
+    violation type: Short
+        srcs: obstruction:  net:net34470
+        bbox = (637.1730, 423.6160) - (637.2460, 423.6480) on Layer M6
+
+The extraction, the ECO stage (repair off), the final stage and the GDS (285 MB, with run s11's slice GDS) then
+ran. The final stage's own timing, with the flow's extraction and no repair after the tree::
+
+    ss  setup wns  -497.5 ps  tns  -70160.7 ps  hold wns  -330.2 ps
+    ff  setup wns  -216.2 ps  tns   -1471.7 ps  hold wns  -348.0 ps
+
+The worst paths are the ``in_valid`` to clock-gate path (-497.5 ps), the egress ``out_data`` registers to their
+ports (-418 ps), ``scan_in`` ports to the slices (-405 ps) and ``pt_out_data`` to its ports (-491 ps). Not run on
+the top in this session, for want of time: the whole sign-off run, flat timing, the scan shift simulation of its
+netlist and the floorplan targets.
 
 Next
 ----

@@ -24,12 +24,12 @@ routed database (run s10) repaired hold, setup and slew but its detailed routing
 repair is off for now.
 
 The top (run t5) has a spine of 73.4 um, new clock trees (repeaters from the clock ports, a buffered tree for the
-slices, the top's own trees padded to meet the slices, and port registers brought to their clock's mean) and is
-globally routed with 5,194 edges still over (from 850,764 in run t3 at a 36.7 um spine). Its detailed routing ran
-in this session but had not finished at the time of landing (53,735 violations after the first pass, 16,511 during
-the second), so the top has no routed database, GDS or whole sign-off run yet, and flat timing across the levels
-has not been measured. With the global routes' parasitics and no repair after the tree, its setup at SS is
--896.1 ps (the spine's long nets) and hold at FF -360.0 ps.
+slices, the top's own trees padded to meet the slices, and port registers brought to their clock's mean). It is
+globally routed with 5,194 edges still over (from 850,764 in run t3 at a 36.7 um spine), detail-routed with one
+short left (M6, by the north edge), and streamed to a GDS with the slice of run s11. It has had no repair after the
+tree: its extracted setup at SS is -497.5 ps and hold at FF -348.0 ps (the flow's own report). Its whole sign-off
+run, flat timing across the levels, its scan shift simulation and the floorplan targets were not run in this
+session.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -44,11 +44,12 @@ has not been measured. With the global routes' parasitics and no repair after th
 | Slice port-register skew | at most 55.6 ps | 82.9 ps at SS | s11 sign-off |
 | Slice slew | at most 0.32 ns | 28 pins over, worst 0.76 ns | s11 sign-off |
 | Slice DRC, LEF rules, LVS | clean | clean (DRC on the deck's 65 sampled windows) | s11 sign-off |
-| Top setup at SS | WNS 0 | -285.3 ps after the trees (`in_valid` to a clock gate's enable), estimated; -896.1 ps on the global routes | t5 |
-| Top hold at FF | WNS 0 | +2.1 ps after the trees, estimated; -360.0 ps on the global routes | t5 |
+| Top setup at SS | WNS 0 | -285.3 ps after the trees, estimated; -497.5 ps routed and extracted (flow's report), `in_valid` to a clock gate's enable | t5 |
+| Top hold at FF | WNS 0 | +2.1 ps after the trees, estimated; -348.0 ps routed and extracted (flow's report) | t5 |
 | Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | `clk` -28 to +64 ps, `pt_clk` -18 to +124 ps of the mean, estimated | t5 tree stage |
 | Top global routing | no overflow | 5,194 edges over after 15 iterations | t5 |
-| Top detailed routing, GDS, sign-off, IR drop, flat timing | sign-off | not finished | |
+| Top detailed routing | no violation | 1 short on M6 (64 passes, 130 minutes) | t5 |
+| Top sign-off, IR drop, flat timing | sign-off | not run yet | |
 | Slice utilization | 46% | 45% placed, 48.7% routed | s9 |
 | Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
 | SLVT share | at most 25% | slice 0.24% routed, top 0.18% after the trees | s9, t5 |
@@ -57,12 +58,12 @@ has not been measured. With the global routes' parasitics and no repair after th
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: the RTL of commit
 bd2fdb9 and the flow of the commits named in each run's record (slice s11: dfb68ac; top t5: 9f7691f up to global
-routing, dfb68ac after it).
+routing, dfb68ac after it; the top's detailed routing read the s11 slice views).
 
 Open:
 
-- The top's detailed routing (about 100 minutes and not converged when stopped), then its GDS, whole sign-off run,
-  IR drop, flat timing across the levels, the top's scan shift simulation and the floorplan targets (`make checks`)
+- The top's whole sign-off run, IR drop, flat timing across the levels, its scan shift simulation and the floorplan
+  targets (`make checks`), on t5's GDS or the next run's; the one short left by the detailed router
   ([runs/top_second_pass.rst](runs/top_second_pass.rst)).
 - Top timing: repair after global routing (left out at the top, since one global route takes 85 minutes), the
   `in_valid` to clock-gate-enable path of the steering unit's skid stage (-285 ps; needs an RTL change, with its

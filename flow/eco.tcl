@@ -131,7 +131,10 @@ check_placement -verbose -report_file_name $report_dir/14_eco_check_placement.rp
 
 # NETS TO ROUTE AGAIN
 # Every signal net on a cell that is new, resized or moved loses its wires; so does a net
-# that the repair left without any wire at all.
+# that the repair left without any wire at all. With eco_reroute set to "all", every
+# signal net loses its wires and keeps its guides: on run s10 the detailed router did not
+# converge around the wires that were kept (8,724 violations after four passes), where a
+# fresh route of the same slice reached 44 in three.
 set changed_insts 0
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -157,6 +160,18 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $changed_insts new, resized or moved cells, [dict size $nets] nets, $destroyed wires removed"
+if {[info exists eco_reroute] && $eco_reroute eq "all"} {
+  set all_destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr all_destroyed
+    }
+  }
+  puts "eco: every signal net is routed again from its guides, $all_destroyed more wires removed"
+}
 
 # ROUTING
 # The touched nets get new guides. Where the incremental router refuses (it does on a

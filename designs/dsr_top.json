@@ -21,7 +21,8 @@
     "rtl/dsr_release.v",
     "rtl/dsr_sram_128x64.v",
     "rtl/dsr_sram_64x64.v",
-    "rtl/dsr_clock_gate.v"
+    "rtl/dsr_clock_gate.v",
+    "rtl/dsr_gated_register.v"
   ],
   "inc": [],
   "clocks": [

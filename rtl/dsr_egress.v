@@ -13,8 +13,8 @@ module dsr_egress #(
 
   output reg          out_valid,
   input  wire         out_ready,
-  output reg  [511:0] out_data,
-  output reg  [95:0]  out_desc
+  output wire [511:0] out_data,
+  output wire [95:0]  out_desc
 );
 
   localparam WIDTH = 608;
@@ -31,7 +31,6 @@ module dsr_egress #(
   wire                   buffer_write;
   wire [WIDTH-1:0]       head;
   wire [WIDTH-1:0]       next_word;
-  wire                   out_clk;
 
   // The arbiter reserves a place for every word in flight, so the bus never finds the buffer full.
   assign have_entry = count != 3'd0;
@@ -96,16 +95,12 @@ module dsr_egress #(
       out_valid <= ~out_free | have_entry | bus_valid;
   end
 
-  dsr_clock_gate u_out_gate (
+  dsr_gated_register #(.WIDTH(WIDTH)) u_out (
     .clk         (clk),
     .enable      (out_load),
     .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .d           (next_word),
+    .q           ({out_desc, out_data})
   );
-
-  always @(posedge out_clk) begin
-    out_desc <= next_word[WIDTH-1:512];
-    out_data <= next_word[511:0];
-  end
 
 endmodule

@@ -10,9 +10,9 @@ module dsr_passthru (
   input  wire [63:0]  pt_in_keep,
   input  wire         pt_in_last,
   output reg          pt_out_valid,
-  output reg  [511:0] pt_out_data,
-  output reg  [63:0]  pt_out_keep,
-  output reg          pt_out_last,
+  output wire [511:0] pt_out_data,
+  output wire [63:0]  pt_out_keep,
+  output wire         pt_out_last,
 
   input  wire         reg_clk,
   output reg  [31:0]  pt_words
@@ -25,10 +25,9 @@ module dsr_passthru (
   // WEST STAGE
 
   reg          west_valid;
-  reg  [511:0] west_data;
-  reg  [63:0]  west_keep;
-  reg          west_last;
-  wire         west_clk;
+  wire [511:0] west_data;
+  wire [63:0]  west_keep;
+  wire         west_last;
 
   always @(posedge pt_clk) begin
     if (!pt_rst_n)
@@ -37,22 +36,15 @@ module dsr_passthru (
       west_valid <= pt_in_valid;
   end
 
-  dsr_clock_gate u_west_gate (
+  dsr_gated_register #(.WIDTH(577)) u_west (
     .clk         (pt_clk),
     .enable      (pt_in_valid),
     .test_enable (scan_en),
-    .gated_clk   (west_clk)
+    .d           ({pt_in_last, pt_in_keep, pt_in_data}),
+    .q           ({west_last, west_keep, west_data})
   );
 
-  always @(posedge west_clk) begin
-    west_data <= pt_in_data;
-    west_keep <= pt_in_keep;
-    west_last <= pt_in_last;
-  end
-
   // EAST STAGE
-
-  wire         east_clk;
 
   // The output valid takes the early reset, so no word leaves from the third edge after pt_rst_n falls.
   always @(posedge pt_clk) begin
@@ -62,18 +54,13 @@ module dsr_passthru (
       pt_out_valid <= west_valid;
   end
 
-  dsr_clock_gate u_east_gate (
+  dsr_gated_register #(.WIDTH(577)) u_east (
     .clk         (pt_clk),
     .enable      (west_valid),
     .test_enable (scan_en),
-    .gated_clk   (east_clk)
+    .d           ({west_last, west_keep, west_data}),
+    .q           ({pt_out_last, pt_out_keep, pt_out_data})
   );
-
-  always @(posedge east_clk) begin
-    pt_out_data <= west_data;
-    pt_out_keep <= west_keep;
-    pt_out_last <= west_last;
-  end
 
   // WORD COUNTER
 

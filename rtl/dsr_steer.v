@@ -29,11 +29,11 @@ module dsr_steer (
   // INGRESS SKID
 
   reg          main_valid;
-  reg  [511:0] main_data;
-  reg  [127:0] main_meta;
+  wire [511:0] main_data;
+  wire [127:0] main_meta;
   reg          skid_valid;
-  reg  [511:0] skid_data;
-  reg  [127:0] skid_meta;
+  wire [511:0] skid_data;
+  wire [127:0] skid_meta;
 
   wire [7:0]   credit_ok;
   wire         accept;
@@ -42,8 +42,6 @@ module dsr_steer (
   wire         main_load;
   wire         skid_load;
   wire         skid_valid_next;
-  wire         main_clk;
-  wire         skid_clk;
 
   assign accept = in_valid & in_ready;
   assign main_slice = main_meta[3:1];
@@ -62,29 +60,21 @@ module dsr_steer (
     end
   end
 
-  dsr_clock_gate u_main_gate (
+  dsr_gated_register #(.WIDTH(640)) u_main (
     .clk         (clk),
     .enable      (main_load),
     .test_enable (scan_en),
-    .gated_clk   (main_clk)
+    .d           (skid_valid ? {skid_meta, skid_data} : {in_meta, in_data}),
+    .q           ({main_meta, main_data})
   );
 
-  dsr_clock_gate u_skid_gate (
+  dsr_gated_register #(.WIDTH(640)) u_skid (
     .clk         (clk),
     .enable      (skid_load),
     .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+    .d           ({in_meta, in_data}),
+    .q           ({skid_meta, skid_data})
   );
-
-  always @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
-    main_meta <= skid_valid ? skid_meta : in_meta;
-  end
-
-  always @(posedge skid_clk) begin
-    skid_data <= in_data;
-    skid_meta <= in_meta;
-  end
 
   // A pending command closes the port so that it is ordered behind every word already taken.
   always @(posedge clk) begin

@@ -35,6 +35,9 @@ set scan_chains {0 clk 1 clk 2 clk 3 clk}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_leaf_buffer BUFx8_ASAP7_75t_L
+set port_skew_share 0.05                  ;# port registers within 5% of the period of the mean arrival
+set port_skew_clocks {clk}
+set port_register_buffer BUFx4_ASAP7_75t_L
 set max_wire_length 150                 ;# um, between repeaters
 set setup_margin 10
 set hold_margin 5                         ;# flat timing reads hold inside a block a little worse

@@ -7,6 +7,15 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/final_check_placement.rpt
 
+# NET NAMES
+# A net named like an instance makes the netlist illegal Verilog, which yosys refuses.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # OUTPUTS
 # Written before extraction, which drops the detailed router's patches.
 save_stage final

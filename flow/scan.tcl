@@ -9,6 +9,13 @@ prepare_repair
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, which reached a flop and 22 buffers in
+# the slice. Every load gets its own tie cell before the scan inputs are tied below.
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout [get_lib_pins */[join $tie /]]
+}
+
 # SYNCHRONIZERS
 set file [open $out_dir/scan_exclude.txt]
 set unscanned [split [string trim [read $file]] \n]

@@ -16,6 +16,13 @@ foreach tie [list $tie_low $tie_high] {
   repair_tie_fanout [get_lib_pins */[join $tie /]]
 }
 
+# The new tie cells are left at the origin as placed; global placement places them.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # SYNCHRONIZERS
 set file [open $out_dir/scan_exclude.txt]
 set unscanned [split [string trim [read $file]] \n]

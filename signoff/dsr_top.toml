@@ -57,3 +57,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the flow; the RTL declares the ports only"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 32-bit words at word addresses, every write is a full word and the protection bits are ignored"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n", "pt_rst_n"]
+reason = "each reset port is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_passthru.u_gray_sync.async_in"]
+reason = "the pass-through word count crosses from pt_clk to reg_clk as a Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_passthru.in_reset"]
+reason = "the pass-through reset state freezes the count on reg_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.out_desc"]
+reason = "out_desc bits 7:6 and 31:15 are reserved and driven 0 inside the slice, so its timing view has no arc for them and they read as asynchronous"

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow at one stage. Slack is at the slow corner (SS) with 5% OCV and the clock uncertainty,
 and hold at FF. Up to placement the clocks are ideal and no hold repair has been done; from the tree on the clocks are
 propagated and hold is repaired. Parasitics are estimated from placement unless the row says otherwise; no row has
-extracted parasitics except the slice's routed rows s9 and s11 (OpenRCX, with the flow's own report).
+extracted parasitics except the routed rows (OpenRCX with the flow's own report, or sign-off's extraction where the
+row names sign-off). A flat-timing row counts cells across both levels.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,80 @@ extracted parasitics except the slice's routed rows s9 and s11 (OpenRCX, with th
      - 54,597
      - 851.0 x 425.5 um
      - :doc:`top_second_pass`
+   * - t5
+     - top
+     - sign-off, nets renamed
+     - -595.6
+     - -729.1
+     - -343.9
+     - 5,194
+     - 1 (router); DRC and LVS fail
+     - 54,597
+     - 851.0 x 425.5 um
+     - :doc:`top_signoff`
+   * - t5
+     - top
+     - flat timing with s11
+     - -586.8
+     - -762.5
+     - -356.1
+     - 
+     - 
+     - 649,541 flat
+     - 
+     - :doc:`top_signoff`
+   * - t6
+     - top
+     - trees and repair
+     - -149.6
+     - -6.10
+     - +3.5
+     - n/a
+     - n/a
+     - 54,289
+     - 851.0 x 425.5 um
+     - :doc:`top_third_pass`
+   * - t6
+     - top
+     - global route, routes' parasitics
+     - -679.6
+     - -897.9
+     - -368.7
+     - 4,051
+     - n/a
+     - 54,289
+     - 851.0 x 425.5 um
+     - :doc:`top_third_pass`
+   * - s13
+     - slice
+     - trees and repair
+     - +3.9
+     - 0
+     - +1.9
+     - n/a
+     - n/a
+     - 74,862
+     - 174.96 x 174.96 um
+     - :doc:`slice_eco`
+   * - s13
+     - slice
+     - global route, routes' parasitics
+     - +30.4
+     - 0
+     - -0.4
+     - 200
+     - n/a
+     - 74,862
+     - 174.96 x 174.96 um
+     - :doc:`slice_eco`
+   * - s13
+     - slice
+     - routed, extracted (flow's report)
+     - +11.2
+     - 0
+     - -53.1
+     - 200
+     - 24 (router)
+     - 74,862
+     - 174.96 x 174.96 um
+     - :doc:`slice_eco`

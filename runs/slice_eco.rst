@@ -78,3 +78,30 @@ it (``signoff run signoff/dsr_slice.toml --record``, 21 checks passing) shows:
 Timing, slew and port-register skew are as in s9, since the routed database is the same: setup -17.6 ps at SS,
 hold -60.1 ps at FF, 28 pins over the slew limit, port-register skew 82.9 ps against 55.6 ps. These stay open in
 ``signoff/pending``.
+
+Full reroute (runs s12 and s13)
+-------------------------------
+
+The ECO stage now takes every signal net's wires off after the repair and keeps its guides (``eco_reroute all``),
+so that the detailed router starts as on a fresh route. Run s12 was that stage on s11's routed database. Its repair
+matched s10's (5,164 new, resized or moved cells), and its detailed routing was killed by the kernel's OOM killer in
+the first pass, at 24 GB with 13,780 violations, while the top's sign-off run shared the machine; the ECO had been
+given the higher OOM score on purpose.
+
+Run s13 takes the slice from synthesis with three flow changes (commit ``a51f7c1`` and its follow-up ``aee3e6c``):
+
+- Every load of a constant gets its own tie cell in the scan stage (``repair_tie_fanout``), before the scan inputs
+  are tied to the scan stage's own cell: 59 TIELO and 128 TIEHI added. Placed at the origin, the new cells first
+  failed the grid's connectivity check (PSM-0069); they are now left unplaced for global placement.
+- The tree stage balances the port registers, as the top's does: the 1,929 port registers went from 115 ps early to
+  between 28 ps early and 21 ps late of the mean (318 ps), with 418 buffers.
+- The ECO repairs hold, setup and slew on the routed database and routes every signal net again.
+
+Before the ECO, with the routes' extracted parasitics::
+
+    14_eco_before ss  setup wns  11.2 ps  tns 0.0 ps  hold wns -43.3 ps
+    14_eco_before ff  setup wns 381.1 ps  tns 0.0 ps  hold wns -53.1 ps
+
+Its first detailed routing took 106 minutes on 12 threads (30 GB, with the top's runs beside it) and left 24
+violations after 64 passes (28,724 after the first). The ECO added 4,962 hold buffers, and every pin kept an access
+point.

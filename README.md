@@ -17,19 +17,22 @@ overflow iterations is in `doc/images/top_congestion.png`, and the slice after g
 
 The design is not signed off.
 
-The slice is routed (run s9) and taken through the final stage again (run s11): its whole sign-off run has 21 checks
-passing, among them routing, DRC, LVS, equivalence, crossings, gate-level simulation, mutants, coverage, IR drop and
-power, and fails on setup and hold after routing, slew, and port-register skew (`signoff/pending`). An ECO on the
-routed database (run s10) repaired hold, setup and slew but its detailed routing did not converge, so the ECO's
-repair is off for now.
+The slice of run s11 (s9's routes through the final stage) has 21 checks passing in its whole sign-off run, among
+them routing, DRC, LVS, equivalence, crossings, gate-level simulation, mutants, coverage, IR drop and power, and
+fails on setup and hold after routing, slew and port-register skew (`signoff/pending`). Run s13 takes the slice again
+from synthesis with a tie cell for every constant's load, port registers balanced at the tree stage and the ECO on the
+routed database with every signal net routed again ([runs/slice_eco.rst](runs/slice_eco.rst)).
 
-The top (run t5) has a spine of 73.4 um, new clock trees (repeaters from the clock ports, a buffered tree for the
-slices, the top's own trees padded to meet the slices, and port registers brought to their clock's mean). It is
-globally routed with 5,194 edges still over (from 850,764 in run t3 at a 36.7 um spine), detail-routed with one
-short left (M6, by the north edge), and streamed to a GDS with the slice of run s11. It has had no repair after the
-tree: its extracted setup at SS is -497.5 ps and hold at FF -348.0 ps (the flow's own report). Its whole sign-off
-run, flat timing across the levels, its scan shift simulation and the floorplan targets were not run in this
-session.
+The top of run t5 is routed with one short left and streamed to a GDS with the slice of s11. Its whole sign-off run
+([runs/top_signoff.rst](runs/top_signoff.rst)) has 13 checks passing and fails on the rest. Two of the causes are the
+flow's own and are fixed: buffer nets named like their buffers, which made the netlist illegal Verilog, and a slice
+view older than the routed slice in the top's database. With its nets renamed, t5 passes rtl, equiv, gatesim, power
+and parasitics, and structure and crossings pass with the top's settings completed. Flat timing across the levels
+gives -586.8 ps of setup at SS and -356.1 ps of hold at FF: the slices' clock reaches their pins at 844 ps after
+routing, against 422 ps estimated at the tree stage. The top's static drop (6.1% on VDD, 29.9% on VSS) is not yet
+diagnosed. Run t6 (clock gates in groups of 64 bits, clock nets on M4 and above) brought the worst path after the trees
+from -285.3 to -149.6 ps and the overflow to 4,051 edges, but its block tree is still late after global routing, so
+it was stopped there ([runs/top_third_pass.rst](runs/top_third_pass.rst)).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -44,46 +47,44 @@ session.
 | Slice port-register skew | at most 55.6 ps | 82.9 ps at SS | s11 sign-off |
 | Slice slew | at most 0.32 ns | 28 pins over, worst 0.76 ns | s11 sign-off |
 | Slice DRC, LEF rules, LVS | clean | clean (DRC on the deck's 65 sampled windows) | s11 sign-off |
-| Top setup at SS | WNS 0 | -285.3 ps after the trees, estimated; -497.5 ps routed and extracted (flow's report), `in_valid` to a clock gate's enable | t5 |
-| Top hold at FF | WNS 0 | +2.1 ps after the trees, estimated; -348.0 ps routed and extracted (flow's report) | t5 |
-| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | `clk` -28 to +64 ps, `pt_clk` -18 to +124 ps of the mean, estimated | t5 tree stage |
-| Top global routing | no overflow | 5,194 edges over after 15 iterations | t5 |
+| Top setup at SS | WNS 0 | -595.6 ps routed (sign-off, nets renamed), -586.8 ps flat; -149.6 ps after the trees in t6 | t5, t6 |
+| Top hold at FF | WNS 0 | -343.9 ps routed (sign-off, nets renamed), -356.1 ps flat | t5 |
+| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 230.6 ps (`clk`), 366.1 ps (`pt_clk`) at SS | t5 sign-off |
+| Top global routing | no overflow | 5,194 edges over (t5), 4,051 (t6) | t5, t6 |
 | Top detailed routing | no violation | 1 short on M6 (64 passes, 130 minutes) | t5 |
-| Top sign-off, IR drop, flat timing | sign-off | not run yet | |
+| Top static IR drop | at most 2.0% of the 3% shared | 6.08% on VDD, 29.9% on VSS | t5 sign-off |
+| Top DRC, LVS | clean | M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 on 740 windows; 6 shorts into slices | t5 sign-off |
+| Top scan shift | every chain | 36 chains pass | t5 |
 | Slice utilization | 46% | 45% placed, 48.7% routed | s9 |
 | Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
 | SLVT share | at most 25% | slice 0.24% routed, top 0.18% after the trees | s9, t5 |
 | Slice static IR drop | at most 1.0% of the 3% shared | 0.77% on VDD, 0.75% on VSS | s11 sign-off |
 | Slice power | | 86.2 mW on the workload | s11 sign-off |
+| Top power | | 741.2 mW on the workload, slices included | t5 sign-off (nets renamed) |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: the RTL of commit
-bd2fdb9 and the flow of the commits named in each run's record (slice s11: dfb68ac; top t5: 9f7691f up to global
-routing, dfb68ac after it; the top's detailed routing read the s11 slice views).
+Runs are recorded in [runs/runs.rst](runs/runs.rst). The figures above come from the runs named: slice s11 (RTL of
+bd2fdb9, flow of dfb68ac), top t5 (RTL of bd2fdb9, flow of 9f7691f up to global routing and dfb68ac after it, with its
+final stage run again at a51f7c1 to rename nets) and top t6 (RTL and flow of 6190d16, through global routing).
 
 Open:
 
-- The top's whole sign-off run, IR drop, flat timing across the levels, its scan shift simulation and the floorplan
-  targets (`make checks`), on t5's GDS or the next run's; the one short left by the detailed router
-  ([runs/top_second_pass.rst](runs/top_second_pass.rst)).
-- Top timing: repair after global routing (left out at the top, since one global route takes 85 minutes), the
-  `in_valid` to clock-gate-enable path of the steering unit's skid stage (-285 ps; needs an RTL change, with its
-  reason from this report), and the late port registers of `u_steer.skid_data` and `pt_out_data`.
-- The ECO on the routed slice: it repairs hold, setup and slew, but its detailed routing did not converge with the
-  old wires kept (run s10, [runs/slice_eco.rst](runs/slice_eco.rst)); the next attempt routes every signal net again
-  from its guides. Until then the ECO's repair is off at both levels.
-- Slice slew: synthesis maps every constant to one tie cell and the flow never splits it, so one TIELOx1 drives a
-  flip-flop and 22 buffers (0.76 ns). `repair_tie_fanout` must leave the scan stage's own tie net (which holds every
-  SI until stitching) alone.
-- Slice port-register skew (82.9 ps at SS): the flow's port-register step, used at the top since run t5, is not yet
-  in the slice's flow. Run alone at the slice's tree stage (a probe on s9's placement, estimated parasitics) it took
-  the 1,929 port registers from 90 ps early to between 28 ps early and 22 ps late of the mean, with 406 buffers.
+- Top clock: the slices' block tree is late after routing (844 ps at their pins against 422 ps estimated), most of
+  it on the trunk in the channel between the slice rows; the trunk must leave that channel or have its tracks
+  reserved.
+- Top timing: repair after global routing or on the routed database, and the `in_valid` and `pt_in_valid` paths to
+  the grouped clock gates (-149.6 and -108.0 ps after the trees in t6), which need load enables in place of gates.
+- Top static drop (6.1% and 29.9%), the grid's M6 pads (fixed in the flow, not yet run) and V7.M7.EN.1 at the same
+  stacks, the M6 short by the north edge, and a top run with the routed slice's view from the floorplan on (lvs,
+  macros).
+- Slice: the result of run s13 (ECO with every net routed again, tie cells per load, port registers balanced).
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
   `OOO_RANGES` is 2, the nearest setting.
 
 ## RTL freeze
 
 The RTL is frozen at commit bd2fdb9 (DSS stage change for slice timing). A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. Since the freeze: commit 78664c9 gates the steering skid,
+the pass-through stages and the egress output register in groups of 64 bits (t5's worst path after the trees).
 
 ## Documents
 

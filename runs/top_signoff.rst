@@ -60,12 +60,12 @@ on it with ``--only`` into their own folder. That run is no sign-off; its result
 The bits of structure are as the interface specifies (responses OKAY or SLVERR, word addresses, full-word writes, no
 use of the protection bits), and the crossings are the design's own synchronizers, so the top's configuration now
 lists both with their reasons; ``--only structure,crossings`` then passed (7 of 7 and 6 of 6 items). The IR drop is
-not yet diagnosed: the worst VSS point is a repeater at (139.1, 177.1) um, by the channel between the slice rows.
+not yet diagnosed: the worst VSS point is a repeater at (139.1, 177.1) um, at the spine's south edge beside slice 0.
 
 With the parasitics complete, the slices' clock reaches their pins at 844 ps at SS, against 422 ps estimated at the
 tree stage, and the slices' outputs miss setup into the top (``u_slice_7/evt_oow`` to the event counters, -595.6
 ps), while the top's registers into the slices miss hold (-343.9 ps at FF, 6,731 endpoints). Of the 844 ps, 482 ps
-lie in three buffers of the trunk in the channel between the slice rows (``clkbuf_blocks_1``,
+lie in three buffers of the trunk along the middle of the spine (``clkbuf_blocks_1``,
 ``clkbuf_blocks_1_1_r1`` and ``clkbuf_blocks_1_1``), whose nets were routed on M2 to M7 while the tree was built for
 M5's resistance. Run t6 keeps the top's clock nets to M4 and above.
 

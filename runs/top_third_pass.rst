@@ -53,14 +53,16 @@ Global routing took 102 minutes with 15 overflow iterations and ended with 4,051
     Total                                 13 / 1 / 4051
 
 With the routes' parasitics and no repair, setup at SS is -679.6 ps (TNS -898 ns) and hold at FF -368.7 ps (t5:
--896.1 ps, -677 ns and -360.0 ps). The slices' clock is no earlier: the buffer ``clkbuf_blocks_1`` in the channel
-between the slice rows drives 117.7 fF, and the next one on the way to the east slices takes 397 ps::
+-896.1 ps, -677 ns and -360.0 ps). The slices' clock is no earlier: the buffer ``clkbuf_blocks_1`` in the middle of
+the spine drives 117.7 fF, and the next one on the way to the east slices takes 397 ps::
 
          2  117.7   27.2   92.8  378.7 ^ clkbuf_blocks_1/Y (BUFx16f_ASAP7_75t_L)
          1   13.7   50.5  397.2  775.9 ^ clkbuf_blocks_1_0_r1/Y (BUFx16f_ASAP7_75t_L)
                     22.0    2.2  864.2 ^ u_slice_5/clk (dsr_slice)
 
-The two buffers stand 46 um apart, so the router takes that net a long way round: the channel between the rows is
-where the slices' port nets run to the spine, and the clock layers alone do not keep a way clear for it. The next step is to keep the block tree's trunk out of that channel, over the slices on M6
-and M7 (1.5% used on M7), or to reserve its tracks before global routing. Run t6 was stopped after global routing,
+The two buffers stand 46 um apart, so the router takes that net a long way round. They lie in the east half of the
+spine, where the overflow left after the iterations gathers (``doc/images/top_global_route_t6.png``, overflowing
+gcells in red), and the clock layers alone do not keep a way clear for the trunk. The next step is to take the
+trunk round those gcells, over the slices on M6 and M7 (1.5% used on M7), or to reserve its tracks before global
+routing. Run t6 was stopped after global routing,
 since its slack would not have justified the two hours of detailed routing.

@@ -6,12 +6,12 @@ cut, out-of-window data goes to a host path, and in-order runs leave towards the
 900 MHz as eight copies of one hardened slice partition (`dsr_slice`, two connections each, ten SRAM macros) and a
 top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through bus.
 
-![Top after global routing, eight slices about the spine (run t5)](doc/images/top_global_route.png)
+![Top after global routing, eight slices about the spine (run t6)](doc/images/top_global_route_t6.png)
 
 The picture shows cell density (blue), the slices (grey) and the gcells that still overflow (red) of the top after
-global routing (run t5), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`. The same top before the
-overflow iterations is in `doc/images/top_congestion.png`, and the slice after global routing (run s9) in
-`doc/images/slice_global_route.png`.
+global routing (run t6), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`. Run t5 after global
+routing is in `doc/images/top_global_route.png`, before the overflow iterations in `doc/images/top_congestion.png`,
+and the slice after global routing (run s9) in `doc/images/slice_global_route.png`.
 
 ## Status
 
@@ -69,8 +69,8 @@ final stage run again at a51f7c1 to rename nets) and top t6 (RTL and flow of 619
 Open:
 
 - Top clock: the slices' block tree is late after routing (844 ps at their pins against 422 ps estimated), most of
-  it on the trunk in the channel between the slice rows; the trunk must leave that channel or have its tracks
-  reserved.
+  it on the trunk along the middle of the spine, through the spine's overflowing east half; the trunk must avoid
+  those gcells or have its tracks reserved.
 - Top timing: repair after global routing or on the routed database, and the `in_valid` and `pt_in_valid` paths to
   the grouped clock gates (-149.6 and -108.0 ps after the trees in t6), which need load enables in place of gates.
 - Top static drop (6.1% and 29.9%), the grid's M6 pads (fixed in the flow, not yet run) and V7.M7.EN.1 at the same

@@ -59,8 +59,12 @@ on it with ``--only`` into their own folder. That run is no sign-off; its result
 
 The bits of structure are as the interface specifies (responses OKAY or SLVERR, word addresses, full-word writes, no
 use of the protection bits), and the crossings are the design's own synchronizers, so the top's configuration now
-lists both with their reasons; ``--only structure,crossings`` then passed (7 of 7 and 6 of 6 items). The IR drop is
-not yet diagnosed: the worst VSS point is a repeater at (139.1, 177.1) um, at the spine's south edge beside slice 0.
+lists both with their reasons; ``--only structure,crossings`` then passed (7 of 7 and 6 of 6 items). The VSS drop of
+209 mV lies on two rows only, the spine's edge rows at y = 177.12 and 248.40 um (1,031 and 1,021 cells above 20 mV,
+none elsewhere). Their VSS rails sit on the edge of the slices' grid halo, and pdngen gave them 85 vias to M5 (the
+end columns only) against 475 on every other rail. The grid's halo is halved in the flow for the next top run; a
+trial grid on t6's pins stage gives those rails 475 vias each. Sign-off has not measured the drop with it yet. The
+VDD drop of 6.08% (at slice 7) was not looked into further.
 
 With the parasitics complete, the slices' clock reaches their pins at 844 ps at SS, against 422 ps estimated at the
 tree stage, and the slices' outputs miss setup into the top (``u_slice_7/evt_oow`` to the event counters, -595.6

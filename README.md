@@ -29,10 +29,11 @@ flow's own and are fixed: buffer nets named like their buffers, which made the n
 view older than the routed slice in the top's database. With its nets renamed, t5 passes rtl, equiv, gatesim, power
 and parasitics, and structure and crossings pass with the top's settings completed. Flat timing across the levels
 gives -586.8 ps of setup at SS and -356.1 ps of hold at FF: the slices' clock reaches their pins at 844 ps after
-routing, against 422 ps estimated at the tree stage. The top's static drop (6.1% on VDD, 29.9% on VSS) is not yet
-diagnosed. Run t6 (clock gates in groups of 64 bits, clock nets on M4 and above) brought the worst path after the trees
-from -285.3 to -149.6 ps and the overflow to 4,051 edges, but its block tree is still late after global routing, so
-it was stopped there ([runs/top_third_pass.rst](runs/top_third_pass.rst)).
+routing, against 422 ps estimated at the tree stage. The top's VSS drop (29.9%) lies on the spine's two edge rows,
+whose rails lost their vias under the slices' grid halo; the flow now halves that halo. Run t6 (clock gates in groups
+of 64 bits, clock nets on M4 and above) brought the worst path after the trees from -285.3 to -149.6 ps and the
+overflow to 4,051 edges, but its block tree is still late after global routing, so it was stopped there
+([runs/top_third_pass.rst](runs/top_third_pass.rst)).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -73,7 +74,8 @@ Open:
   those gcells or have its tracks reserved.
 - Top timing: repair after global routing or on the routed database, and the `in_valid` and `pt_in_valid` paths to
   the grouped clock gates (-149.6 and -108.0 ps after the trees in t6), which need load enables in place of gates.
-- Top static drop (6.1% and 29.9%), the grid's M6 pads (fixed in the flow, not yet run) and V7.M7.EN.1 at the same
+- Top static drop (6.1% and 29.9%; the edge rows' vias are fixed in the flow, not yet run), the grid's M6 pads
+  (fixed in the flow, not yet run) and V7.M7.EN.1 at the same
   stacks, the M6 short by the north edge, and a top run with the routed slice's view from the floorplan on (lvs,
   macros).
 - Slice: the result of run s13 (ECO with every net routed again, tie cells per load, port registers balanced).

@@ -12,6 +12,7 @@ set unconstrained_allowed {}
 set hardened_blocks {}
 set sdc_warnings_allowed {}
 source flow/$design.tcl
+if {![info exists min_clock_layer]} { set min_clock_layer $min_signal_layer }
 
 proc read_physical {} {
   read_lef $::tech_lef

@@ -3,7 +3,7 @@ open_stage 8_place {SS FF}
 
 set scan_en_free 1
 read_constraints $func_sdc
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 set block [ord::get_db_block]
 

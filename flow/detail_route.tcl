@@ -2,7 +2,7 @@ source flow/common.tcl
 open_stage 12_grt SS
 
 # DETAILED ROUTING
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 detailed_route \
   -output_drc $report_dir/13_route_drc.rpt -droute_end_iter 64 -verbose 1
 

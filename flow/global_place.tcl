@@ -4,7 +4,7 @@ open_stage 6_pdn SS
 read_constraints $func_sdc
 check_constraints
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 global_placement -timing_driven -routability_driven -density $placement_density \
   -pad_left 1 -pad_right 1
 

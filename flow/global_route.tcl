@@ -9,7 +9,7 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTING
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
 pin_access
 # A net with a non-default rule that does not fit gives its rule up only after a full

@@ -2,7 +2,7 @@ source flow/common.tcl
 open_stage 7_gpl {SS FF}
 
 read_constraints $func_sdc
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # SLVT is kept back for timing repair after the tree.
 set_dont_use [get_lib_cells */$slvt_pattern]

@@ -7,7 +7,7 @@ lappend unconstrained_allowed {*/SE}
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # REPAIR AFTER THE TREE
 # The port budgets follow the tree's mean arrival, so the SDC is read once the tree exists.

@@ -19,14 +19,16 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.6 -pitch 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacks cross M6 and M7, whose vias need a wider cut pitch than pdngen's default.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Six rows of cuts keep each stack's M6 pad 0.44 um tall: under the full 1.6 um strap it
+# was 1.54 um and broke M6.W.2, the deck's 0.64 um limit on M6 width (run t5).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
 # Each slice ends in M5 straps; the M8 straps drop onto them through via stacks.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 

@@ -52,7 +52,7 @@ set grt_repair 0                          ;# repair after routing only, in the E
 set clock_ndr_off 1                       ;# the clock nets' wider spacing gave way one net a round (run t3)
 # Clock nets keep to M4 and above, whose resistance the tree was built for (M5). On M2 to
 # M7 the slices' tree took 844 ps to their pins after routing against 422 ps estimated
-# (run t5), most of it on the trunk through the channel between the slice rows.
+# (run t5), most of it on the trunk along the middle of the spine.
 set min_clock_layer M4
 
 # CLOCK TREE AND REPAIR

@@ -26,8 +26,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
 # Each slice ends in M5 straps; the M8 straps drop onto them through via stacks.
+# Half the placement halo, so that the spine's edge rows keep their rail vias: with the
+# full halo their VSS rails had none along the spine and dropped 209 mV (run t5).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 [expr {$macro_halo / 2}]]
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen

@@ -105,3 +105,21 @@ Before the ECO, with the routes' extracted parasitics::
 Its first detailed routing took 106 minutes on 12 threads (30 GB, with the top's runs beside it) and left 24
 violations after 64 passes (28,724 after the first). The ECO added 4,962 hold buffers, and every pin kept an access
 point.
+
+The incremental global route of the touched nets ended with overflow, which the stage's report states as::
+
+    Total          1797503        115865            6.45%            17 / 17 / 8091
+
+and the detailed router, starting from those guides with every wire removed, converged far more slowly than s13's
+first route::
+
+    [INFO DRT-0199]   Number of violations = 44892.    0th pass
+    [INFO DRT-0199]   Number of violations = 8954.     1st
+    [INFO DRT-0199]   Number of violations = 6997.     2nd
+    [INFO DRT-0199]   Number of violations = 3882.     3rd
+    [INFO DRT-0199]   Number of violations = 3024.     6th
+
+(s13's first route: 28,724, 3,296, 1,918, 118, and 24 at the end.) Removing the old wires was not enough: the guides
+of the 9,676 touched nets come from an incremental route with no overflow iterations, around the 4,962 new hold
+buffers; where those buffers stand was not looked into. The next attempt routes every net globally again with the
+overflow iterations (27 minutes on the slice) once the wires are removed.

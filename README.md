@@ -21,7 +21,8 @@ The slice of run s11 (s9's routes through the final stage) has 21 checks passing
 them routing, DRC, LVS, equivalence, crossings, gate-level simulation, mutants, coverage, IR drop and power, and
 fails on setup and hold after routing, slew and port-register skew (`signoff/pending`). Run s13 takes the slice again
 from synthesis with a tie cell for every constant's load, port registers balanced at the tree stage and the ECO on the
-routed database with every signal net routed again ([runs/slice_eco.rst](runs/slice_eco.rst)).
+routed database with every signal net routed again ([runs/slice_eco.rst](runs/slice_eco.rst)); its ECO's detailed
+routing was not finished in this session.
 
 The top of run t5 is routed with one short left and streamed to a GDS with the slice of s11. Its whole sign-off run
 ([runs/top_signoff.rst](runs/top_signoff.rst)) has 13 checks passing and fails on the rest. Two of the causes are the
@@ -78,7 +79,10 @@ Open:
   (fixed in the flow, not yet run) and V7.M7.EN.1 at the same
   stacks, the M6 short by the north edge, and a top run with the routed slice's view from the floorplan on (lvs,
   macros).
-- Slice: the result of run s13 (ECO with every net routed again, tie cells per load, port registers balanced).
+- Slice: run s13 (tie cells per load, port registers balanced at the tree stage) routed with 24 violations left and
+  reached +11.2 ps of setup and -53.1 ps of hold extracted; its ECO's detailed routing from incremental guides with
+  8,091 edges of overflow converged slowly (3,024 violations after six passes) and was not finished. The next ECO
+  routes every net globally again before detailed routing.
 - Both levels are more than twice their planned cell counts ([runs/slice_synthesis_size.rst](runs/slice_synthesis_size.rst)).
   `OOO_RANGES` is 2, the nearest setting.
 

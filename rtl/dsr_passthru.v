@@ -36,13 +36,13 @@ module dsr_passthru (
       west_valid <= pt_in_valid;
   end
 
-  // A load enable, as in the ingress skid, because pt_in_valid arrives too late for a clock gate.
+  // The word loads on every edge and is read only behind west_valid, so pt_in_valid drives
+  // no enable of its 577 registers. As a clock gate's enable it missed by 108.0 ps after the
+  // trees (run t6).
   reg [576:0] west_word;
 
-  always @(posedge pt_clk) begin
-    if (pt_in_valid)
-      west_word <= {pt_in_last, pt_in_keep, pt_in_data};
-  end
+  always @(posedge pt_clk)
+    west_word <= {pt_in_last, pt_in_keep, pt_in_data};
 
   assign {west_last, west_keep, west_data} = west_word;
 

@@ -39,14 +39,14 @@ module dsr_steer (
   wire         accept;
   wire [2:0]   main_slice;
   wire         main_send;
-  wire         main_load;
   wire         skid_load;
   wire         skid_valid_next;
+  wire         main_word_load;
+  wire         skid_word_load;
 
   assign accept = in_valid & in_ready;
   assign main_slice = main_meta[3:1];
   assign main_send = main_valid & credit_ok[main_slice];
-  assign main_load = (main_send & skid_valid) | (accept & (~main_valid | main_send));
   assign skid_load = accept & main_valid & ~main_send;
   assign skid_valid_next = (skid_valid & ~main_send) | skid_load;
 
@@ -60,16 +60,19 @@ module dsr_steer (
     end
   end
 
-  // The skid and main words take load enables, not clock gates. Their enables come from
-  // in_valid, and a gate takes the clock about 200 ps before the registers do, which
-  // in_valid's input budget cannot give.
+  // The words load whenever they are free, valid or not, so that in_valid reaches only the
+  // two valid flags. As an enable of all 1,280 word registers it missed the period by
+  // 68.6 ps after the trees (run t7). A word taken without a valid flag is never read.
+  assign main_word_load = skid_valid ? main_send : (~main_valid | main_send);
+  assign skid_word_load = ~skid_valid & main_valid & ~main_send;
+
   reg [639:0] main_word;
   reg [639:0] skid_word;
 
   always @(posedge clk) begin
-    if (main_load)
+    if (main_word_load)
       main_word <= skid_valid ? {skid_meta, skid_data} : {in_meta, in_data};
-    if (skid_load)
+    if (skid_word_load)
       skid_word <= {in_meta, in_data};
   end
 

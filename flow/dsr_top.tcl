@@ -1,6 +1,10 @@
 # SYNTHESIS AND TIMING
 set clock_period 1111
 set func_sdc constraints/dsr_top_func.sdc
+# Flattened before mapping, the release merge nodes' AND-OR chain was regrouped across the
+# columns (slice 6 merged with slices 4 and 5 in one AO222 over column 2). Each node is
+# mapped on its own.
+set separate_map_modules {dsr_merge_node}
 
 # SLICE VIEWS
 set slice_dir $::env(SLICE_DIR)

@@ -31,9 +31,33 @@ read_slang -D SYNTHESIS --keep-hierarchy {*}$blackbox_args --top $design {*}$::e
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
+# A module mapped on its own stays whole through generic synthesis. Flattening it afterwards
+# with -scopename tags each of its gates with the instance path, which selects it for ABC.
+# The gates that constant inputs leave idle, and the flops behind them, go in the opt after
+# flattening (bit 3 of node 1's descriptor register is always zero).
+set separate_modules [expr {[info exists separate_map_modules] ? $separate_map_modules : {}}]
+foreach module $separate_modules {
+  setattr -mod -set keep_hierarchy 1 $module $module\$*
+}
+
 # Carry chains become Kogge-Stone prefix trees. Left to ripple, the trimmer's 64-bit
 # compares missed the period by 900 ps.
 synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+
+set separate_scopes {}
+if {[llength $separate_modules]} {
+  foreach module $separate_modules {
+    setattr -mod -unset keep_hierarchy $module $module\$*
+  }
+  flatten -scopename
+  opt
+  foreach scope [split [string trim [tee -q -s result.string select -list {t:$scopeinfo}]] \n] {
+    set cell [lindex [split $scope /] 1]
+    set module [lindex [split [rtlil::get_attr -string $design $cell module] $] 0]
+    if {$module ni $separate_modules} continue
+    lappend separate_scopes [string map {[ \\[ ] \\]} [join [rtlil::get_attr -string $design $cell hdlname] .]]
+  }
+}
 
 # Reset synchronizers and the first stage of every synchronizer stay out of the scan
 # chains. The scopes left by flattening tell which instances those are.
@@ -66,6 +90,13 @@ set file [open $constraints w]
 puts $file "set_driving_cell BUFx4_ASAP7_75t_L"
 puts $file "set_load 4.0"
 close $file
+
+# Each instance of a separately mapped module goes through ABC alone, so that no gate merges
+# its logic with that of its neighbours. The rest follows in one piece.
+foreach scope $separate_scopes {
+  select -assert-min 1 a:scopename=$scope
+  abc -D $clock_period -constr $constraints {*}$lib_args {*}$dont_use_args a:scopename=$scope
+}
 abc -D $clock_period -constr $constraints {*}$lib_args {*}$dont_use_args
 opt_clean -purge
 

@@ -98,7 +98,7 @@ $(SLICE)/stamps/extract.sha1: FORCE
 $(SLICE)/stamps/eco.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/eco.tcl $(SLICE_SDC))
 $(SLICE)/stamps/eco_route.sha1: FORCE
-	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/eco_route.tcl flow/eco_route.sh)
+	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/eco_route.tcl flow/eco_route.sh flow/blocked_pins.tcl)
 $(SLICE)/stamps/final.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_slice.tcl flow/extract.tcl flow/final.tcl $(SLICE_SDC))
 $(SLICE)/stamps/gds.sha1: FORCE
@@ -202,7 +202,7 @@ $(TOP)/stamps/extract.sha1: FORCE
 $(TOP)/stamps/eco.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/eco_route.sha1: FORCE
-	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco_route.tcl flow/eco_route.sh $(SLICE_VIEWS))
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco_route.tcl flow/eco_route.sh flow/blocked_pins.tcl $(SLICE_VIEWS))
 $(TOP)/stamps/final.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/extract.tcl flow/final.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/gds.sha1: FORCE

@@ -41,7 +41,7 @@ $(REVB)/stamps/pins.sha1: FORCE
 $(REVB)/stamps/repair.sha1: FORCE
 	$(call stamp,$(REVB_FLOW) eco/revb_repair.tcl $(REVB_SDC))
 $(REVB)/stamps/route.sha1: FORCE
-	$(call stamp,$(REVB_FLOW) eco/revb_route.tcl)
+	$(call stamp,$(REVB_FLOW) eco/revb_route.tcl flow/eco_route.sh flow/blocked_pins.tcl)
 $(REVB)/stamps/final.sha1: FORCE
 	$(call stamp,$(REVB_FLOW) flow/extract.tcl eco/revb_final.tcl $(REVB_SDC))
 $(REVB)/stamps/gds.sha1: FORCE
@@ -52,7 +52,8 @@ $(REVB)/1_pins.odb: $(REVB)/stamps/start.sha1 $(REVB)/stamps/pins.sha1
 $(REVB)/2_repair.odb: $(REVB)/1_pins.odb $(REVB)/stamps/repair.sha1
 	$(call openroad,$(REVB),dsr_top,eco/revb_repair.tcl,2_repair,$(REVB_ENV))
 $(REVB)/3_route.odb: $(REVB)/2_repair.odb $(REVB)/stamps/route.sha1
-	$(call openroad,$(REVB),dsr_top,eco/revb_route.tcl,3_route,$(REVB_ENV) $(DRT_FLOCK))
+	@echo "dsr_top revb 3_route"
+	DESIGN=dsr_top OUT_DIR=$(REVB) $(REVB_ENV) $(DRT_FLOCK) flow/eco_route.sh eco/revb_route.tcl 3_route
 $(REVB)/final.odb: $(REVB)/3_route.odb $(REVB)/stamps/final.sha1
 	$(call openroad,$(REVB),dsr_top,eco/revb_final.tcl,final,$(REVB_ENV))
 $(REVB)/final.gds: $(REVB)/final.odb $(REVB)/stamps/gds.sha1

@@ -63,8 +63,10 @@ module dsr_steer (
   // The words load whenever they are free, valid or not, so that in_valid reaches only the
   // two valid flags. As an enable of all 1,280 word registers it missed the period by
   // 68.6 ps after the trees (run t7). A word taken without a valid flag is never read.
+  // The skid word loads on every edge while the skid is empty, so its enable is a flop:
+  // behind main_send it missed by 208 ps on the global routes (run t8).
   assign main_word_load = skid_valid ? main_send : (~main_valid | main_send);
-  assign skid_word_load = ~skid_valid & main_valid & ~main_send;
+  assign skid_word_load = ~skid_valid;
 
   reg [639:0] main_word;
   reg [639:0] skid_word;

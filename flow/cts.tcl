@@ -96,15 +96,15 @@ foreach macro $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
-# Clock arrival of each register at SS, by the database's instance name; the hardened
-# blocks are left out.
-proc clock_arrivals {clock} {
+# Clock arrival of each register by the database's instance name, the hardened blocks
+# left out. The late arrival is the SS corner's and the early one the FF corner's.
+proc clock_arrivals {clock {property arrival_max_rise}} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in $::hardened_blocks} continue
     set name [[sta::sta_to_db_inst $cell] getName]
-    dict set arrivals $name [get_property $pin arrival_max_rise]
+    dict set arrivals $name [get_property $pin $property]
     set ::clock_pins($name) [sta::sta_to_db_pin $pin]
   }
   return $arrivals
@@ -125,13 +125,12 @@ proc mean_of {arrivals} {
 # A hardened block brings a tree of its own, so its clock pin must arrive one block
 # insertion delay ahead of our registers. The slices' pins face the spine, two to a
 # column, and get an H-tree of their own: a trunk of buffers up the channel from the
-# port, bars over the south slices on M6, which the slices leave free, with a buffer in
-# each channel they cross, and a buffer in the middle of the spine above each column that
-# drives that column's two pins. Routed as plain nets along the spine, an earlier tree
-# reached the pins at 844 ps against 422 ps estimated (run t5), because its trunk ran
-# through the spine's congested gcells. No stretch of the trunk is longer than
-# $block_tree_step um without a buffer. Buffers are then added next to the port until
-# the pins arrive one insertion delay ahead of the mean of our registers.
+# port, a bar over the south slices on M6, which the slices leave free, and in each
+# channel the bar reaches one drop buffer for each neighbouring column. A drop buffer
+# drives one column buffer in the middle of the spine, which drives that column's two
+# pins. Routed as plain nets along the spine, an earlier tree reached the pins at 844 ps
+# against 422 ps estimated (run t5), because its trunk ran through the spine's congested
+# gcells. No stretch of the trunk is longer than $block_tree_step um without a buffer.
 proc centre_of {pins} {
   set x 0
   set y 0
@@ -174,6 +173,9 @@ proc buffer_chain {name input from to} {
 }
 
 # COLUMNS lists {x pins} by x, CHANNELS the channel centres between neighbouring columns.
+# A drop buffer's net has one load, so the router has only the two legs of an L to choose
+# from. With both columns of a pair on one net, the shortest tree ran up the channel and
+# along the spine (run t6).
 proc block_h {net columns channels name} {
   if {[llength $columns] == 1} {
     lassign [lindex $columns 0] x pins
@@ -181,13 +183,23 @@ proc block_h {net columns channels name} {
     foreach pin $pins { $pin connect $column_net }
     return
   }
+  if {[llength $columns] == 2} {
+    set side 0
+    foreach column $columns {
+      set drop_net [tree_buffer ${name}_drop$side $::block_tree_buffer $net \
+                      [list [lindex $channels 0] $::block_bar_y]]
+      block_h $drop_net [list $column] {} ${name}_$side
+      incr side
+    }
+    return
+  }
   set half [expr {[llength $columns] / 2}]
   set groups [list [lrange $columns 0 [expr {$half - 1}]] [lrange $channels 0 [expr {$half - 2}]] \
                    [lrange $columns $half end] [lrange $channels $half end]]
   set side 0
   foreach {group group_channels} $groups {
-    if {[llength $group] == 1} {
-      block_h $net $group {} ${name}_$side
+    if {[llength $group] <= 2} {
+      block_h $net $group $group_channels ${name}_$side
     } else {
       set channel [lindex $group_channels [expr {[llength $group] / 2 - 1}]]
       set bar_net [tree_buffer ${name}_$side $::block_tree_buffer $net [list $channel $::block_bar_y]]
@@ -204,109 +216,35 @@ proc port_location {net} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-if {[llength $block_pins]} {
-  set file [open [dict get $block_libs SS]]
+# Mean insertion of a block at one corner, from its timing view.
+proc block_insertion {corner} {
+  set file [open [dict get $::block_libs $corner]]
   set text [read $file]
   close $file
   if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> late] ||
       ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> early]} {
-    fail "no clock insertion delay in [dict get $block_libs SS]"
+    fail "no clock insertion delay in [dict get $::block_libs $corner]"
   }
-  set block_insertion [expr {($early + $late) / 2}]
-  set root [$block findNet $block_clock]
-  set port [port_location $root]
-  set dbu [$block getDbUnitsPerMicron]
-  set columns {}
-  foreach pin $block_pins {
-    lassign [$pin getAvgXY] found x y
-    dict lappend columns $x $pin
-  }
-  set columns [lsort -integer -index 0 [lmap x [dict keys $columns] {list $x [dict get $columns $x]}]]
-  set ys [lmap pin $block_pins {lindex [$pin getAvgXY] 2}]
-  set block_spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set block_bar_y [expr {[tcl::mathfunc::min {*}$ys] - round($block_bar_depth * $dbu)}]
-  # Channel centres from the south row of blocks.
-  set south {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $hardened_blocks} continue
-    set box [$inst getBBox]
-    if {[$box yMax] <= $block_spine_y} { lappend south [list [$box xMin] [$box xMax]] }
-  }
-  set south [lsort -integer -index 0 $south]
-  set channels {}
-  for {set k 1} {$k < [llength $south]} {incr k} {
-    lappend channels [expr {([lindex $south [expr {$k - 1}] 1] + [lindex $south $k 0]) / 2}]
-  }
-  if {[llength $channels] != [llength $columns] - 1} {
-    fail "[llength $columns] columns of block clock pins against [llength $channels] channels"
-  }
-  set block_tree_nets {}
-  set middle [lindex $channels [expr {[llength $columns] / 2 - 1}]]
-  set trunk [buffer_chain clkbuf_blocks $root $port [list $middle $block_bar_y]]
-  block_h $trunk $columns $channels clkbuf_blocks
-  create_ndr -name block_tree -spacing *2 -width *2
-  set ndr [$block findNonDefaultRule block_tree]
-  foreach net $block_tree_nets { $net setNonDefaultRule $ndr }
-  puts "block tree: [llength $block_tree_nets] nets, [llength $columns] columns, bar at [expr {$block_bar_y / double($dbu)}] um, spine buffers at [expr {$block_spine_y / double($dbu)}] um"
-  set first [$block findInst clkbuf_blocks_r1]
-  if {$first eq "NULL"} { set first [$block findInst clkbuf_blocks] }
-  set pad_input $root
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  # The mean is the plain mean of the registers' arrivals, as sign-off takes it for the port
-  # budgets.
-  set registers [dict values [clock_arrivals $block_clock]]
-  set target [expr {[mean_of [clock_arrivals $block_clock]] - $block_insertion}]
-  set padding 0
-  lassign $port x y
-  while 1 {
-    set pins [lmap pin $block_pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set mean [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
-    if {$mean >= $target - 10 || $padding >= 40} break
-    set pad_input [tree_buffer clkbuf_blocks_pad_$padding $block_tree_buffer $pad_input [list $x $y]]
-    [$first findITerm A] disconnect
-    [$first findITerm A] connect $pad_input
-    incr padding
-    estimate_parasitics -placement
-  }
-  puts [format "block tree: %d pins at %.0f ps, registers at %.0f to %.0f ps, %d padding buffers" \
-    [llength $block_pins] $mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $padding]
+  return [expr {($early + $late) / 2}]
+}
 
-  # ROOT PADDING
-  # Where the blocks' pins cannot arrive early enough (the port is far from them), our
-  # registers are made later instead: buffers next to the port of each clock in
-  # $balanced_clocks, ahead of all of its tree but the blocks' own, until the mean of its
-  # registers is one block insertion delay after the blocks' pins. The port budgets follow
-  # the tree's mean arrival, so the later tree costs the ports nothing.
-  set target [expr {$mean + $block_insertion}]
-  foreach clock $balanced_clocks {
-    set port_net [$block findNet $clock]
-    lassign [port_location $port_net] x y
-    set padding 0
-    while 1 {
-      set arrivals [clock_arrivals $clock]
-      set low [tcl::mathfunc::min {*}[dict values $arrivals]]
-      set high [tcl::mathfunc::max {*}[dict values $arrivals]]
-      set middle [mean_of $arrivals]
-      if {$middle >= $target - 10 || $padding >= 40} break
-      set loads {}
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && ![string match clkbuf_blocks* [[$iterm getInst] getName]]} {
-          lappend loads $iterm
-        }
-      }
-      set pad_net [tree_buffer clkbuf_${clock}_pad_$padding $root_pad_buffer $port_net [list $x $y]]
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $pad_net
-      }
-      incr padding
-      estimate_parasitics -placement
-    }
-    puts [format "root padding: %s registers at %.0f to %.0f ps, mean %.0f against %.0f ps, %d buffers" \
-      $clock $low $high $middle $target $padding]
+# How late the blocks' registers are against the mean of CLOCK's registers, at SS from
+# the late arrivals and at FF from the early ones.
+proc block_offsets {clock} {
+  set offsets {}
+  foreach corner {SS FF} property {arrival_max_rise arrival_min_rise} {
+    set pins [lmap pin $::block_pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+    set arrivals [lmap pin $pins {get_property $pin $property}]
+    set pin_mean [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
+    lappend offsets [expr {$pin_mean + $::insertion($corner) - [mean_of [clock_arrivals $clock $property]]}]
   }
+  return $offsets
+}
+
+proc report_offsets {label clock} {
+  lassign [block_offsets $clock] ss ff
+  puts [format "%s: blocks against %s registers %+.0f ps at SS, %+.0f ps at FF" $label $clock $ss $ff]
+  return [expr {($ss + $ff) / 2}]
 }
 
 # PORT REGISTERS
@@ -316,8 +254,7 @@ if {[llength $block_pins]} {
 # in_ready 233 ps early at the top; run s9: 83 ps in the slice). Each port register that
 # is early by more than half the bound gets a buffer between its clock net and its clock
 # pin, shared with the other early port registers on that net, one level a round until it
-# is within half the bound. Late port registers are left: moving them up the tree could
-# pass a clock gate.
+# is within half the bound. Late port registers behind a clock gate get the gate moved up.
 # scan_en and test_mode are held constant in both of sign-off's modes.
 proc port_registers {clock members} {
   set inputs {}
@@ -339,12 +276,65 @@ proc port_registers {clock members} {
 }
 
 
+# The clock gate above a register's clock pin, through the tree's buffers; empty if none.
+proc gate_above {pin} {
+  for {set level 0} {$level < 6} {incr level} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "" }
+    set pin [$inst findITerm A]
+  }
+  return ""
+}
+
 if {[info exists port_skew_share]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   foreach clock $port_skew_clocks {
     set limit [expr {$port_skew_share * [get_property [get_clocks $clock] period]}]
     set registers [port_registers $clock [clock_arrivals $clock]]
+
+    # LATE GATES
+    # A port register that is late by more than half the bound can sit behind a clock gate
+    # fed from a distant leaf (run t7: 75 ps on pt_clk behind a gate 155 um from its leaf).
+    # Such a gate is taken up one level onto its leaf buffer's input net, and the leaf
+    # buffer goes if nothing is left on it. Registers without a gate stay: taken up the
+    # same way, 19 skid registers came 5 ps later, since the parent net's driver is
+    # further away than the leaf's (run t8).
+    set raised {}
+    for {set round 0} {$round < 2} {incr round} {
+      set arrivals [clock_arrivals $clock]
+      set mean [mean_of $arrivals]
+      set moved 0
+      foreach name $registers {
+        if {[dict get $arrivals $name] <= $mean + $limit / 2} continue
+        set gate [gate_above $::clock_pins($name)]
+        if {$gate eq "" || [dict exists $raised [$gate getName]]} continue
+        set gate_clock [$gate findITerm CLK]
+        set leaf_net [$gate_clock getNet]
+        set leaf [$leaf_net getFirstOutput]
+        if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+        set parent [[[$leaf getInst] findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        $gate_clock disconnect
+        $gate_clock connect $parent
+        if {[llength [$leaf_net getITerms]] == 1} {
+          odb::dbInst_destroy [$leaf getInst]
+          odb::dbNet_destroy $leaf_net
+        }
+        dict set raised [$gate getName] 1
+        incr moved
+      }
+      if {!$moved} break
+      estimate_parasitics -placement
+    }
+    if {[dict size $raised]} { puts "port registers: $clock [dict size $raised] clock gates taken up one level" }
+
     set added 0
     for {set round 0} {$round < 16} {incr round} {
       set arrivals [clock_arrivals $clock]
@@ -375,6 +365,135 @@ if {[info exists port_skew_share]} {
     puts [format "port registers: %s %d, from %.0f ps to %.0f .. %.0f ps of the mean %.0f ps, %d buffers in %d rounds" \
       $clock [llength $registers] $first_low [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $added $round]
   }
+}
+
+# BLOCK TREE
+# Built after the port registers, whose buffers raise the mean: balanced before them, the
+# pins came 20 ps early (run t8).
+if {[llength $block_pins]} {
+  foreach corner {SS FF} { set insertion($corner) [block_insertion $corner] }
+  set root [$block findNet $block_clock]
+  set port [port_location $root]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns {}
+  foreach pin $block_pins {
+    lassign [$pin getAvgXY] found x y
+    dict lappend columns $x $pin
+  }
+  set columns [lsort -integer -index 0 [lmap x [dict keys $columns] {list $x [dict get $columns $x]}]]
+  set ys [lmap pin $block_pins {lindex [$pin getAvgXY] 2}]
+  set block_spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+  # Channel centres from the south row of blocks.
+  set south {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hardened_blocks} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $block_spine_y} { lappend south [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+  }
+  set south [lsort -integer -index 0 $south]
+  set channels {}
+  for {set k 1} {$k < [llength $south]} {incr k} {
+    lappend channels [expr {([lindex $south [expr {$k - 1}] 1] + [lindex $south $k 0]) / 2}]
+  }
+  if {[llength $channels] != [llength $columns] - 1} {
+    fail "[llength $columns] columns of block clock pins against [llength $channels] channels"
+  }
+
+  # BAR CORRIDOR
+  # The grid's stacks onto the slices' M5 straps put M6 pads under every M8 strap, where
+  # the router has no room (run t7's bar at 165.8 um). The bar takes the middle of the gap
+  # between M8 straps nearest to $block_bar_depth um into the slices.
+  set band_layer [[ord::get_db_tech] findLayer $block_bar_band_layer]
+  set south_left [lindex $south 0 0]
+  set south_right [lindex $south end 1]
+  set south_bottom [tcl::mathfunc::max {*}[lmap box $south {lindex $box 2}]]
+  set south_top [tcl::mathfunc::min {*}[lmap box $south {lindex $box 3}]]
+  set bands {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $band_layer} continue
+        if {[$box xMax] < $south_left || [$box xMin] > $south_right} continue
+        if {[$box yMax] < $south_bottom || [$box yMin] > $south_top} continue
+        lappend bands [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $bands]} { fail "no $block_bar_band_layer straps over the south blocks" }
+  set target [expr {$south_top - round($block_bar_depth * $dbu)}]
+  set block_bar_y ""
+  set edge $south_bottom
+  foreach band [concat [lsort -integer -index 0 $bands] [list [list $south_top $south_top]]] {
+    lassign $band low high
+    if {$low - $edge >= round($block_bar_gap * $dbu)} {
+      set centre [expr {($edge + $low) / 2}]
+      if {$block_bar_y eq "" || abs($centre - $target) < abs($block_bar_y - $target)} {
+        set block_bar_y $centre
+        set gap [list $edge $low]
+      }
+    }
+    set edge [expr {max($edge, $high)}]
+  }
+  if {$block_bar_y eq ""} { fail "no gap of $block_bar_gap um between $block_bar_band_layer straps over the south blocks" }
+  set core_bottom [[$block getCoreArea] yMin]
+  set row_dbu [expr {round($row_height * $dbu)}]
+  set block_bar_y [expr {$core_bottom + (($block_bar_y - $core_bottom) / $row_dbu) * $row_dbu}]
+  puts [format "block tree: bar at %.3f um, in the gap from %.3f to %.3f um" [expr {$block_bar_y / double($dbu)}] \
+    [expr {[lindex $gap 0] / double($dbu)}] [expr {[lindex $gap 1] / double($dbu)}]]
+
+  set block_tree_nets {}
+  set middle [lindex $channels [expr {[llength $columns] / 2 - 1}]]
+  set trunk [buffer_chain clkbuf_blocks $root $port [list $middle $block_bar_y]]
+  block_h $trunk $columns $channels clkbuf_blocks
+  create_ndr -name block_tree -spacing *2 -width *2
+  set ndr [$block findNonDefaultRule block_tree]
+  foreach net $block_tree_nets { $net setNonDefaultRule $ndr }
+  puts "block tree: [llength $block_tree_nets] nets, [llength $columns] columns, spine buffers at [expr {$block_spine_y / double($dbu)}] um"
+  set first [$block findInst clkbuf_blocks_r1]
+  if {$first eq "NULL"} { set first [$block findInst clkbuf_blocks] }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # BALANCE
+  # The slices' insertion falls by 0.71 from SS to FF and the top's tree by 0.55, so no
+  # padding balances both corners (run t7: 17 ps early at SS, 39 ps late at FF). Buffers
+  # next to the port go ahead of the blocks' trunk while the blocks are early on the mean
+  # of the two corners, and ahead of the other trees of each clock in $balanced_clocks
+  # while they are late. The offsets are measured afresh after every buffer, since each
+  # one changes the port net's load.
+  set block_padding 0
+  lassign $port x y
+  while {[report_offsets "block padding $block_padding" $block_clock] < -$balance_tolerance && $block_padding < 40} {
+    set pad_net [tree_buffer clkbuf_blocks_pad_$block_padding $block_tree_buffer [[$first findITerm A] getNet] [list $x $y]]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $pad_net
+    incr block_padding
+    estimate_parasitics -placement
+  }
+  foreach clock $balanced_clocks {
+    set port_net [$block findNet $clock]
+    lassign [port_location $port_net] x y
+    set padding 0
+    while {[report_offsets "$clock padding $padding" $clock] > $balance_tolerance && $padding < 40} {
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_blocks* [[$iterm getInst] getName]]} {
+          lappend loads $iterm
+        }
+      }
+      set pad_net [tree_buffer clkbuf_${clock}_pad_$padding $root_pad_buffer $port_net [list $x $y]]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $pad_net
+      }
+      incr padding
+      estimate_parasitics -placement
+    }
+    puts "root padding: $clock $padding buffers"
+  }
+  puts "block padding: $block_padding buffers"
 }
 
 save_stage 9_cts

@@ -50,16 +50,20 @@ set scan_chains {32 clk 33 clk 34 reg_clk 35 pt_clk}
 set min_signal_layer M2
 set max_signal_layer M7
 set placement_density 0.55
-set east_column_cells {u_merge.u_egress.* out_data* out_desc* out_valid*}
-set east_column_height 200.0              ;# um about the spine, beside the egress pins
+set column_cells {
+  east {u_merge.u_egress.* out_data* out_desc* out_valid* pt_out_* u_passthru.u_east.gen_group*}
+  west {u_passthru.u_east.d* u_passthru.west_*}
+}
+set column_height 200.0                   ;# um about the spine, beside the egress and pass-through pins
 set routing_adjustment 0.25
 set congestion_iterations 15
-set grt_repair 0                          ;# repair after routing only, in the ECO (one global route takes over an hour)
+set grt_repair 1                          ;# one global route took 6 minutes with no overflow (run t8), against 102 (t6)
 set clock_ndr_off 1                       ;# the clock nets' wider spacing gave way one net a round (run t3)
-# Clock nets keep to M4 and above, whose resistance the tree was built for (M5). On M2 to
-# M7 the slices' tree took 844 ps to their pins after routing against 422 ps estimated
-# (run t5), most of it on the trunk along the middle of the spine.
-set min_clock_layer M4
+# The router takes this range for clock nets that drive buffers and gates, not for leaf
+# nets. On M6 and M7 the block tree's trunk and bars stay off the spine's lower layers:
+# on M2 to M7 it took 844 ps to the slices' pins after routing against 422 ps estimated
+# (run t5), and on M4 to M7 its pair nets ran 185 um on M4 along the spine (run t6).
+set min_clock_layer M6
 
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -68,7 +72,10 @@ set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set block_clock clk
 set block_tree_buffer BUFx16f_ASAP7_75t_L
 set block_tree_step 60.0                  ;# um between the block tree's buffers
-set block_bar_depth 10.0                  ;# um into the south slices, for the block tree's bars
+set block_bar_depth 10.0                  ;# um into the south slices, for the block tree's bar
+set block_bar_band_layer M8               ;# straps whose stacks leave M6 pads under them
+set block_bar_gap 3.0                     ;# um, least free gap for the bar
+set balance_tolerance 5.0                 ;# ps, mean of the SS and FF offsets of the slices
 set root_pad_buffer BUFx8_ASAP7_75t_L       ;# delays the top's own trees where the slices come late
 set balanced_clocks {clk reg_clk}         ;# the slices' clock and the register clock that meets it
 set port_skew_share 0.05                  ;# port registers within 5% of the period of the mean arrival

@@ -6,34 +6,44 @@ check_constraints
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# EAST COLUMN
-# The egress buffer and output register are held to the east column beside the egress
-# pins, where the data flow puts them. Left free they sat over column 3 of the spine
-# (run t6), and their buses took the largest share of its overflow.
-if {[info exists east_column_cells]} {
+# END COLUMNS
+# Port registers and the logic at the pins are held to the end columns beside their pins,
+# where the data flow puts them. Left free, the egress sat over column 3 of the spine and
+# its buses took the largest share of its overflow (run t6), and both pass-through stages
+# sat over column 1, 500 um from the pt_out pins (run t8: -146 ps at the outputs).
+if {[info exists column_cells]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set left 0
+  set west [$core xMax]
+  set east [$core xMin]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { set left [expr {max($left, [[$inst getBBox] xMax])}] }
+    if {![[$inst getMaster] isBlock]} continue
+    set west [expr {min($west, [[$inst getBBox] xMin])}]
+    set east [expr {max($east, [[$inst getBBox] xMax])}]
   }
-  set left [expr {$left + round($macro_halo * $dbu)}]
+  set halo [expr {round($macro_halo * $dbu)}]
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set half [expr {round($east_column_height * $dbu / 2)}]
-  set region [odb::dbRegion_create $block east_column]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left [expr {$middle - $half}] [$core xMax] [expr {$middle + $half}]
-  set group [odb::dbGroup_create $region east_column]
-  foreach inst [$block getInsts] {
-    foreach pattern $east_column_cells {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        break
+  set half [expr {round($column_height * $dbu / 2)}]
+  dict for {side patterns} $column_cells {
+    set region [odb::dbRegion_create $block ${side}_column]
+    $region setRegionType INCLUSIVE
+    if {$side eq "east"} {
+      odb::dbBox_create $region [expr {$east + $halo}] [expr {$middle - $half}] [$core xMax] [expr {$middle + $half}]
+    } else {
+      odb::dbBox_create $region [$core xMin] [expr {$middle - $half}] [expr {$west - $halo}] [expr {$middle + $half}]
+    }
+    set group [odb::dbGroup_create $region ${side}_column]
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          break
+        }
       }
     }
+    puts "$side column: [llength [$group getInsts]] cells"
   }
-  puts "east column: [llength [$group getInsts]] cells"
 }
 
 global_placement -timing_driven -routability_driven -density $placement_density \

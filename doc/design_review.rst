@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and again later. Each row is a fault that
 was shown with a concrete case, the fix that the plan took, and the test or run that covers it. Rows 1 to 10 come
 from the first review, rows 11 to 16 from the second, and rows 17 to 25 from the review of the top's clock H-tree
-(doc/plan.rst, Clock trees), read on its trial on t6's placement; their fixes are not yet in the flow, so the last
-column names the test that will show each one fixed.
+(doc/plan.rst, Clock trees), read on its trial on t6's placement. Rows 17 to 21 and 23 are fixed in the flow and
+were seen in run t8 up to global routing (runs/top_fifth_pass.rst); rows 22, 24 and 25 are open, and detailed routing
+of the new tree has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -134,39 +135,41 @@ column names the test that will show each one fixed.
        L, and the global router takes the spine leg: ``clkbuf_blocks_1_clk`` runs 185 um on M4 along the spine's
        middle at x 520 to 705, a band with 292 overflowing gcells in t6.
      - serious
-     - Route the bars and drops as fixed wires in chosen corridors (M6 over the slices, M7 across the spine), or
-       carry the trunk across the spine and give the north row a mirrored bar.
-     - guide lengths of the ``clkbuf_blocks*`` nets by layer after global routing: no M2 to M5 wire in the spine but
-       at the pins and the trunk crossing
+     - Each channel buffer is split into one drop buffer for each neighbouring column, so that every net below the
+       bar has one load and only the two legs of an L to choose from, and clock nets that drive buffers route on M6
+       and M7.
+     - guide lengths of the ``clkbuf_blocks*`` nets by layer after global routing: in t8 every drop runs 93 to 96 um
+       on M6 over the slice and 52 um on M7 into the spine, and no tree net has a guide along the spine below M6
    * - 18
      - The bar's row (y 165.8 um) lies in a VSS M8 band, where the grid's M5-to-M8 stacks leave M6 pads every 5.4 um
        and the router's capacity is 0; the top's own M6 signals also overflow at y 158 to 172 um over the south-east
        slices.
      - serious
-     - Put the bar in a free corridor between the strap bands (y 159.0 to 164.9 um) and route it ahead of the
-       signals.
-     - congestion report with no overflow on the bars' guides
+     - The bar takes the middle of the free gap between two M8 straps nearest to its target depth, found from the
+       grid's shapes at the tree stage (t8: 161.73 um in the gap from 158.98 to 164.98 um).
+     - global routing with no overflow (t8: 0 after 10 iterations)
    * - 19
      - In the overflow iterations the router takes the double-width rule off a bar (GRT-0273 on
        ``clkbuf_blocks_1_clk``) and starts its 15 iterations again; the database keeps the rule, so detailed routing
        must fit a wide wire into narrow guides.
      - serious
-     - Rows 17 and 18; keep the rule on the trunk and bars only, or on pre-routed wires.
-     - no GRT-0273 on the tree in the global routing log, no violation on its nets after detailed routing
+     - Rows 17 and 18.
+     - no GRT-0273 in t8's global routing log; detailed routing of the tree not yet run
    * - 20
      - The padding balances the slices against the top's registers at SS only. The slice's insertion scales by 0.71
        from SS to FF and the top's tree by 0.555, so at FF the slices' registers come 39 ps after the top's mean,
        against 17 ps before it at SS, and every top-to-slice path loses 39 ps of hold.
      - serious
-     - Set the padding from both corners (FF hold into the slices against SS setup), and print both offsets at the
-       tree stage.
-     - tree-stage log with the SS and FF offsets; hold cells on slice inputs at the repair stage
+     - The padding goes by the mean of the SS offset (late arrivals) and the FF offset (early arrivals), and the log
+       prints both after every buffer.
+     - t8's tree-stage log: -0 ps at SS and -1 ps at FF after 4 buffers; 3 hold cells on slice inputs after repair
    * - 21
      - 64 ``pt_out_data`` registers behind ``u_passthru.u_east.gen_group[7].u_gate`` are up to 75 ps after the
        ``pt_clk`` mean at SS, against sign-off's 50 ps; the gate is fed from a leaf 155 um away.
      - serious
-     - Move a late port register's clock gate up one tree level or next to its parent buffer.
-     - tree-stage line ``port registers: pt_clk`` within 25 ps, sign-off's port-skew check
+     - A port register later than half the bound has the clock gate above it taken up one level, onto its leaf
+       buffer's input net.
+     - t8's tree-stage line ``port registers: pt_clk``: -9 to +11 ps; sign-off's port-skew check not yet run
    * - 22
      - The slices' ``clk`` pins are register clock pins in their views, so the column nets are leaf nets that the
        clock layer range does not cover; global routing put them on M3 through the slices' pin field.
@@ -177,8 +180,9 @@ column names the test that will show each one fixed.
      - The root padding's target uses the pins' arrival before the padding unloads the port net (323 ps), and the
        pins then move to 303 ps, which leaves the top's mean 17 ps late.
      - minor
-     - Measure the pins again in the root-padding loop.
-     - tree-stage log: top mean within 10 ps of the pins plus one slice insertion
+     - The pins are measured again after every padding buffer, and the block tree is built after the port registers,
+       whose 742 buffers moved the mean by 20 ps in t8.
+     - tree-stage log: top mean within the 5 ps tolerance of the pins plus one slice insertion
    * - 24
      - The slices' tree and the top's part at the ``clk`` port, so there is no common path to credit: about 44 ps of
        OCV on every top-to-slice path, and 29 ps more on ``clk`` to ``reg_clk`` paths from the 17 ``reg_clk`` pad

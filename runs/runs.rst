@@ -450,3 +450,69 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 71,208
      - 174.96 x 174.96 um
      - :doc:`hold_classes`
+   * - t8
+     - top
+     - placement (slice views from s15's repair stage)
+     - -146.9
+     - -75.3
+     - +14.6
+     - n/a
+     - n/a
+     - 42,557
+     - 851.0 x 425.5 um
+     - :doc:`top_fifth_pass`
+   * - t8
+     - top
+     - trees and repair
+     - -30.2
+     - -0.03
+     - -1.8
+     - n/a
+     - n/a
+     - 50,946
+     - 851.0 x 425.5 um
+     - :doc:`top_fifth_pass`
+   * - t8
+     - top
+     - global route, 10 iterations, routes' parasitics, no repair
+     - -208.0
+     - -274.4
+     - -24.8
+     - 0
+     - n/a
+     - 50,946
+     - 851.0 x 425.5 um
+     - :doc:`top_fifth_pass`
+   * - t9
+     - top
+     - placement (slice views from s15's repair stage)
+     - -356.0
+     - -136.0
+     - +6.7
+     - n/a
+     - n/a
+     - 41,426
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`
+   * - t9
+     - top
+     - trees and repair
+     - -58.5
+     - -0.65
+     - -42.6
+     - n/a
+     - n/a
+     - 50,418
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`
+   * - t9
+     - top
+     - global route and repair, routes' parasitics
+     - -73.0
+     - n/a
+     - -36.6
+     - 0
+     - n/a
+     - 50,521
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`

@@ -122,10 +122,48 @@ session, estimate from the routes)::
 - The top repaired nothing after global routing (``grt_repair`` 0), because a global route had taken over an hour.
   At six minutes it now repairs setup on the routes and routes again.
 
-Hold
-----
+Hold and the top's own tree
+---------------------------
 
-The hold passes added 5,410 hold cells against t7's 2,627. The classes are in :doc:`hold_classes`.
+The hold passes added 5,410 hold cells (5,384 HB4xp67) against t7's 2,627. By class, from
+``scripts/hold_classes.tcl`` on t8's repaired database at FF::
+
+    Class              Buffers  Mixed  Logic Endpoints   Skew (mean, ps)
+    scan shift (SI)        540    147     32       358    54.2
+    top into slice           3      0      0         6   100.9
+    port paths             688    515    663       762    50.3
+    slice into top         757      0    434       370   122.4
+    other registers       3422     48    933      1702    90.8
+
+Every class is skew-driven, and the skew is now the top's own tree, not the slices' pins: the ``clk`` registers
+arrive from 489.5 to 905.1 ps at SS at the tree stage (mean 661.3 ps). The tree builder hangs each clock gate on the
+free registers' tree as a sink and builds the gated registers' tree below it. Measured against the free registers'
+mean, the steering column gates' registers come 98 to 161 ps late and the egress output groups' 122 to 188 ps early.
+Three changes to the tree were tried on t8's placement in scratch sessions (the flow of ``03895bc`` otherwise), and
+none went into the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``clk`` port registers against the mean
+     - Port register buffers
+   * - As in the flow (the builder's 91 delay buffers removed)
+     - -188 ps, after the buffers -28 to +70 ps
+     - 742
+   * - The builder's 91 delay buffers kept
+     - -71 ps, after the buffers -21 to +206 ps, mean 819 ps
+     - 10
+   * - ``-balance_levels``
+     - the same as the flow to the picosecond
+     - 742
+   * - Gates later than the free registers by 20 ps taken up one level a round (4 rounds, 17 moves)
+     - -244 ps, after the buffers -28 to +6 ps; the latest column gate went from +161 to +212 ps
+     - 1,232
+
+Taking a gate up one level makes it later where the parent's driver is further away than its leaf, as it did for the
+first column gate. What the tree needs is a gate fed from a point of the free tree chosen by its own subtree's
+insertion, earlier for a deep subtree and later for a shallow one. That is not written yet.
 
 Not done
 --------

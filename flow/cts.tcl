@@ -247,6 +247,102 @@ proc report_offsets {label clock} {
   return [expr {($ss + $ff) / 2}]
 }
 
+# The clock gate above a register's clock pin, through the tree's buffers; empty if none.
+proc gate_above {pin} {
+  for {set level 0} {$level < 6} {incr level} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "" }
+    set pin [$inst findITerm A]
+  }
+  return ""
+}
+
+# GATED BRANCHES
+# The tree builder hangs each clock gate on the free registers' tree as a sink and builds
+# the gated registers' tree below it, so each gated group comes as much later as its own
+# subtree is deep (run t8: 161 ps late to 188 ps early against the free registers). A late
+# gate is fed from the free tree's net whose arrival is earlier by its lateness, the
+# nearest such net; an early gate gets delay buffers ahead of it.
+proc free_tree_nets {clock} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[gate_above [$inst findITerm A]] ne ""} continue
+    set pin [get_pins [$inst getName]/Y]
+    if {[get_name [get_property $pin clocks]] ne $clock} continue
+    lappend nets [list $net [get_property $pin arrival_max_rise] [$inst getLocation]]
+  }
+  return $nets
+}
+
+if {[info exists gate_balance_clocks]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach clock $gate_balance_clocks {
+    for {set round 0} {$round < 3} {incr round} {
+      set arrivals [clock_arrivals $clock]
+      set free {}
+      set gated {}
+      dict for {name arrival} $arrivals {
+        set gate [gate_above $::clock_pins($name)]
+        if {$gate eq ""} { lappend free $arrival } else { dict lappend gated [$gate getName] $arrival }
+      }
+      set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+      set taps [free_tree_nets $clock]
+      set moved 0
+      set report {}
+      dict for {name values} $gated {
+        set gate [$block findInst $name]
+        set gate_clock [$gate findITerm CLK]
+        if {[gate_above $gate_clock] ne ""} continue
+        set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $free_mean}]
+        lappend report [format "%s %+.0f" [regsub {\.u_icg$} $name ""] $offset]
+        if {abs($offset) <= $gate_balance_tolerance} continue
+        set clock_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        lassign [$gate getLocation] gx gy
+        if {$offset > 0} {
+          set target [expr {$clock_arrival - $offset}]
+          set best ""
+          foreach tap $taps {
+            lassign $tap net arrival location
+            if {$net eq [$gate_clock getNet]} continue
+            if {$arrival > $target || $arrival < $target - 2 * $gate_balance_tolerance} continue
+            set distance [expr {abs([lindex $location 0] - $gx) + abs([lindex $location 1] - $gy)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+          }
+          if {$best eq ""} continue
+          $gate_clock disconnect
+          $gate_clock connect [lindex $best 0]
+        } else {
+          set count [expr {min(8, int(round(-$offset / $gate_delay_step)))}]
+          if {!$count} continue
+          set input [$gate_clock getNet]
+          $gate_clock disconnect
+          for {set k 0} {$k < $count} {incr k} {
+            set input [tree_buffer clkbuf_gate_${round}_${moved}_$k $gate_delay_buffer $input [list $gx $gy]]
+          }
+          $gate_clock connect $input
+        }
+        incr moved
+      }
+      puts [format "gated branches: %s round %d, free registers at %.0f ps, %d gates moved or delayed" $clock $round $free_mean $moved]
+      puts "  [join $report {, }]"
+      if {!$moved} break
+      estimate_parasitics -placement
+    }
+  }
+}
+
 # PORT REGISTERS
 # Sign-off holds the registers on port paths to within a share of the period
 # ($port_skew_share) of the mean clock arrival of all registers, and the port budgets
@@ -254,7 +350,9 @@ proc report_offsets {label clock} {
 # in_ready 233 ps early at the top; run s9: 83 ps in the slice). Each port register that
 # is early by more than half the bound gets a buffer between its clock net and its clock
 # pin, shared with the other early port registers on that net, one level a round until it
-# is within half the bound. Late port registers behind a clock gate get the gate moved up.
+# is within half the bound. Late port registers are left: taken up a level or moved to an
+# earlier tap of the tree, they came later still, since the earlier net's driver is further
+# away (run t8: 19 skid registers 5 ps later; run t9: pt_out_valid from 262 to 1,331 ps).
 # scan_en and test_mode are held constant in both of sign-off's modes.
 proc port_registers {clock members} {
   set inputs {}
@@ -276,22 +374,6 @@ proc port_registers {clock members} {
 }
 
 
-# The clock gate above a register's clock pin, through the tree's buffers; empty if none.
-proc gate_above {pin} {
-  for {set level 0} {$level < 6} {incr level} {
-    set net [$pin getNet]
-    if {$net eq "NULL"} { return "" }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return $inst }
-    if {![string match BUF* $master]} { return "" }
-    set pin [$inst findITerm A]
-  }
-  return ""
-}
-
 if {[info exists port_skew_share]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -299,41 +381,6 @@ if {[info exists port_skew_share]} {
     set limit [expr {$port_skew_share * [get_property [get_clocks $clock] period]}]
     set registers [port_registers $clock [clock_arrivals $clock]]
 
-    # LATE GATES
-    # A port register that is late by more than half the bound can sit behind a clock gate
-    # fed from a distant leaf (run t7: 75 ps on pt_clk behind a gate 155 um from its leaf).
-    # Such a gate is taken up one level onto its leaf buffer's input net, and the leaf
-    # buffer goes if nothing is left on it. Registers without a gate stay: taken up the
-    # same way, 19 skid registers came 5 ps later, since the parent net's driver is
-    # further away than the leaf's (run t8).
-    set raised {}
-    for {set round 0} {$round < 2} {incr round} {
-      set arrivals [clock_arrivals $clock]
-      set mean [mean_of $arrivals]
-      set moved 0
-      foreach name $registers {
-        if {[dict get $arrivals $name] <= $mean + $limit / 2} continue
-        set gate [gate_above $::clock_pins($name)]
-        if {$gate eq "" || [dict exists $raised [$gate getName]]} continue
-        set gate_clock [$gate findITerm CLK]
-        set leaf_net [$gate_clock getNet]
-        set leaf [$leaf_net getFirstOutput]
-        if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
-        set parent [[[$leaf getInst] findITerm A] getNet]
-        if {$parent eq "NULL"} continue
-        $gate_clock disconnect
-        $gate_clock connect $parent
-        if {[llength [$leaf_net getITerms]] == 1} {
-          odb::dbInst_destroy [$leaf getInst]
-          odb::dbNet_destroy $leaf_net
-        }
-        dict set raised [$gate getName] 1
-        incr moved
-      }
-      if {!$moved} break
-      estimate_parasitics -placement
-    }
-    if {[dict size $raised]} { puts "port registers: $clock [dict size $raised] clock gates taken up one level" }
 
     set added 0
     for {set round 0} {$round < 16} {incr round} {

@@ -70,6 +70,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set block_clock clk
+set gate_balance_clocks {clk pt_clk}      ;# clock gates' groups balanced against the free registers
+set gate_balance_tolerance 15.0           ;# ps
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_delay_step 20.0                  ;# ps a delay buffer at SS
 set block_tree_buffer BUFx16f_ASAP7_75t_L
 set block_tree_step 60.0                  ;# um between the block tree's buffers
 set block_bar_depth 10.0                  ;# um into the south slices, for the block tree's bar

@@ -351,8 +351,9 @@ if {[info exists gate_balance_clocks]} {
 # is early by more than half the bound gets a buffer between its clock net and its clock
 # pin, shared with the other early port registers on that net, one level a round until it
 # is within half the bound. Late port registers are left: taken up a level or moved to an
-# earlier tap of the tree, they came later still, since the earlier net's driver is further
-# away (run t8: 19 skid registers 5 ps later; run t9: pt_out_valid from 262 to 1,331 ps).
+# earlier net of the tree, they came later still, since that net's driver is further away
+# (trials on t8's and t9's placements: 19 skid registers 5 ps later, pt_out_valid from 262
+# to 1,331 ps).
 # scan_en and test_mode are held constant in both of sign-off's modes.
 proc port_registers {clock members} {
   set inputs {}

@@ -348,6 +348,53 @@ order) are not in either run.
      - 6,731, −343.9 ps (t5, older tree)
      - not yet measured
 
+The top's own tree (runs t8, t9 and t9g)
+---------------------------------------
+
+Once the slices' pins were balanced on both corners (run t8), the top's hold cells rose to 5,410, and the classes
+showed the skew inside the top's own tree: 3,422 cells for other registers (skew 90.8 ps on the served endpoints at
+FF) and 757 for slice outputs into the top (122.4 ps, the captures on late top registers). The tree builder hangs
+each clock gate on the free registers' tree as a sink and builds the gated registers' tree below it, so a gated
+group arrives as much later as its subtree is deep: against the free registers' mean, t8's steering column gates'
+registers came 98 to 161 ps late and the egress output groups' 122 to 188 ps early. The tree stage now balances each
+gated group against the free registers (``flow/cts.tcl``, GATED BRANCHES): a late gate is fed from the nearest net of
+the free tree that arrives earlier by its lateness, an early gate gets delay buffers ahead of it, for three rounds.
+Run t9g is t9's placement with that tree stage (the slice views of s15's repair stage), counted by
+``scripts/hold_classes.tcl`` on the repaired database at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t8
+     - t9
+     - t9g
+   * - Gated groups against the free registers' mean (``clk``)
+     - -188 to +161 ps
+     - not logged
+     - -19 to +16 ps after three rounds
+   * - ``clk`` port register clock buffers
+     - 742
+     - 401
+     - 211
+   * - Hold cells after repair
+     - 5,410
+     - 5,386
+     - 3,557
+   * - Hold cells: scan / top into slice / ports / slice into top / other
+     - 540 / 3 / 688 / 757 / 3,422
+     - not counted
+     - 703 / 0 / 1,261 / 0 / 1,593
+   * - Skew of served endpoints at FF: scan / ports / other
+     - 54.2 / 50.3 / 90.8 ps
+     - not counted
+     - 45.7 / 60.2 / 59.9 ps
+
+The port paths keep 1,261 cells, since ``clk``'s port registers still spread from -28 to +100 ps of the mean after
+the tree stage; the late ones (``out_valid``, 41 skid and main word registers) hang from far leaves with no gate above
+them. Moving them to an earlier net of the tree made them later still (a trial on t9's placement: ``pt_out_valid``
+from 262 to 1,331 ps), so they stay an open point. All hold classes are still skew-driven.
+
 Open points and what was not checked
 ------------------------------------
 

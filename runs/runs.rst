@@ -516,3 +516,25 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 50,521
      - 851.0 x 425.5 um
      - :doc:`top_sixth_pass`
+   * - t9g
+     - top
+     - trees and repair (t9's placement, gated branches balanced)
+     - -47.8
+     - -0.05
+     - -36.2
+     - n/a
+     - n/a
+     - 48,415
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`
+   * - t9g
+     - top
+     - global route and repair, routes' parasitics
+     - -103.9
+     - n/a
+     - -52.8
+     - 0
+     - n/a
+     - 48,551
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`

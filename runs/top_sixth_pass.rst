@@ -107,11 +107,57 @@ now balanced after the port registers. With both pass-through stages at the die'
 the die: its mean rose from 336 to 550 ps, and three free registers in the east column hang far down the tree. The
 one ``clk`` gate taken up one level did not bring the egress output group within the bound.
 
+Run t9g: the gated branches balanced
+-----------------------------------
+
+Run t9g is t9 from its placement on, with the tree stage of commit ``5671f53``, which balances each clock gate's
+group against the free registers (:doc:`hold_classes`, The top's own tree), the same views and 7 threads::
+
+    gated branches: clk round 0, free registers at 664 ps, 16 gates moved or delayed
+    gated branches: clk round 1, free registers at 660 ps, 15 gates moved or delayed
+    gated branches: clk round 2, free registers at 660 ps, 7 gates moved or delayed
+    gated branches: pt_clk round 0, free registers at 555 ps, 0 gates moved or delayed
+    port registers: clk 1904, from -102 ps to -28 .. 100 ps of the mean 667 ps, 211 buffers in 6 rounds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t9
+     - t9g
+   * - ``clk`` port registers over the 55.6 ps bound at the tree stage, clock buffers for them
+     - 156, 401
+     - 42, 211
+   * - Setup WNS / TNS at SS after the trees and repair
+     - -58.5 ps / -0.65 ns
+     - -47.8 ps / -0.05 ns
+   * - Hold cells after repair
+     - 5,386
+     - 3,557
+   * - Cells after global routing
+     - 50,521
+     - 48,551
+   * - Setup WNS / TNS at SS on the routes before repair
+     - -170.5 ps / -84.1 ns
+     - -134.8 ps / -43.7 ns
+   * - Global routing, both routes
+     - 0 overflow
+     - 0 overflow
+   * - Setup WNS on the final routes, failing endpoints (fresh session)
+     - -73.0 ps, 265
+     - -103.9 ps, 547
+
+The repair on the routes ended at +6.4 ps with one endpoint left in its own view, but the design routed again after
+it reads -103.9 ps in a fresh session. The worst endpoint is ``pt_out_valid``, whose clock is 262 ps late at the tree
+stage, and the main word's enable from the main word's metadata is back (364 endpoints, -57.0 ps), since its
+registers' clocks moved with the balance. Hold on the routes is at most -52.8 ps at FF (``out_ready`` into the egress
+pointers).
+
 Not done
 --------
 
 - Detailed routing, repair on the routed database and sign-off. Detailed routing of the top needs about 20 GB, and
   the slice's detailed routing took 28 GB in the same hours.
 - The slice views are from placement.
-- The port skew of ``clk`` and ``pt_clk`` and the hold cells (5,386) need the gated branches balanced at the tree
-  stage (:doc:`top_fifth_pass`, Hold and the top's own tree).
+- The late free port registers (``pt_out_valid`` at +262 ps, ``out_valid`` and 41 word registers of the skid
+  at up to +100 ps) and the hold cells that the remaining skew costs.

@@ -97,7 +97,10 @@ The RTL is frozen at commit bd2fdb9 (DSS stage change for slice timing). A later
 report, a review or a failing test, named in its commit. Since the freeze: commit 78664c9 gates the steering skid,
 the pass-through stages and the egress output register in groups of 64 bits (t5's worst path after the trees), and
 commit 305615f gives the skid and the pass-through west stage load enables in place of those gates (t6's worst paths
-into the gates' enables).
+into the gates' enables). Commit 8cf7ae3 lets those words load whenever they are free, so that `in_valid` and
+`pt_in_valid` drive no enable (t7's worst path, -68.6 ps), and commit 960e8ce lets the skid word load on every edge
+while the skid is empty (t8's worst path on the global routes, -208.0 ps). The bench, coverage and mutant checks pass
+after each.
 
 ## Documents
 

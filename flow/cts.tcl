@@ -329,7 +329,7 @@ if {[info exists gate_balance_clocks]} {
           set input [$gate_clock getNet]
           $gate_clock disconnect
           for {set k 0} {$k < $count} {incr k} {
-            set input [tree_buffer clkbuf_gate_${round}_${moved}_$k $gate_delay_buffer $input [list $gx $gy]]
+            set input [tree_buffer clkbuf_gate_${clock}_${round}_${moved}_$k $gate_delay_buffer $input [list $gx $gy]]
           }
           $gate_clock connect $input
         }

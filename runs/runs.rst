@@ -538,3 +538,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 48,551
      - 851.0 x 425.5 um
      - :doc:`top_sixth_pass`
+   * - s15
+     - slice
+     - detailed route (stages before repeat s14)
+     -
+     -
+     -
+     - 144
+     - 16 (router)
+     - 71,254
+     - 174.96 x 174.96 um
+     - :doc:`slice_s15`
+   * - s15
+     - slice
+     - ECO on the routed database and final stage, extracted
+     - +14.3
+     - 0
+     - -0.5
+     - 0
+     - 11 (router)
+     - 72,429
+     - 174.96 x 174.96 um
+     - :doc:`slice_s15`
+   * - s15
+     - slice
+     - whole sign-off run, recorded
+     - +14.3
+     - 0
+     - -0.48
+     - n/a
+     - 13 shorts (sign-off)
+     - 72,429
+     - 174.96 x 174.96 um
+     - :doc:`slice_s15`

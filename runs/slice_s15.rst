@@ -1,0 +1,101 @@
+Slice, run s15: routed with the ECO, whole sign-off
+===================================================
+
+Run s15 takes the slice from synthesis to its views in one ``make slice`` (flow and slice RTL of commit ``69e7c7f``,
+8 threads, about 3 hours 40 minutes), the first slice since s11 that goes through the ECO on the routed database,
+the final stage and the views. Its stages up to detailed routing repeat s14's figures exactly (the flow is
+deterministic at a fixed thread count).
+
+.. image:: ../doc/images/slice_routed_s15.png
+
+The picture shows the routed slice before fill (``14_eco.odb``): cell density in blue and the macros in grey, the
+mapping table's halves on the side walls and the ring banks along the south edge, pairs back to back around their
+channels. Ring bank 0 is the narrow one on the west.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis to repair
+     - 17 min
+     - 71,208 cells, 3,360 hold cells (3,356 HB4xp67); setup -1.3 ps, hold +1.9 ps at FF
+   * - global routing
+     - 18 min
+     - 144 edges over; +32.3 ps after repair (placement estimate)
+   * - detailed routing
+     - 78 min, 28.7 GB
+     - 16 violations after 64 passes
+   * - ECO, global routing of the touched nets
+     - 7 min
+     - extracted before repair: setup +4.9 ps, hold -22.2 ps at SS and -39.0 ps at FF; 1,163 hold buffers for 923
+       endpoints, 12 repair buffers; 1,180 cells new, resized or moved, 2,312 nets to route, 0 overflow
+   * - ECO, detailed routing
+     - 11 min (stopped) and 58 min, 29.2 GB
+     - first attempt stopped on DRT-1231 (``u_in.entry_word[2937]/SI``); the wires around that flop were removed and
+       the second attempt ended with 11 violations
+   * - final, GDS, views
+     - 7 min
+     - setup +14.3 ps, hold -0.5 ps at FF (the flow's extraction); 72,429 cells, 48.4% utilization
+
+The ECO now converges where s13's did not: s13's 4,968 repaired cells left 4,606 edges of overflow around the kept
+wires, and its first detailed pass ended with 21,901 violations before the router ran out of memory. Here the tree
+on M4 and M5 and the kit's hold cells leave 923 hold endpoints to the ECO, whose nets fit around the kept wires with
+no overflow, and the first detailed pass of the second attempt ended with 4,180 violations, falling to 11. The
+blocked-pin retry (``flow/eco_route.sh``) was needed once.
+
+Sign-off
+--------
+
+``signoff run signoff/dsr_slice.toml --record`` on s15 (21 minutes, 8 cores)::
+
+    SIGNOFF FAIL dsr_slice (not signed off): 23 passed; failed: clocks, record; open: routing, lvs, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s13 (routed, no ECO)
+     - s15
+   * - slack
+     - setup +5.4 ps; hold -53.1 ps at FF, 1,309 endpoints
+     - setup +14.3 ps; hold -0.48 ps at FF at 1 of 33,235 endpoints (a scan input,
+       ``u_rotate.carry_data[30]`` to ``u_release.g_host[1].data[147]``)
+   * - electrical
+     - 21 pins over 0.32 ns, worst 0.55 ns
+     - 13 pins over, worst 0.43 ns (``_080410_/A``)
+   * - clocks
+     - passed
+     - clock slew 130.6 ps at TT against 60 ps on ``u_release.g_host[0].data[212]/CLK``, 1 of 15,968 pins
+   * - routing
+     - 28 shorts at ring bank 0
+     - 13 shorts on M4 and 3 short groups, all on read data bits 33 and 40 of ring bank 0
+   * - lvs
+     - 1 short group
+     - 1 short group (VDD, VSS and the same two nets)
+   * - record
+     - not recorded
+     - recorded in ``runs/signoff.csv``; fails only because its pending row was still listed
+   * - power, IR drop
+     - 87.08 mW, passes
+     - 86.90 mW, passes
+
+Gate-level simulation, DRC on the deck's windows, equivalence, crossings, mutants, coverage, the bench (460.8 Gb/s
+both ways, 16 cycles) and the port-register skew pass.
+
+Failures left
+-------------
+
+- Ring bank 0. The router runs bits 33 and 40 of the bank's read data on M4 across the bank's own pin field and
+  supply rails at x 30 to 38 um, y 10 to 18 um, the same bank as in s13. The bank is the west one of the first pair,
+  mirrored so that its pins face the pair's channel, and the channel's lowest rows are full of cells (picture). The
+  fix is not made; the bank's place and the channel's width are the first suspects.
+- The clock slew. The leaf buffer (``clkbuf_leaf_101``, BUFx8) and the flop lie 25 um apart in the crowded corner by
+  ring bank 0 (x 48.5 and 73.6 um, y 5 um). Its route was not traced.
+- The last hold endpoint (-0.48 ps) and the 13 slew pins. A second ECO round would take them, but none was run.
+
+Not done: the slice's own clock report and flat timing with a routed top.

@@ -571,3 +571,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 72,429
      - 174.96 x 174.96 um
      - :doc:`slice_s15`
+   * - t10
+     - top
+     - placement (views of routed s15, make top-grt)
+     - -368.6
+     - -102.7
+     - +6.7
+     - n/a
+     - n/a
+     - 41,416
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`
+   * - t10
+     - top
+     - trees and repair
+     - -98.6
+     - -9.95
+     - -168.2
+     - n/a
+     - n/a
+     - 50,514
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`
+   * - t10
+     - top
+     - global route and repair, routes' parasitics
+     - -176.4
+     - n/a
+     - -121.5
+     - 0
+     - n/a
+     - 50,805
+     - 851.0 x 425.5 um
+     - :doc:`top_sixth_pass`

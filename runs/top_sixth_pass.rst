@@ -153,6 +153,58 @@ stage, and the main word's enable from the main word's metadata is back (364 end
 registers' clocks moved with the balance. Hold on the routes is at most -52.8 ps at FF (``out_ready`` into the egress
 pointers).
 
+Run t10: on the routed slice's views
+------------------------------------
+
+Run t10 is the first top built by ``make top-grt`` itself on the views of the routed slice (run s15, its final
+database; the floorplan stage's view check passed), from synthesis on, with the flow of commit ``7a55bfc`` and 7
+threads. The slice's stages were held back with ``make -o`` on its views, since the ECO routing script had changed
+after s15 in a way that does not touch the slice's result. Global placement took 5.6 minutes (131 routability
+rounds), and the first global route 2 minutes 37 seconds with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t9g (views from s15's repair stage)
+     - t10 (views of routed s15)
+   * - Slice insertion in the views, SS / FF (mean of early and late)
+     - 238.1 / 148.5 ps
+     - 231.8 / 152.7 ps
+   * - Block padding buffers, offsets after it (SS / FF)
+     - 6
+     - 8, +4 / +14 ps
+   * - ``clk`` / ``pt_clk`` port registers against the mean at the tree stage
+     - -28 to +100 ps / -21 to +262 ps
+     - -28 to +50 ps / -24 to +112 ps
+   * - Setup WNS / TNS at SS after the trees and repair
+     - -47.8 ps / -0.05 ns
+     - -98.6 ps / -9.95 ns
+   * - Hold WNS at FF after repair, hold cells
+     - -36.2 ps, 3,557
+     - -168.2 ps, 5,499
+   * - Global routing, both routes
+     - 0 overflow
+     - 0 overflow
+   * - Setup WNS on the final routes, failing endpoints (fresh session)
+     - -103.9 ps, 547
+     - -176.4 ps, 692
+   * - Cells after global routing
+     - 48,551
+     - 50,805
+
+The ``clk`` port registers are within their bound at the tree stage for the first time, and ``pt_clk``'s gates were
+balanced too (9 moved or delayed). Timing is worse than t9g's:
+
+- Setup on the routes is led by the main word's enable again (``u_steer.main_meta`` to ``u_steer.main_data``, 420
+  endpoints, -176.4 ps): ``main_send`` reads the credit of the slice that the main word's metadata names and enables
+  640 registers. The next step is a registered credit flag for the main word, taken from the credit counters' next
+  state when the word is loaded; it needs the bench.
+- Hold: four scan inputs in the steering registers miss by up to 168.2 ps after two hold passes (RSZ-0064), and the
+  other registers' skew rose to 95.2 ps on the served endpoints (59.9 ps in t9g). The balanced gates' delay buffers
+  (up to eight BUFx4 ahead of a gate) are the likely cause of the scan hops between a delayed group and its
+  neighbours, but the paths were not traced.
+
 Not done
 --------
 

@@ -33,8 +33,10 @@ and t9g ([runs/top_fifth_pass.rst](runs/top_fifth_pass.rst), [runs/top_sixth_pas
 take the top to global routing with the fixes of the H-tree review and the congestion record, on slice views written
 from s15's repair stage: the global route has no overflow and takes 3 to 6 minutes (t6: 4,051 edges in 102 minutes),
 the slices' clock pins lie within 1.9 ps of each other on the routes, setup on the routes after repair is -73.0 ps
-(t9) and -103.9 ps (t9g), and balancing the clock gates' groups took the hold cells from 5,386 to 3,557 (t9g). No top has
-been routed in detail since t5.
+(t9) and -103.9 ps (t9g), and balancing the clock gates' groups took the hold cells from 5,386 to 3,557 (t9g). Run t10 is the
+first top that `make top-grt` builds on the routed slice's views: no overflow either, the `clk` port registers
+within their bound at the tree stage, but -176.4 ps on the routes (the main word's enable) and four scan inputs
+that hold repair leaves at up to -168.2 ps. No top has been routed in detail since t5.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -54,7 +56,7 @@ been routed in detail since t5.
 | Top setup at SS | WNS 0 | -595.6 ps routed (t5); -73.0 ps on the global routes after repair (t9) | t5, t9 |
 | Top hold at FF | WNS 0 | -343.9 ps routed (t5); -52.8 ps on the global routes (t9g), 3,557 hold cells | t5, t9g |
 | Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 230.6 ps (`clk`), 366.1 ps (`pt_clk`) routed (t5); at the tree stage of t9g, `clk` -28 to +100 ps, `pt_clk` -21 to +262 ps | t5, t9g |
-| Top global routing | no overflow | 0 (t8, t9, t9g) | t9g |
+| Top global routing | no overflow | 0 (t8, t9, t9g, t10) | t10 |
 | Top detailed routing | no violation | 1 short on M6 | t5 |
 | Top static IR drop | at most 2.0% of the 3% shared | 6.08% on VDD, 29.9% on VSS (t5); trial grid 0.60% and 0.69% with the slice's pins in pieces | t5, trial on t6 |
 | Top DRC, LVS | clean | M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 on 740 windows; 6 shorts into slices | t5 sign-off |
@@ -76,9 +78,10 @@ Open:
 
 - Slice: the two read data nets of ring bank 0 that detailed routing shorts on M4 over the bank's pins (s13 and s15
   alike), the 13 slew pins and the clock pin's slew, and the last hold endpoint (-0.5 ps).
-- Top: detailed routing, repair on the routed database and sign-off, on the routed slice's views. Before that, the
-  late free port registers (`pt_out_valid` at +262 ps, `out_valid` and 41 skid and main word registers at up to
-  +100 ps at the tree stage) and the setup paths from slices 4 and 5 through the release merge to the egress.
+- Top: detailed routing, repair on the routed database and sign-off, on the routed slice's views (t10's database is
+  the start). Before that, the main word's enable (-176.4 ps on t10's routes), the setup paths from slices 4 and 5
+  through the release merge to the egress, `pt_clk`'s late free registers (+112 ps in t10) and the scan hops that
+  hold repair leaves after the gates' balance.
 - Top power grid: the slice's supply pins in pieces reach a routed top only with its next sign-off run; the M6 and V7
   stacks' DRC and the M6 short by the north edge are to be seen on that run.
 - Revision B: `make revb` ([runs/revb_eco.rst](runs/revb_eco.rst)) moved the 610 egress pins on t5 within the limits

@@ -93,7 +93,11 @@ Failures left
 - Ring bank 0. The router runs bits 33 and 40 of the bank's read data on M4 across the bank's own pin field and
   supply rails at x 30 to 38 um, y 10 to 18 um, the same bank as in s13. The bank is the west one of the first pair,
   mirrored so that its pins face the pair's channel, and the channel's lowest rows are full of cells (picture). The
-  fix is not made; the bank's place and the channel's width are the first suspects.
+  two pins sit low on the bank's east edge (``rdata_out[33]`` at 38.37, 5.92 um and ``rdata_out[40]`` at 38.37, 6.92
+  um), while their four loads each were placed west of the bank, above its top edge (x 26 um, y 54 to 70 um; the bank
+  spans x 30.0 to 38.4 um and y 1.1 to 34.7 um). Each net must climb the pair's 12 um channel past the bank's other
+  data pins and turn west over the bank's top; the router cut across the bank on M4 instead. The fix is not made:
+  keeping lane 0's read logic east of bank 0, or a wider first channel, are the first candidates.
 - The clock slew. The leaf buffer (``clkbuf_leaf_101``, BUFx8) and the flop lie 25 um apart in the crowded corner by
   ring bank 0 (x 48.5 and 73.6 um, y 5 um). Its route was not traced.
 - The last hold endpoint (-0.48 ps) and the 13 slew pins. A second ECO round would take them, but none was run.

@@ -24,8 +24,8 @@ and routed only the 2,312 touched nets around the kept wires, with no overflow; 
 without access point once, cleared the wires around it and ended with 11 violations. The whole sign-off run on s15
 ([runs/slice_s15.rst](runs/slice_s15.rst): 23 checks pass, among them setup, port-register skew, DRC, equivalence,
 crossings, gate-level simulation, mutants, coverage, IR drop and power) is recorded in `runs/signoff.csv`. Setup passes at SS and hold misses by 0.5 ps at one
-endpoint at FF (s13: -53.1 ps at 1,309 endpoints). The failures left are 11 shorts of two read data nets of ring
-bank 0 on M4 over the bank's own pins, the LVS short that follows from them, 13 slew pins (worst 0.43 ns against
+endpoint at FF (s13: -53.1 ps at 1,309 endpoints). The failures left are 13 shorts (sign-off's count; the router's is 11) of two read
+data nets of ring bank 0 on M4 over the bank's own pins, the LVS short that follows from them, 13 slew pins (worst 0.43 ns against
 0.32) and one clock pin at 130.6 ps of slew at TT against 60 ps.
 
 Top. The last whole sign-off run is still on run t5 ([runs/top_signoff.rst](runs/top_signoff.rst)). Runs t8, t9

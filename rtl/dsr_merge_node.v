@@ -67,16 +67,29 @@ module dsr_merge_node #(
   // A registered input keeps its last word while idle, so it is masked. A combinational input is already zero.
   assign input_valid = INPUT_REGISTERED ? bus_in_valid : 1'b1;
 
+  // A slice's out_valid is high exactly the cycle after an edge at which its grant was high (slice boundary), so
+  // the node masks the slices' words with its own copy of the grant, one edge later. Behind the slice's out_valid
+  // pin, the masks of the 608 word bits missed the period by up to 103.8 ps on the global routes (run t10). The
+  // slices' out_valid still marks the bus word valid.
+  reg [1:0] slice_shown;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      slice_shown <= 2'b00;
+    else
+      slice_shown <= slice_grant;
+  end
+
   assign desc_a = {slice_desc[95:4], SLICE_A, slice_desc[0]};
   assign desc_b = {slice_desc[191:100], SLICE_B, slice_desc[96]};
 
   assign merged_valid = bus_in_valid | slice_valid[0] | slice_valid[1];
   assign merged_data = ({512{input_valid}} & bus_in_data)
-                     | ({512{slice_valid[0]}} & slice_data[511:0])
-                     | ({512{slice_valid[1]}} & slice_data[1023:512]);
+                     | ({512{slice_shown[0]}} & slice_data[511:0])
+                     | ({512{slice_shown[1]}} & slice_data[1023:512]);
   assign merged_desc = ({96{input_valid}} & bus_in_desc)
-                     | ({96{slice_valid[0]}} & desc_a)
-                     | ({96{slice_valid[1]}} & desc_b);
+                     | ({96{slice_shown[0]}} & desc_a)
+                     | ({96{slice_shown[1]}} & desc_b);
 
   // BUS REGISTER
 

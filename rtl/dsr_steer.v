@@ -28,58 +28,66 @@ module dsr_steer (
 
   // INGRESS SKID
 
-  reg          main_valid;
+  // Two word slots used as a ring: an accepted word goes to write_slot, the oldest word is read from read_slot.
+  // A free slot loads the port's word on every edge, valid or not, so the 1,280 word registers' enables are the
+  // slots' own valid flops, and neither in_valid nor the credit check reaches them. A word taken without a valid
+  // flag is never read. With one main and one skid register, the main word's enable came from main_send, the
+  // credit of the slice that the main word names: it missed the period by 176.4 ps on the global routes
+  // (run t10), as in_valid had before it (68.6 ps, run t7) and main_send behind the skid word (208 ps, run t8).
+
+  reg  [1:0]   slot_valid;
+  reg          write_slot;
+  reg          read_slot;
+  wire [639:0] slot_word [0:1];
+  wire [1:0]   slot_valid_next;
+
+  wire         main_valid;
   wire [511:0] main_data;
   wire [127:0] main_meta;
-  reg          skid_valid;
-  wire [511:0] skid_data;
-  wire [127:0] skid_meta;
+  wire         skid_valid_next;
 
   wire [7:0]   credit_ok;
   wire         accept;
   wire [2:0]   main_slice;
   wire         main_send;
-  wire         skid_load;
-  wire         skid_valid_next;
-  wire         main_word_load;
-  wire         skid_word_load;
 
   assign accept = in_valid & in_ready;
+  assign main_valid = slot_valid[read_slot];
+  assign {main_meta, main_data} = slot_word[read_slot];
   assign main_slice = main_meta[3:1];
   assign main_send = main_valid & credit_ok[main_slice];
-  assign skid_load = accept & main_valid & ~main_send;
-  assign skid_valid_next = (skid_valid & ~main_send) | skid_load;
+
+  // in_ready is high only while a slot is free, and then the free slot is write_slot.
+  genvar s;
+  generate
+    for (s = 0; s < 2; s = s + 1) begin : gen_skid_slot
+      reg [639:0] word;
+
+      assign slot_valid_next[s] = (slot_valid[s] & ~(main_send & (read_slot == s))) | (accept & (write_slot == s));
+
+      always @(posedge clk) begin
+        if (!slot_valid[s])
+          word <= {in_meta, in_data};
+      end
+
+      assign slot_word[s] = word;
+    end
+  endgenerate
+
+  // Both slots will hold a word after this edge.
+  assign skid_valid_next = &slot_valid_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_valid <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
-      main_valid <= skid_valid | accept | (main_valid & ~main_send);
-      skid_valid <= skid_valid_next;
+      slot_valid <= slot_valid_next;
+      write_slot <= write_slot ^ accept;
+      read_slot <= read_slot ^ main_send;
     end
   end
-
-  // The words load whenever they are free, valid or not, so that in_valid reaches only the
-  // two valid flags. As an enable of all 1,280 word registers it missed the period by
-  // 68.6 ps after the trees (run t7). A word taken without a valid flag is never read.
-  // The skid word loads on every edge while the skid is empty, so its enable is a flop:
-  // behind main_send it missed by 208 ps on the global routes (run t8).
-  assign main_word_load = skid_valid ? main_send : (~main_valid | main_send);
-  assign skid_word_load = ~skid_valid;
-
-  reg [639:0] main_word;
-  reg [639:0] skid_word;
-
-  always @(posedge clk) begin
-    if (main_word_load)
-      main_word <= skid_valid ? {skid_meta, skid_data} : {in_meta, in_data};
-    if (skid_word_load)
-      skid_word <= {in_meta, in_data};
-  end
-
-  assign {main_meta, main_data} = main_word;
-  assign {skid_meta, skid_data} = skid_word;
 
   // A pending command closes the port so that it is ordered behind every word already taken.
   always @(posedge clk) begin
@@ -103,7 +111,7 @@ module dsr_steer (
   wire [127:0] cmd_meta;
 
   assign cmd_slice = cmd_conn[3:1];
-  assign cmd_issue = cmd_valid & ~in_ready & ~main_valid & ~skid_valid & credit_ok[cmd_slice];
+  assign cmd_issue = cmd_valid & ~in_ready & ~(|slot_valid) & credit_ok[cmd_slice];
   assign cmd_taken = cmd_issue;
   assign cmd_meta = {32'd0, cmd_dsn, 24'd0, cmd_conn, 2'd0, cmd_code};
 

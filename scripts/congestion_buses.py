@@ -13,7 +13,7 @@ import odb
 # match wins, and a group that matches nothing keeps its own name in the tables.
 STAGES = [
     (r"^port (in_data|in_meta)\b", "ingress ports"),
-    (r"^reg u_steer\.(main|skid)_", "ingress skid"),
+    (r"^reg u_steer\.(main_|skid_|gen_skid_slot)", "ingress skid"),
     (r"^reg u_steer\.steer_", "steering register"),
     (r"^reg (column_data|column_meta|column_cmd|slice_in_valid)\b", "column registers"),
     (r"^block u_slice_\d+/(in_data|in_meta|in_cmd|in_valid)\b", "slice inputs"),

@@ -248,8 +248,10 @@ proc report_offsets {label clock} {
 }
 
 # The clock gate above a register's clock pin, through the tree's buffers; empty if none.
+# The walk goes up to the root: the steering gate's subtree is 11 buffers deep, and with a
+# limit of six its 640 registers counted as free ones (run t10, 318 ps late at FF).
 proc gate_above {pin} {
-  for {set level 0} {$level < 6} {incr level} {
+  for {set level 0} {$level < 64} {incr level} {
     set net [$pin getNet]
     if {$net eq "NULL"} { return "" }
     set driver [$net getFirstOutput]

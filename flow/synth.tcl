@@ -30,6 +30,9 @@ foreach module $blackboxes {
 read_slang -D SYNTHESIS --keep-hierarchy {*}$blackbox_args --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# The RTL's assertions are for simulation only.
+chformal -remove
+
 # GENERIC SYNTHESIS
 # A module mapped on its own stays whole through generic synthesis. Flattening it afterwards
 # with -scopename tags each of its gates with the instance path, which selects it for ABC.

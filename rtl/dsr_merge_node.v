@@ -83,6 +83,12 @@ module dsr_merge_node #(
   assign desc_a = {slice_desc[95:4], SLICE_A, slice_desc[0]};
   assign desc_b = {slice_desc[191:100], SLICE_B, slice_desc[96]};
 
+  // A slice that shows a word on any other cycle would have it masked off or merged with another.
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (slice_valid == slice_shown);
+  end
+
   assign merged_valid = bus_in_valid | slice_valid[0] | slice_valid[1];
   assign merged_data = ({512{input_valid}} & bus_in_data)
                      | ({512{slice_shown[0]}} & slice_data[511:0])

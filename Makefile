@@ -63,7 +63,7 @@ slice-cts: $(SLICE)/9_cts.odb
 slice-repair: $(SLICE)/11_repair.odb
 slice-grt: $(SLICE)/12_grt.odb
 slice-route: $(SLICE)/13_route.odb
-slice-eco: $(SLICE)/14_eco.odb
+slice-eco: $(SLICE)/15_eco.odb
 slice-final: $(SLICE)/final.gds
 slice-views: $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_tt.lib $(SLICE)/dsr_slice_ff.lib
 
@@ -139,8 +139,16 @@ $(SLICE)/14_eco_grt.odb: $(SLICE)/13_route.odb $(SLICE)/13_route.spef $(SLICE)/s
 	$(call openroad,$(SLICE),dsr_slice,flow/eco.tcl,14_eco_grt)
 $(SLICE)/14_eco.odb: $(SLICE)/14_eco_grt.odb $(SLICE)/stamps/eco_route.sha1
 	DESIGN=dsr_slice OUT_DIR=$(SLICE) flow/eco_route.sh
-$(SLICE)/final.odb: $(SLICE)/14_eco.odb $(SLICE)/stamps/final.sha1
-	$(call openroad,$(SLICE),dsr_slice,flow/final.tcl,final)
+
+# A second ECO round on the first one's routes, for what its own routing left (run s15).
+$(SLICE)/14_eco.spef: $(SLICE)/14_eco.odb $(SLICE)/stamps/extract.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/extract_route.tcl,14_extract,EXTRACT_FROM=14_eco)
+$(SLICE)/15_eco_grt.odb: $(SLICE)/14_eco.odb $(SLICE)/14_eco.spef $(SLICE)/stamps/eco.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/eco.tcl,15_eco_grt,ECO_FROM=14_eco ECO_STAGE=15_eco)
+$(SLICE)/15_eco.odb: $(SLICE)/15_eco_grt.odb $(SLICE)/stamps/eco_route.sha1
+	DESIGN=dsr_slice OUT_DIR=$(SLICE) ECO_STAGE=15_eco flow/eco_route.sh flow/eco_route.tcl 15_eco
+$(SLICE)/final.odb: $(SLICE)/15_eco.odb $(SLICE)/stamps/final.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/final.tcl,final,FINAL_FROM=15_eco)
 $(SLICE)/final.gds: $(SLICE)/final.odb $(SLICE)/stamps/gds.sha1
 	flow/gds.sh $(SLICE) dsr_slice
 	sha1sum $(SLICE)/final.odb | cut -d' ' -f1 > $@.source

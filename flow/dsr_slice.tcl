@@ -44,6 +44,9 @@ set setup_margin 10
 set hold_margin 5                         ;# flat timing reads hold inside a block a little worse
 set eco_hold_margin 10                     ;# on the routed database, where moved nets are routed again
 set eco_repair 1
+set eco_clock_slew 60                    ;# ps at SS, clock pins moved to a nearer leaf above it
+set eco_clock_tolerance 15               ;# ps, between the old and the new leaf's arrival
+set eco_clear_margin 3.0                 ;# um, around a violation left by detailed routing
 set max_utilization 70
 
 # PLACEMENT AND ROUTING

@@ -90,7 +90,8 @@ set max_wire_length 200                 ;# um, between repeaters
 set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 10                     ;# on the routed database, where moved nets are routed again
-# As in the slice, where the ECO's detailed routing did not converge (run s10), the repair
-# after routing is off.
-set eco_repair 0
+set eco_repair 1
+set eco_clock_slew 60                    ;# ps at SS, clock pins moved to a nearer leaf above it
+set eco_clock_tolerance 15               ;# ps, between the old and the new leaf's arrival
+set eco_clear_margin 3.0                 ;# um, around a violation left by detailed routing
 set max_utilization 95                    ;# the slices fill most of the core

@@ -1,19 +1,23 @@
 source flow/common.tcl
-open_stage 13_route {SS FF}
+
+# A second round starts from the first one's routed database.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "13_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "14_eco"}]
+open_stage $eco_from {SS FF}
 
 # A level can leave the repair out: the stage then passes the routed database on as it is.
 if {[info exists eco_repair] && !$eco_repair} {
   puts "eco: no repair at this level"
-  save_stage 14_eco_grt
+  save_stage ${eco_stage}_grt
   exit
 }
 
 # ECO ON THE ROUTED DATABASE
 # Hold, slew and the last setup misses are repaired with the parasitics of the routes
-# (13_route.spef, extracted in a session of its own), and only the nets that the repair
-# touched are routed again.
+# (extracted in a session of its own), and only the nets that the repair touched are
+# routed again.
 foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/13_route.spef
+  read_spef -corner $corner $out_dir/$eco_from.spef
 }
 set scan_en_free 1
 # scan_en stays untimed here, so the scan enables count as unconstrained.
@@ -23,13 +27,101 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
-report_stage_timing 14_eco_before
+report_stage_timing ${eco_stage}_before
 
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# CLOCK SINKS
+# A register left far from its leaf buffer gets a slow clock edge on the routes (run s15:
+# 138 ps at SS on one pin, 25 um from its buffer across two ring banks, the rest at most
+# 58 ps). Each clock pin over $eco_clock_slew is moved to the nearest leaf net of the
+# same clock gate whose arrival is within $eco_clock_tolerance of its own.
+set extra_nets [dict create]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set root [regsub {^clknet_leaf_[0-9]+_} [$net getName] ""]
+  dict lappend leaves $root [list $net [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] \
+    [[$driver getInst] getLocation]]
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set root [regsub {^clknet_leaf_[0-9]+_} [$old_net getName] ""]
+  if {![dict exists $leaves $root]} {
+    puts "eco: clock pin [get_full_name $pin] over the slew, left on [$old_net getName], which is no leaf net"
+    continue
+  }
+  set arrival [get_property [get_pins [[[$old_net getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+  lassign [[$iterm getInst] getLocation] px py
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net leaf_arrival location
+    if {$net eq $old_net || abs($leaf_arrival - $arrival) > $eco_clock_tolerance} continue
+    set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  if {$best eq ""} {
+    puts "eco: clock pin [get_full_name $pin] over the slew, left: no leaf net of $root within $eco_clock_tolerance ps"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+  dict set extra_nets [$old_net getName] $old_net
+  dict set extra_nets [[lindex $best 0] getName] [lindex $best 0]
+  puts [format "eco: clock pin %s from %s to %s (%.1f um away)" [get_full_name $pin] [$old_net getName] \
+    [[lindex $best 0] getName] [expr {[lindex $best 1] / 1000.0}]]
+}
+
+# LEFTOVER ROUTING VIOLATIONS
+# The nets in the last detailed route's violations, and those with a pin within
+# $eco_clear_margin um of one, lose their wires and are routed again with the ECO's nets
+# (run s15: 11 shorts of two read data nets of ring bank 0 over the bank's pin field).
+set drc_report $report_dir/${eco_from}_drc.rpt
+if {![file exists $drc_report]} { fail "$drc_report: no detailed-routing report of $eco_from" }
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($eco_clear_margin * $dbu)}]
+set boxes {}
+set channel [open $drc_report]
+foreach line [split [read $channel] \n] {
+  if {[regexp {srcs:} $line]} {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net eq "NULL"} { set net [$block findNet $name] }
+      if {$net eq "NULL"} { fail "$drc_report: net $name is not in the database" }
+      if {[$net getSigType] ni {POWER GROUND}} { dict set extra_nets [$net getName] $net }
+    }
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line all x1 y1 x2 y2]} {
+    lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+  }
+}
+close $channel
+set violation_nets [dict size $extra_nets]
+if {[llength $boxes]} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+      foreach area $boxes {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          dict set extra_nets [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+}
+puts "eco: [llength $boxes] violations of $eco_from, [dict size $extra_nets] nets to route again"
 
 # REPAIR
 repair_design -max_wire_length $max_wire_length
@@ -125,7 +217,7 @@ for {set round 0} {1} {incr round} {
     $inst setPlacementStatus PLACED
   }
 }
-check_placement -verbose -report_file_name $report_dir/14_eco_check_placement.rpt
+check_placement -verbose -report_file_name $report_dir/${eco_stage}_check_placement.rpt
 
 # ROUTING
 # The touched nets lose their wires and the global router routes only the nets without
@@ -146,6 +238,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $extra_nets {
+  dict set nets $name $net
+}
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -160,6 +255,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed_insts new, resized or moved cells, [dict size $nets] nets, $destroyed wires removed, $unrouted nets to route"
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $report_dir/14_eco_congestion.rpt -verbose
-report_cell_counts $report_dir/14_eco_cells.txt
-save_stage 14_eco_grt
+  -congestion_report_file $report_dir/${eco_stage}_congestion.rpt -verbose
+report_cell_counts $report_dir/${eco_stage}_cells.txt
+save_stage ${eco_stage}_grt

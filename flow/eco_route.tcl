@@ -1,8 +1,9 @@
 source flow/common.tcl
-open_stage 14_eco_grt SS
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "14_eco"}]
+open_stage ${eco_stage}_grt SS
 
 if {[info exists eco_repair] && !$eco_repair} {
-  save_stage 14_eco
+  save_stage $eco_stage
   exit
 }
 
@@ -14,9 +15,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 if {$cleared} {
   set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
   global_route -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file $report_dir/14_eco_congestion_blocked.rpt -verbose
+    -congestion_report_file $report_dir/${eco_stage}_congestion_blocked.rpt -verbose
 }
 detailed_route \
-  -output_drc $report_dir/14_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/14_eco_antennas.rpt
-save_stage 14_eco
+  -output_drc $report_dir/${eco_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/${eco_stage}_antennas.rpt
+save_stage $eco_stage

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/extract.tcl
-open_stage 14_eco {SS FF}
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "14_eco"}] {SS FF}
 
 # FILLER
 filler_placement $fill_cells

@@ -26,7 +26,9 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
-detailed_placement
+# Repair buffers on the long nets over the slices stand further from the nearest row
+# than the default reach of 27 um (run t11: wire38980, DPL-0036).
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 

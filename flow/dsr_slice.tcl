@@ -47,6 +47,7 @@ set eco_repair 1
 set eco_clock_slew 60                    ;# ps at SS, clock pins moved to a nearer leaf above it
 set eco_clock_tolerance 15               ;# ps, between the old and the new leaf's arrival
 set eco_clear_margin 3.0                 ;# um, around a violation left by detailed routing
+set eco_slew_margin 25                   ;# percent below the slew limit, after routing
 set max_utilization 70
 
 # PLACEMENT AND ROUTING

@@ -124,7 +124,9 @@ if {[llength $boxes]} {
 puts "eco: [llength $boxes] violations of $eco_from, [dict size $extra_nets] nets to route again"
 
 # REPAIR
-repair_design -max_wire_length $max_wire_length
+# Sign-off's own extraction reads some slews higher than ours (run s15: 13 pins over at SS
+# where the repair saw 5), so the repair keeps a margin below the limit.
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40

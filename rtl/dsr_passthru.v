@@ -66,18 +66,6 @@ module dsr_passthru (
 
   // WORD COUNTER
 
-  // A copy of pt_out_valid for the counter, so that the port's flop stays at the east edge and the copy can stand
-  // by the counter: from the port's flop, the counter's enable missed the period by up to 89.4 ps on the global
-  // routes (run t10). It keeps the flop's reset and input.
-  (* keep *) reg count_valid;
-
-  always @(posedge pt_clk) begin
-    if (!pt_port_rst_n)
-      count_valid <= 1'b0;
-    else
-      count_valid <= west_valid;
-  end
-
   reg  [15:0]            count_low;
   reg  [15:0]            count_high;
   reg                    low_full;      // the next word carries into the upper half
@@ -102,7 +90,7 @@ module dsr_passthru (
       count_low <= 16'd0;
       count_high <= 16'd0;
       low_full <= 1'b0;
-    end else if (count_valid) begin
+    end else if (pt_out_valid) begin
       count_low <= count_low + 16'd1;
       low_full <= count_low == 16'hfffe;
       if (low_full)

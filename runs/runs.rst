@@ -604,3 +604,58 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 50,805
      - 851.0 x 425.5 um
      - :doc:`top_sixth_pass`
+   * - t10
+     - top
+     - detailed route and final stage, no repair after routing, flow extraction
+     - -178.1
+     - -55.7
+     - -110.5
+     - n/a
+     - 27 (Rect Only, M5, block tree)
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_seventh_pass`
+   * - t11
+     - top
+     - placement (skid ring, merge grant copy)
+     - -111.4
+     - -0.47
+     - +6.8
+     - n/a
+     - n/a
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_seventh_pass`
+   * - t11
+     - top
+     - trees and repair (whole gate search)
+     - -25.2
+     - -0.07
+     - -8.1
+     - n/a
+     - n/a
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_seventh_pass`
+   * - t11
+     - top
+     - global route and repair
+     - -55.3
+     - -0.12
+     - -8.9
+     - 0
+     - n/a
+     - 48,527
+     - 851.0 x 425.5 um
+     - :doc:`top_seventh_pass`
+   * - s16
+     - slice
+     - second ECO round on s15, repair stage (routing killed for memory)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 175 x 175 um
+     - :doc:`slice_s15`

@@ -103,3 +103,23 @@ Failures left
 - The last hold endpoint (-0.48 ps) and the 13 slew pins. A second ECO round would take them, but none was run.
 
 Not done: the slice's own clock report and flat timing with a routed top.
+
+Second ECO round (run s16)
+--------------------------
+
+Run s16 is a second ECO round on s15's routed database (``14_eco`` to ``15_eco``, flow of commit ``d4fd44d``), for
+what s15's own ECO left. Its repair stage ran in 10.7 minutes:
+
+- The clock pin over the slew limit was moved to the nearest leaf net of its gate within 15 ps of arrival::
+
+      eco: clock pin u_release.g_host[0].data[212]$_DFF_P_/CLK from clknet_leaf_101_u_release.g_host\[0\].entry_clk
+           to clknet_leaf_100_u_release.g_host\[0\].entry_clk (9.2 um away)
+
+- The 11 violations left by s15's ECO routing gave 126 nets to route again (the two read data nets of ring bank 0
+  and those with a pin within 3 um of a violation).
+- With a slew margin of 25%, repair found 40 slew violations (5 without the margin) and inserted 36 buffers, and
+  hold repair inserted 43 buffers at 45 endpoints. 364 nets were left to route.
+
+Its detailed routing was killed by the kernel for memory two minutes into the first pass (26 GB), with the top's
+sign-off run and revision B's repair stage running beside it. The round has not been routed, so none of its fixes
+is confirmed.

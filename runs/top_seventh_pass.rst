@@ -1,0 +1,151 @@
+Top, seventh pass: t10 routed, t11 with the skid ring and the whole gate search
+=================================================================================
+
+Run t10 routed in detail
+------------------------
+
+Run t10 (flow of commit ``c62c6c7``, views of the routed slice s15) went on from its global routes through
+detailed routing, extraction, the final stage and the GDS on 8 threads. It is the first top routed in detail since
+t5. The top's ECO stage then still had ``eco_repair 0``, so no repair ran after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t5
+     - t10
+   * - Detailed routing
+     - 130 min, 20 GB, 1 violation after 64 passes
+     - 176 min, 25 GB, 27 violations after 64 passes
+   * - Setup WNS / TNS at SS, final stage (flow's extraction)
+     - -497.5 ps / -70.2 ns
+     - -178.1 ps / -55.7 ns
+   * - Hold WNS at FF, final stage
+     - -348.0 ps
+     - -110.5 ps
+   * - GDS
+     - 285 MB
+     - 245 MB
+
+The 27 violations left are all of one kind, on the slices' clock tree built by the flow (the bar and the drop nets
+``clkbuf_blocks_clk``, ``clkbuf_blocks_0_drop0_clk``, ``clkbuf_blocks_0_drop1_clk`` and
+``clkbuf_blocks_1_drop1_clk``)::
+
+    violation type: Rect Only
+        srcs: net:clkbuf_blocks_0_drop0_clk
+        bbox = (148.5600, 212.0640) - (148.5840, 212.1120) on Layer M5
+
+These nets carry the tree's double-width rule, and the router leaves non-rectangular patches where they meet M5.
+The cause was not traced further.
+
+A sign-off run on t10 was started with the flow of ``c62c6c7``. The checks that finished before this record was
+written passed (size, structure, design, crossings, equivalence, grid, rtl). The rest had not finished, and no
+verdict is recorded. Revision B's first stage (the pin move and the incremental global route of the egress nets)
+ran on t10's final database in 69 s; its repair stage had not ended either.
+
+Cause of t10's hold and skew: a bounded gate search
+---------------------------------------------------
+
+The worst hold path of t10 after the trees, traced on its tree-stage database at FF, ends at the steering register::
+
+    clkbuf_leaf_228_clk_regs/Y         331.5   cmd_code[1] launch, free register tree
+    u_steer.u_steer_gate.u_icg/GCLK    418.2
+    clkbuf_4_10_1_u_steer.steer_clk/Y  569.1   nine buffers below the gate
+    u_steer.steer_meta[1]/CLK          649.4
+    slack (VIOLATED)                  -285.8
+
+The gated-branch step (``flow/cts.tcl``) finds a register's clock gate by walking up through the tree's buffers,
+and stopped after six levels. The steering gate's subtree is 11 buffers deep, so its 640 registers counted as free
+registers. They raised the free registers' mean to 671 ps at SS, every other gate was balanced to that figure, and
+the steering gate itself was never moved. The walk now goes up to the root. In t11 the steering gate is found 237
+ps late in the first round and ends within 11 ps, and the free registers' mean is 611 ps.
+
+RTL changes from t10's routes
+-----------------------------
+
+Three families of t10's setup misses on the global routes had their cause in the RTL:
+
+- The main word's enable came from ``main_send``, the credit check of the slice that the main word names (-176.4
+  ps, 420 endpoints). The ingress skid is now two word slots in a ring. A free slot loads the port's word at every
+  edge, so the 1,280 word registers' enables are the slots' own valid flops. The ordering, ``in_ready`` and the
+  latency are unchanged (bench: 460.8 Gb/s both ways, 16 cycles).
+- The slice words were masked with the slices' ``out_valid`` pins, 608 loads each (-103.8 ps to the egress). Each
+  merge node now masks with its own registered copy of the grant, which the slice boundary rule makes equal to
+  ``out_valid``. An assertion in the node checks that rule in every bench run. On a scratch copy of the RTL whose
+  ``out_valid`` comes a cycle late, it failed all twelve runs
+  (``Assertion failed in dsr_tb.dut.u_merge.u_node_0``), and on the repository's RTL the bench passes 17 of 17.
+- A copy of ``pt_out_valid`` for the pass-through word counter (-89.4 ps) was merged into the port's flop by
+  synthesis, so t11 has a buffer there instead. That path reads -0.3 ps in t11, and the copy was taken out again.
+
+The top's mutant check on the new RTL passes (survivors 1, 107 and 108, the rotator, table-clear and ring-read
+classes of :doc:`mutants`).
+
+Run t11
+-------
+
+Run t11 is ``make top-grt`` from synthesis with the RTL and the tree fix above, on s15's views, 6 threads. Its
+placement first stopped on one repair buffer over a slice (DPL-0036), further than the legalizer's default reach
+of 27 um from a row. The reach is now 108 um (``flow/place.tcl``), and the run went on from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t10
+     - t11
+   * - Synthesized cells
+     - 29,734
+     - 31,277
+   * - Setup WNS / TNS at SS after placement
+     - -368.6 ps / -102.7 ns
+     - -111.4 ps / -0.47 ns
+   * - Free registers' mean at SS, gated-branch step
+     - 671 ps
+     - 611 ps
+   * - Block padding buffers
+     - 8
+     - 4
+   * - ``clk`` / ``pt_clk`` port registers against the mean at the tree stage
+     - -28 to +50 ps / -24 to +112 ps
+     - -28 to +154 ps / -24 to +227 ps
+   * - Hold endpoints before repair, WNS
+     - 2,872, -350.4 ps
+     - 2,003, -124.1 ps
+   * - Setup WNS / TNS at SS after the trees and repair
+     - -98.6 ps / -9.95 ns
+     - -25.2 ps / -0.07 ns
+   * - Hold WNS at FF after repair
+     - -168.2 ps
+     - -8.1 ps
+   * - Global routing
+     - 0 overflow
+     - 0 overflow
+   * - Setup WNS / TNS at SS after global routing and repair
+     - -176.4 ps (fresh session)
+     - -55.3 ps / -0.12 ns
+   * - Hold WNS at FF after global routing and repair
+     - -121.5 ps (fresh session)
+     - -8.9 ps
+   * - Cells after global routing
+     - 50,805
+     - 48,527
+
+The worst families on t11's routes, read in a fresh session (``probe_paths.tcl``; these read worse than the stage's
+own report)::
+
+     2   -103.5  scan_in -> u_slice_6/scan_in
+     1    -98.1  u_core_reset_sync.logic_rst_n -> u_slice_1/rst_n
+     1    -78.3  in_valid -> in_ready
+    31    -49.9  u_passthru.u_east.d -> pt_out_data
+    28    -22.7  u_steer.slot_valid -> u_steer.gen_skid_slot.word
+
+- The scan input of slice 6 and the core reset of slices 0 and 1 cross most of the die to a single slice pin.
+- ``in_ready`` now depends on both slots' next state. The next step is to compute the full flag from flops where
+  the logic allows it.
+- The pass-through output registers launch late. Their gated groups are balanced, but ``pt_clk``'s port registers
+  still reach +227 ps against the mean, and the port-register step only delays early registers.
+- The gated branches of ``clk`` had not converged after the step's three rounds (egress output groups at up to
+  +50 ps in the last round).
+
+Not done: t11's detailed routing (about three hours and 25 GB), its repair on the routed database, sign-off, and
+revision B on a routed t11.

@@ -34,9 +34,14 @@ take the top to global routing with the fixes of the H-tree review and the conge
 from s15's repair stage: the global route has no overflow and takes 3 to 6 minutes (t6: 4,051 edges in 102 minutes),
 the slices' clock pins lie within 1.9 ps of each other on the routes, setup on the routes after repair is -73.0 ps
 (t9) and -103.9 ps (t9g), and balancing the clock gates' groups took the hold cells from 5,386 to 3,557 (t9g). Run t10 is the
-first top that `make top-grt` builds on the routed slice's views: no overflow either, the `clk` port registers
-within their bound at the tree stage, but -176.4 ps on the routes (the main word's enable) and four scan inputs
-that hold repair leaves at up to -168.2 ps. No top has been routed in detail since t5.
+first top that `make top-grt` builds on the routed slice's views, and it was routed in detail
+([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)): 176 minutes, 27 violations left (all "Rect Only" on M5
+on the slices' clock tree nets), -178.1 ps setup and -110.5 ps hold at the final stage with no repair after
+routing; its sign-off run and revision B on it had not finished at the time of this commit. Its hold and skew came
+from a bounded gate search in the tree step, which took the steering gate's 640 registers for free ones. With that
+fixed and three RTL changes from t10's paths (two-slot skid ring, merge nodes masking with their own grant copy,
+each with its reason in its commit), run t11 reaches global routing with no overflow at -55.3 ps setup and -8.9 ps
+hold after repair, and 48,527 cells (t10: -176.4 ps, -121.5 ps, 50,805). t11 is not routed in detail.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -45,7 +50,7 @@ that hold repair leaves at up to -168.2 ps. No top has been routed in detail sin
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s15 sign-off |
 | Coverage | 90% of lines and branches | slice 100% / 100% (s15), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
 | Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 71,208 after the tree and repair, 72,429 routed | s15 |
-| Top cells | about 18,000 first estimated, 32,396 planned | 29,734 synthesized, 48,551 after global routing | t9g |
+| Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 48,527 after global routing | t11 |
 | Slice setup at SS | WNS 0 | +14.3 ps, extracted | s15 sign-off |
 | Slice hold at FF | WNS 0 | -0.5 ps at 1 of 33,235 endpoints | s15 sign-off |
 | Slice port-register skew | at most 55.6 ps | met | s15 sign-off |
@@ -53,11 +58,11 @@ that hold repair leaves at up to -168.2 ps. No top has been routed in detail sin
 | Slice clock slew | at most 60 ps at TT | 130.6 ps at one clock pin | s15 sign-off |
 | Slice DRC, LVS, routing | clean | DRC clean on the deck's windows; 13 shorts at ring bank 0, 1 LVS short | s15 sign-off |
 | Slice die area | at most 31,000 um2 | 30,611 um2 | s15 sign-off |
-| Top setup at SS | WNS 0 | -595.6 ps routed (t5); -73.0 ps on the global routes after repair (t9) | t5, t9 |
-| Top hold at FF | WNS 0 | -343.9 ps routed (t5); -52.8 ps on the global routes (t9g), 3,557 hold cells | t5, t9g |
+| Top setup at SS | WNS 0 | -178.1 ps routed, no repair after routing (t10, flow extraction); -55.3 ps on the global routes after repair (t11) | t10, t11 |
+| Top hold at FF | WNS 0 | -110.5 ps routed, no repair after routing (t10, flow extraction); -8.9 ps on the global routes after repair (t11) | t10, t11 |
 | Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 230.6 ps (`clk`), 366.1 ps (`pt_clk`) routed (t5); at the tree stage of t9g, `clk` -28 to +100 ps, `pt_clk` -21 to +262 ps | t5, t9g |
-| Top global routing | no overflow | 0 (t8, t9, t9g, t10) | t10 |
-| Top detailed routing | no violation | 1 short on M6 | t5 |
+| Top global routing | no overflow | 0 (t8 to t11) | t11 |
+| Top detailed routing | no violation | 27 "Rect Only" on M5, on the slices' clock tree nets, after 64 passes | t10 |
 | Top static IR drop | at most 2.0% of the 3% shared | 6.08% on VDD, 29.9% on VSS (t5); trial grid 0.60% and 0.69% with the slice's pins in pieces | t5, trial on t6 |
 | Top DRC, LVS | clean | M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 on 740 windows; 6 shorts into slices | t5 sign-off |
 | Top die area | at most 366,000 um2 | 362,135 um2 | t5 |
@@ -71,17 +76,20 @@ that hold repair leaves at up to -168.2 ps. No top has been routed in detail sin
 | Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | 1,388 added or resized, 641 moved; not routed | trial on t5 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s15 (flow
-and slice RTL of 69e7c7f); the top's from t5 (RTL of bd2fdb9) and from t8 to t9g (RTL of 8cf7ae3 and 960e8ce,
-flows as their records give), whose figures are the flow's own reports and scratch timing sessions, not sign-off's.
+and slice RTL of 69e7c7f); the top's from t5 (RTL of bd2fdb9), from t8 to t10 (RTL of 8cf7ae3 and 960e8ce,
+flows as their records give) and t11 (RTL of 9556fda, flow of 0b6da69), whose figures are the flow's own reports and scratch timing sessions, not sign-off's.
 
 Open:
 
 - Slice: the two read data nets of ring bank 0 that detailed routing shorts on M4 over the bank's pins (s13 and s15
-  alike), the 13 slew pins and the clock pin's slew, and the last hold endpoint (-0.5 ps).
-- Top: detailed routing, repair on the routed database and sign-off, on the routed slice's views (t10's database is
-  the start). Before that, the main word's enable (-176.4 ps on t10's routes), the setup paths from slices 4 and 5
-  through the release merge to the egress, `pt_clk`'s late free registers (+112 ps in t10) and the scan hops that
-  hold repair leaves after the gates' balance.
+  alike), the 13 slew pins and the clock pin's slew, and the last hold endpoint (-0.5 ps). A second ECO round
+  (`15_eco`, run s16 in [runs/slice_s15.rst](runs/slice_s15.rst)) takes all four, but its routing was killed for
+  memory and has not run.
+- Top: detailed routing of t11, its repair on the routed database (now on at the top) and sign-off. On t11's
+  routes: the scan input of slice 6 and the core reset of slices 0 and 1 (-103.5 and -98.1 ps in a fresh session),
+  `in_ready` (-78.3 ps), the pass-through output registers launched late (`pt_clk` port registers up to +227 ps),
+  and the gated branches of `clk`, which had not converged in three rounds. t10's 27 "Rect Only" violations on the
+  slices' clock tree nets.
 - Top power grid: the slice's supply pins in pieces reach a routed top only with its next sign-off run; the M6 and V7
   stacks' DRC and the M6 short by the north edge are to be seen on that run.
 - Revision B: `make revb` ([runs/revb_eco.rst](runs/revb_eco.rst)) moved the 610 egress pins on t5 within the limits
@@ -98,8 +106,10 @@ the pass-through stages and the egress output register in groups of 64 bits (t5'
 commit 305615f gives the skid and the pass-through west stage load enables in place of those gates (t6's worst paths
 into the gates' enables). Commit 8cf7ae3 lets those words load whenever they are free, so that `in_valid` and
 `pt_in_valid` drive no enable (t7's worst path, -68.6 ps), and commit 960e8ce lets the skid word load on every edge
-while the skid is empty (t8's worst path on the global routes, -208.0 ps). The bench, coverage and mutant checks pass
-after each.
+while the skid is empty (t8's worst path on the global routes, -208.0 ps). Commit 9556fda turns the skid into two
+word slots in a ring and has the merge nodes mask the slice words with their own copy of the grant (t10's two worst
+families, -176.4 and -103.8 ps), and commit cf37f16 asserts the slice boundary rule that the masks rely on. The
+bench, coverage and mutant checks pass after each.
 
 ## Documents
 

@@ -149,3 +149,30 @@ own report)::
 
 Not done: t11's detailed routing (about three hours and 25 GB), its repair on the routed database, sign-off, and
 revision B on a routed t11.
+
+Sign-off on t10, partial
+------------------------
+
+The sign-off run on t10 (``signoff run signoff/dsr_top.toml``, from a checkout of ``c62c6c7``, so without the lock
+comparison) had given these results when this record was updated. Routing, IR drop, DRC, LVS, clocks and the later
+checks had not finished, and the run has no verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, structure, design, crossings, equiv, grid, rtl, bench, placement, coverage, power, parasitics,
+       corners, gatesim
+     - pass
+   * - macros
+     - 7 of 8 pass; the eighth fails only because the pending row for the stale slice view no longer fails, so the
+       row was removed
+   * - slack
+     - setup -178.1 ps at SS at 933 endpoints (``u_steer.main_meta[3]`` to ``u_steer.main_data[61]``), output setup
+       -28.3 ps at ``pt_out_valid``, hold -110.5 ps at FF at 136 endpoints (``u_steer.main_valid`` to the scan input
+       of ``u_steer.steer_meta[2]``)
+   * - electrical
+     - 204 slew pins over at SS (worst 0.485 ns), 74 at TT, 65 at FF; ``scan_in[34]`` meets logic with no buffer
+
+The setup and hold figures equal the flow's own final-stage figures. Both families are the ones that t11 removes.

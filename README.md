@@ -37,7 +37,9 @@ the slices' clock pins lie within 1.9 ps of each other on the routes, setup on t
 first top that `make top-grt` builds on the routed slice's views, and it was routed in detail
 ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)): 176 minutes, 27 violations left (all "Rect Only" on M5
 on the slices' clock tree nets), -178.1 ps setup and -110.5 ps hold at the final stage with no repair after
-routing; its sign-off run and revision B on it had not finished at the time of this commit. Its hold and skew came
+routing. Its sign-off run gave the same setup and hold, 204 slew pins over at SS (t5: 3,769) and the slice view
+check passing, before it was stopped with routing, IR drop, DRC and LVS still running. Revision B's pin stage ran on
+it; its repair stage did not finish. Its hold and skew came
 from a bounded gate search in the tree step, which took the steering gate's 640 registers for free ones. With that
 fixed and three RTL changes from t10's paths (two-slot skid ring, merge nodes masking with their own grant copy,
 each with its reason in its commit), run t11 reaches global routing with no overflow at -55.3 ps setup and -8.9 ps

@@ -39,9 +39,9 @@ first top that `make top-grt` builds on the routed slice's views, and it was rou
 on the slices' clock tree nets), -178.1 ps setup and -110.5 ps hold at the final stage with no repair after
 routing. Its sign-off run gave the same setup and hold, 204 slew pins over at SS (t5: 3,769) and the slice view
 check passing, before it was stopped with routing, IR drop, DRC and LVS still running. Revision B's pin stage ran on
-it; its repair stage did not finish. Its hold and skew came
+it; its repair stage did not finish. t10's hold and skew came
 from a bounded gate search in the tree step, which took the steering gate's 640 registers for free ones. With that
-fixed and three RTL changes from t10's paths (two-slot skid ring, merge nodes masking with their own grant copy,
+fixed and two RTL changes from t10's paths (two-slot skid ring, merge nodes masking with their own grant copy,
 each with its reason in its commit), run t11 reaches global routing with no overflow at -55.3 ps setup and -8.9 ps
 hold after repair, and 48,527 cells (t10: -176.4 ps, -121.5 ps, 50,805). t11 is not routed in detail.
 

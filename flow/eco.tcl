@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 # 58 ps). Each clock pin over $eco_clock_slew is moved to the nearest leaf net of the
 # same clock gate whose arrival is within $eco_clock_tolerance of its own.
 set extra_nets [dict create]
+set moved_clock_nets {}
 set leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
@@ -74,6 +75,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   $iterm disconnect
   $iterm connect [lindex $best 0]
+  lappend moved_clock_nets $old_net [lindex $best 0]
   dict set extra_nets [$old_net getName] $old_net
   dict set extra_nets [[lindex $best 0] getName] [lindex $best 0]
   puts [format "eco: clock pin %s from %s to %s (%.1f um away)" [get_full_name $pin] [$old_net getName] \
@@ -123,6 +125,24 @@ if {[llength $boxes]} {
 }
 puts "eco: [llength $boxes] violations of $eco_from, [dict size $extra_nets] nets to route again"
 
+# PARASITICS FOR THE REPAIR
+# Every net is estimated from placement, and the SPEF then replaces the estimates of the
+# routed nets, so that a net that the repair creates or splits is estimated from
+# placement too. Without the estimator set up, such nets fell back to the wire-load model
+# (EST-0027), which read a buffered register output too slow, and hold repair missed
+# three endpoints that the routes then showed at -17.4 ps (run s16). The estimator is set
+# up after the clock pins have moved: an edit made while it watches leaves its nets
+# invalid, and the resizer then stops (EST-0104). The clock nets whose pins moved keep
+# placement estimates.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/$eco_from.spef
+}
+foreach net $moved_clock_nets {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+report_stage_timing ${eco_stage}_estimated
+
 # REPAIR
 # Sign-off's own extraction reads some slews higher than ours (run s15: 13 pins over at SS
 # where the repair saw 5), so the repair keeps a margin below the limit.
@@ -130,6 +150,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
+report_stage_timing ${eco_stage}_repaired
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.

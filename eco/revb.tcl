@@ -18,6 +18,9 @@ set revb_max_rounds 20
 # Each egress output's port buffer moves into the east column under the band, at most
 # this far below the core's top edge, so that its wire runs west along the band.
 set revb_buffer_depth 12.0
+# A repeater of an egress chain further than this from the next one towards the pin moves
+# onto the path to its register (below the top's max_wire_length of 200 um).
+set revb_repeater_reach 180.0
 
 # EGRESS PORTS
 # Found by name, in the order of the data flow, west to east: the handshake (valid, then

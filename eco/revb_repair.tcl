@@ -65,6 +65,34 @@ foreach chain $chains {
 }
 puts "revb: $moved_buffers port buffers moved into the east column under the band"
 
+# REPEATERS ALONG THE NEW PATH
+# Revision A's egress registers sit in the east column, 130 to 300 um below the band, and
+# most chains have one repeater besides the port buffer, placed for a pin on the east
+# edge (run t10: 583 of 609 chains). Left there, the wire from it to the moved port buffer
+# was long, and the nets' repair added 1,193 buffers and resized 608 cells, over the
+# budget of 1,500 before any setup repair (run t10). A move counts against the larger
+# budget of 3,000, so the chain's repeaters are moved instead, from the port buffer back:
+# each one that lies further than $revb_repeater_reach um from the one after it moves onto
+# the line from that one to the launching register, $revb_repeater_reach um from it, or
+# to the line's midpoint where the register lies nearer. The register itself stays.
+set moved_repeaters 0
+foreach chain $chains {
+  lassign $chain port repeaters nets launch
+  lassign [$launch getLocation] lx ly
+  set reach [expr {round($revb_repeater_reach * $dbu)}]
+  for {set m 1} {$m < [llength $repeaters]} {incr m} {
+    lassign [[lindex $repeaters [expr {$m - 1}]] getLocation] nx ny
+    set inst [lindex $repeaters $m]
+    lassign [$inst getLocation] x y
+    if {abs($x - $nx) + abs($y - $ny) <= $reach} continue
+    set span [expr {abs($lx - $nx) + abs($ly - $ny)}]
+    set t [expr {$span > 2 * $reach ? double($reach) / $span : 0.5}]
+    $inst setLocation [expr {round($nx + $t * ($lx - $nx))}] [expr {round($ny + $t * ($ly - $ny))}]
+    incr moved_repeaters
+  }
+}
+puts "revb: $moved_repeaters repeaters moved onto the path from their register to the port buffer"
+
 # PARASITICS
 # Revision A's extracted parasitics serve every net that keeps its route. The egress
 # chains' nets, whose pins and port buffers moved, get placement estimates, and so does

@@ -659,3 +659,14 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - 175 x 175 um
      - :doc:`slice_s15`
+   * - s16
+     - slice
+     - second ECO round routed in detail alone, final stage, flow extraction
+     - +8.8
+     - 0.0
+     - -17.4
+     - n/a
+     - 0
+     - 72,508
+     - 175 x 175 um
+     - :doc:`slice_s15`

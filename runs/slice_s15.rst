@@ -123,3 +123,24 @@ what s15's own ECO left. Its repair stage ran in 10.7 minutes:
 Its detailed routing was killed by the kernel for memory two minutes into the first pass (26 GB), with the top's
 sign-off run and revision B's repair stage running beside it. The round has not been routed, so none of its fixes
 is confirmed.
+
+Its detailed routing was run again alone (12 threads): 1,647 violations after the first pass, 138, 100, 23, 22,
+22, then 0 after the seventh, in 28.7 minutes with a peak of 30.1 GB. The final stage (flow extraction) read::
+
+    final ss       setup wns      8.8 ps  tns        0.0 ps  hold wns     18.4 ps
+    final ff       setup wns    388.4 ps  tns        0.0 ps  hold wns    -17.4 ps
+
+Three hold endpoints miss at FF, all from the rotator's carry registers into the ring write data registers
+(``u_rotate.carry_data[46]`` to ``ring_wdata[46]`` at -17.4 ps, ``carry_data[39]`` to ``ring_wdata[103]`` at
+-13.2 ps and to ``ring_wdata[39]`` at -10.2 ps). The capture clock is unchanged (220.3 ps in s15, 220.5 ps in s16);
+the launch got faster: ``carry_data[46]``'s output drove 6 loads and 18.7 fF in s15 and drives 2 loads and 2.0 fF in
+s16, since the slew repair split its net with a buffer, so its clock-to-output fell from 66.1 ps to 34.8 ps. The
+ECO read the routed nets from the SPEF but had no estimator set up, so the nets that repair created fell back to
+the wire-load model (EST-0027 in the log), which read the split net slow, and hold repair did not see the three
+endpoints. The fix in ``flow/eco.tcl`` sets up the placement estimator under the SPEF (after the clock-pin moves,
+since an edit under the estimator stops the resizer with EST-0104), so that new nets are estimated from placement.
+With it, the same round's hold repair finds 54 endpoints (45 before) and inserts 62 buffers (43 before); that is run
+s17 below.
+
+s16's whole sign-off run was killed by the kernel for memory (its Python process, 6.9 GB, beside the top's detailed
+routing of run t11) after the equivalence check; it has no verdict. s16 is superseded by s17.

@@ -73,8 +73,11 @@ puts "revb: $moved_buffers port buffers moved into the east column under the ban
 # budget of 1,500 before any setup repair (run t10). A move counts against the larger
 # budget of 3,000, so the chain's repeaters are moved instead, from the port buffer back:
 # each one that lies further than $revb_repeater_reach um from the one after it moves onto
-# the line from that one to the launching register, $revb_repeater_reach um from it, or
-# to the line's midpoint where the register lies nearer. The register itself stays.
+# the line from that one to the launching register, $revb_repeater_reach um from it (or
+# onto the register, which lies nearer). The wire left between the register and its first
+# repeater is then as short as the reach allows: the register is kept as it is, and the
+# first try, at the line's midpoint, left the repair with a net from a register that it
+# could not buffer (RSZ-3006 on t10). The register itself stays.
 set moved_repeaters 0
 foreach chain $chains {
   lassign $chain port repeaters nets launch
@@ -86,7 +89,7 @@ foreach chain $chains {
     lassign [$inst getLocation] x y
     if {abs($x - $nx) + abs($y - $ny) <= $reach} continue
     set span [expr {abs($lx - $nx) + abs($ly - $ny)}]
-    set t [expr {$span > 2 * $reach ? double($reach) / $span : 0.5}]
+    set t [expr {$span > $reach ? double($reach) / $span : 1.0}]
     $inst setLocation [expr {round($nx + $t * ($lx - $nx))}] [expr {round($ny + $t * ($ly - $ny))}]
     incr moved_repeaters
   }
@@ -134,10 +137,15 @@ proc changes {} {
 # Only the egress chains and out_ready's input net: their wire lengths, slews and loads,
 # then setup at each egress output. Nothing else in the top is touched.
 set max_length [sta::distance_ui_sta $max_wire_length]
+set unrepaired {}
 dict for {name net} $chain_nets {
   set sta_net [sta::find_net $name]
-  if {$sta_net ne "NULL"} { rsz::repair_net_cmd $sta_net $max_length 0 0 }
+  if {$sta_net ne "NULL" && [catch {rsz::repair_net_cmd $sta_net $max_length 0 0} message]} {
+    lappend unrepaired $name
+    puts "revb: the repair of net $name stopped: $message"
+  }
 }
+puts "revb: [llength $unrepaired] chain nets left unrepaired: [lrange $unrepaired 0 9]"
 report_egress_timing 2_repair_nets
 
 # Setup at the egress outputs by sizing alone, within what the nets' repair left of the

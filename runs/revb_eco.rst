@@ -202,3 +202,45 @@ What failed or went unchecked
   alone; ``out_ready`` had its net repaired only.
 - Not run: the bench on revision B's netlist, equivalence, the hand-off views of revision B (revision A's were built
   into ``revb_try/handoff/revA``), routing, DRC and LVS of revision B, power and IR.
+
+Repair stage on run t10 (routed)
+--------------------------------
+
+t10 is the first top routed in detail (flow of commit ``c62c6c7``, no repair after routing). Revision B's pin stage
+ran on its final database in 69 s. Its repair stage (``2_repair``) was run three times, at commits ``9e32e0a``,
+``8400caf`` and ``d8ef7c1``, and each time stopped by hand in the incremental global route that follows the repair,
+which had not ended after 30 to 45 minutes; none reached routing. The counts of the nets' repair, from the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Repeaters moved
+     - Buffers added
+     - Cells resized
+     - Egress setup after the nets' repair (ps, outputs negative)
+   * - port buffers moved only (``9e32e0a``)
+     - 0
+     - 1,193
+     - 608
+     - -287.0, 172
+   * - repeaters moved onto the register-to-buffer line (``d8ef7c1``)
+     - 409
+     - 1,304
+     - 608
+     - -246.7, 165
+
+Both are over the budget of 1,500 cells added or resized before any setup repair, which then had no room (0
+rounds). The cause is the chains' geometry in t10: the egress registers lie in the east column at y = 113 to 285 um
+(the band is at y = 425 um), most chains have an INVx1 by the register and a BUFx4 port buffer by revision A's pin
+on the east edge (583 of 609), and revision B's pins reach 232 um west along the band, over the north-east slice,
+where no cell can stand. A chain then needs about 300 um up the column and up to 230 um along the band, driven from
+an INVx1; the nets' repair sized up every INVx1 (608 resized) and buffered the long nets with small buffers (two on
+average). Moving the repeaters shortened the paths (egress setup -463.7 ps before the repair, against -769.4 ps)
+but did not cut the cells the repair adds. Two nets from a register with a scan load could not be buffered
+(RSZ-3006) and were left (listed in the log).
+
+Open: a constructive placement of each chain within the budget: one stage for each 200 um of the path from the
+register to its pin, the existing INVx1 and BUFx4 moved into place and only the missing stages added (about one
+for the half of the chains whose path exceeds 400 um), so that about 609 resizes and 300 added cells come before the
+setup repair. Not written or run.

@@ -21,6 +21,8 @@ set revb_buffer_depth 12.0
 # A repeater of an egress chain further than this from the next one towards the pin moves
 # onto the path to its register (below the top's max_wire_length of 200 um).
 set revb_repeater_reach 180.0
+# An egress chain's inverter stays within this of its register, whose own drive is small.
+set revb_inverter_reach 10.0
 
 # EGRESS PORTS
 # Found by name, in the order of the data flow, west to east: the handshake (valid, then

@@ -65,24 +65,73 @@ foreach chain $chains {
 }
 puts "revb: $moved_buffers port buffers moved into the east column under the band"
 
-# REPEATERS ALONG THE NEW PATH
+# STAGES ALONG THE NEW PATH
 # Revision A's egress registers sit in the east column, 130 to 300 um below the band, and
-# most chains have one repeater besides the port buffer, placed for a pin on the east
-# edge (run t10: 583 of 609 chains). Left there, the wire from it to the moved port buffer
-# was long, and the nets' repair added 1,193 buffers and resized 608 cells, over the
-# budget of 1,500 before any setup repair (run t10). A move counts against the larger
-# budget of 3,000, so the chain's repeaters are moved instead, from the port buffer back:
-# each one that lies further than $revb_repeater_reach um from the one after it moves onto
-# the line from that one to the launching register, $revb_repeater_reach um from it (or
-# onto the register, which lies nearer). The wire left between the register and its first
-# repeater is then as short as the reach allows: the register is kept as it is, and the
-# first try, at the line's midpoint, left the repair with a net from a register that it
-# could not buffer (RSZ-3006 on t10). The register itself stays.
+# most chains are the register, an INVx1 beside it and a BUFx4 port buffer by revision A's
+# pin on the east edge (run t10: 583 of 609 chains). Left to the nets' repair, the long
+# wires from the INVx1 took 608 resizes and about 1,200 small buffers, over the budget of
+# 1,500 before any setup repair; moving the INVx1 up the column did not help (run t10,
+# runs/revb_eco.rst). So each such chain is laid out here: the path runs from the register
+# up the column to its port buffer and then along the band to the pin, the INVx1 stays by
+# the register (within $revb_inverter_reach um), the port buffer stands where the pin lies
+# within $revb_repeater_reach um along the path (at the band's corner at the latest, since
+# no cell stands over the north-east slice), and buffers of the port buffer's kind are
+# added between them, evenly, each within $revb_repeater_reach um of the next. The
+# register stays. Other chains have their repeaters moved, from the port buffer back, each
+# one further than the reach from the next onto the line towards the register, the reach
+# from the next one (or onto the register, which lies nearer).
+set reach [expr {round($revb_repeater_reach * $dbu)}]
+set inverter_reach [expr {round($revb_inverter_reach * $dbu)}]
 set moved_repeaters 0
+set added_stages 0
+set laid_out 0
+proc path_point {lx ly cx cy p} {
+  # The point at distance p from (lx, ly) along the path across to x = cx, then up to cy.
+  set dx [expr {abs($cx - $lx)}]
+  if {$p <= $dx} { return [list [expr {round($lx + ($cx > $lx ? $p : -$p))}] $ly] }
+  return [list $cx [expr {round($ly + ($cy > $ly ? 1 : -1) * min($p - $dx, abs($cy - $ly)))}]]
+}
 foreach chain $chains {
   lassign $chain port repeaters nets launch
   lassign [$launch getLocation] lx ly
-  set reach [expr {round($revb_repeater_reach * $dbu)}]
+  set buffer [lindex $repeaters 0]
+  if {[llength $repeaters] == 2 && [string match INV* [[[lindex $repeaters 1] getMaster] getName]]} {
+    set inverter [lindex $repeaters 1]
+    lassign [$buffer getLocation] cx cy
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [$box yMax]
+    set vertical [expr {abs($cx - $lx) + abs($cy - $ly)}]
+    set total [expr {$vertical + abs($px - $cx) + abs($py - $cy)}]
+    lassign [$inverter getLocation] ix iy
+    if {abs($ix - $lx) + abs($iy - $ly) > $inverter_reach} {
+      $inverter setLocation $lx [expr {$ly + [[$launch getMaster] getHeight]}]
+      incr moved_repeaters
+    }
+    # The port buffer's place on the path, and the stages ahead of it.
+    set last [expr {min($vertical, max(0, $total - $reach))}]
+    set stages [expr {$last <= $inverter_reach ? 0 : int(ceil(double($last - $inverter_reach) / $reach))}]
+    $buffer setLocation {*}[path_point $lx $ly $cx $cy $last]
+    set master [$buffer getMaster]
+    set load [$buffer findITerm A]
+    for {set i 0} {$i < $stages} {incr i} {
+      set at [expr {$stages == 1 ? $inverter_reach : $inverter_reach + $i * double($last - $inverter_reach) / $stages}]
+      set name revb_stage_${added_stages}
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation {*}[path_point $lx $ly $cx $cy $at]
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      set feed [$load getNet]
+      [$inst findITerm A] connect $feed
+      [$inst findITerm Y] connect $net
+      $load disconnect
+      $load connect $net
+      dict set chain_nets [$net getName] $net
+      incr added_stages
+    }
+    incr laid_out
+    continue
+  }
   for {set m 1} {$m < [llength $repeaters]} {incr m} {
     lassign [[lindex $repeaters [expr {$m - 1}]] getLocation] nx ny
     set inst [lindex $repeaters $m]
@@ -94,7 +143,8 @@ foreach chain $chains {
     incr moved_repeaters
   }
 }
-puts "revb: $moved_repeaters repeaters moved onto the path from their register to the port buffer"
+global_connect
+puts "revb: $laid_out chains laid out along their path with $added_stages buffers added; $moved_repeaters other repeaters moved"
 
 # PARASITICS
 # Revision A's extracted parasitics serve every net that keeps its route. The egress

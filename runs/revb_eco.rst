@@ -240,7 +240,28 @@ average). Moving the repeaters shortened the paths (egress setup -463.7 ps befor
 but did not cut the cells the repair adds. Two nets from a register with a scan load could not be buffered
 (RSZ-3006) and were left (listed in the log).
 
-Open: a constructive placement of each chain within the budget: one stage for each 200 um of the path from the
-register to its pin, the existing INVx1 and BUFx4 moved into place and only the missing stages added (about one
-for the half of the chains whose path exceeds 400 um), so that about 609 resizes and 300 added cells come before the
-setup repair. Not written or run.
+A third try at commit ``c23f642`` lays each register-INVx1-BUFx4 chain out along its path before the nets' repair:
+the INVx1 stays by its register, the port buffer stands as near the pin as 180 um along the path and the column
+allow, and buffers of the port buffer's kind are added evenly between them, each within 180 um of the next. From
+its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells added or resized (budget 1,500)
+     - Egress setup (ps, outputs negative)
+   * - 583 chains laid out (601 buffers added), 248 repeaters of the other 26 chains moved
+     - 601
+     - -246.7, 199
+   * - nets' repair (54 buffers, 25 resized)
+     - 680
+     - -246.7, 175
+   * - setup repair by sizing, 18 rounds
+     - 924
+     - not reported before the global route
+
+The count is within the budget with 576 cells to spare. The worst egress output is ``out_valid`` (-246.7 ps), one
+of the 26 chains with more repeaters, which keep the old moves. ``out_ready``, an input whose net runs from its new
+pin on the north edge to the egress entries' clock-gate enables, misses setup by 419.4 ps after its net's repair;
+the repair is not allowed to restructure that path. The stage was then in its incremental global route (2,122 nets).

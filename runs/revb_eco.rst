@@ -257,11 +257,16 @@ its log:
    * - nets' repair (54 buffers, 25 resized)
      - 680
      - -246.7, 175
-   * - setup repair by sizing, 18 rounds
-     - 924
-     - not reported before the global route
+   * - setup repair by sizing, 18 rounds; legalized, incremental global route (``2_repair``)
+     - 924 (655 added, 269 resized; 857 moved, budget 3,000)
+     - -109.5, 55
 
 The count is within the budget with 576 cells to spare. The worst egress output is ``out_valid`` (-246.7 ps), one
 of the 26 chains with more repeaters, which keep the old moves. ``out_ready``, an input whose net runs from its new
 pin on the north edge to the egress entries' clock-gate enables, misses setup by 419.4 ps after its net's repair;
-the repair is not allowed to restructure that path. The stage was then in its incremental global route (2,122 nets).
+the repair is not allowed to restructure that path. The stage ended in 26 minutes (6.7 GB): the incremental router
+rerouted 2,122 nets, no pin lost its access point, and 2,167 nets are left to the detailed routing, which was not
+run on t10 (t10 is superseded by t11)::
+
+    2_repair egress outputs: 609 ports, setup wns -109.5 ps at out_valid (55 negative), hold wns 86.7 ps; out_ready setup -419.4 ps, hold 265.5 ps
+    revb: 655 cells added, 269 resized, 857 moved

@@ -107,6 +107,22 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set violation_nets [dict size $extra_nets]
+
+# A wire of double width meets a cell's pin or a via in a shape that is not a rectangle,
+# which M2 to M7 forbid (Rect Only): the top's slice clock tree kept 36 such markers at
+# its buffers' pins after 64 routing passes (run t11; 27 in t10). Such a net of the ECO
+# is routed again with the rule's double spacing and the layer's own width.
+set narrowed 0
+dict for {name net} $extra_nets {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "block_tree"} continue
+  if {[$block findNonDefaultRule block_tree_narrow] eq "NULL"} {
+    create_ndr -name block_tree_narrow -spacing *2
+  }
+  $net setNonDefaultRule [$block findNonDefaultRule block_tree_narrow]
+  incr narrowed
+}
+if {$narrowed} { puts "eco: $narrowed slice clock tree nets in violations routed again at the layers' own width" }
 if {[llength $boxes]} {
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -176,3 +176,29 @@ checks had not finished, and the run has no verdict.
      - 204 slew pins over at SS (worst 0.485 ns), 74 at TT, 65 at FF; ``scan_in[34]`` meets logic with no buffer
 
 The setup and hold figures equal the flow's own final-stage figures. Both families are the ones that t11 removes.
+
+Run t11 routed in detail
+------------------------
+
+t11's global routes (flow of ``0b6da69``, RTL of ``9556fda``, slice views of s15) were routed in detail with 14
+threads at commit ``9e32e0a`` (the detailed-routing script is unchanged since ``c62c6c7``): 117 minutes, 23.9 GB, 25,033
+violations after the first pass, 36 after 64 passes. All 36 are "Rect Only" (33 on M5, 3 on M4) on five nets of
+the slices' clock tree (``clkbuf_blocks_clk`` 9, ``clkbuf_blocks_0_drop1_clk`` 9, the other three drops 6 each),
+in boxes of 24 to 50 nm at the tree buffers' pins: where a double-width wire of the tree's rule meets a pin or a
+via, the union is not a rectangle, which M2 to M7 forbid. t10 had 27 of the same kind. The ECO stage now routes
+such nets again with the rule's double spacing at the layers' own width (``flow/eco.tcl``, commit ``67095c4``).
+
+Timing on the routes, read by the ECO stage from the flow's extraction before its repair::
+
+    14_eco_before ss       setup wns    -91.3 ps  tns    -3265.2 ps  hold wns    -51.2 ps
+    14_eco_before ff       setup wns    112.4 ps  tns        0.0 ps  hold wns    -38.3 ps
+
+The worst setup paths run from the merge's bus registers to the egress output registers (``u_merge.bus_data_1[59]``
+to ``out_data[59]``, -91.3 ps; bits 61 and 0 follow at -79.4 and -72.8 ps). t10 read -178.1 ps and -110.5 ps at
+the same point. The first ECO stage (commit ``f95432f``'s estimator under the SPEF) found 1,156 slew violations
+with the 25% margin and inserted 1,085 buffers, and repaired setup at 125 endpoints; its own estimate afterwards
+read +7.0 ps setup and +10.0 ps hold at FF. It was run again with the clock tree rule change before routing.
+
+The clock-pin step moved no pin at the top: the pins over 60 ps of slew at SS are the slices' clock pins (on the
+tree's drops, which are no leaf nets), the two reset synchronizers of ``pt_clk`` (no leaf net within 15 ps), and
+five registers on non-leaf nets.

@@ -84,8 +84,17 @@ module dsr_merge_node #(
   assign desc_b = {slice_desc[191:100], SLICE_B, slice_desc[96]};
 
   // A slice that shows a word on any other cycle would have it masked off or merged with another.
+  // The check starts once the reset has acted: from a random start, rst_n itself (the output of a
+  // synchronous reset synchronizer) can read high on the first edges, before any register was reset.
+  // reset_seen only serves the check; synthesis removes it with the assertion.
+  reg reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
       assert (slice_valid == slice_shown);
   end
 

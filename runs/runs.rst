@@ -670,3 +670,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 72,508
      - 175 x 175 um
      - :doc:`slice_s15`
+   * - s17
+     - slice
+     - second ECO round with the estimator, routed, final stage, flow extraction
+     - +9.3
+     - 0.0
+     - +9.7
+     - n/a
+     - 0
+     - 72,528
+     - 175 x 175 um
+     - :doc:`slice_s15`
+   * - s17
+     - slice
+     - whole sign-off run (SIGNOFF FAIL: 4 slew pins at 0.326 ns, gate simulation's assertion at the first edge)
+     - +9.3
+     - 0.0
+     - +9.7
+     - n/a
+     - clean
+     - 72,528
+     - 175 x 175 um
+     - :doc:`slice_s15`
+   * - t11
+     - top
+     - detailed route (64 passes), flow extraction before the ECO
+     - -91.3
+     - -3.27
+     - -38.3
+     - n/a
+     - 36 (Rect Only, slice clock tree pins)
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_seventh_pass`

@@ -144,3 +144,38 @@ s17 below.
 
 s16's whole sign-off run was killed by the kernel for memory (its Python process, 6.9 GB, beside the top's detailed
 routing of run t11) after the equivalence check; it has no verdict. s16 is superseded by s17.
+
+Second ECO round with the estimator (run s17)
+---------------------------------------------
+
+Run s17 repeats the second ECO round on s15's first round (``14_eco``, taken over unchanged from s15) with the ECO
+stage of commit ``f95432f``, which sets up the placement estimator under the SPEF. Its repair stage: the same clock
+pin moved, the same 126 nets around the 11 violations, 40 slew violations (37 buffers, 16 resized), and hold repair
+at 54 endpoints with 62 buffers; 115 cells new, resized or moved, 390 nets to route. Its own estimate after the
+repair::
+
+    15_eco_repaired ss       setup wns     14.3 ps  tns        0.0 ps  hold wns     18.3 ps
+    15_eco_repaired ff       setup wns    388.5 ps  tns        0.0 ps  hold wns     10.0 ps
+
+Detailed routing (10 threads, beside the top's ECO repair): 1,696 violations after the first pass, then 132, 109, 7,
+6, 6 and 0, in 22.2 minutes (peak 28.9 GB). The final stage read +9.3 ps setup at SS and +9.7 ps hold at FF (flow
+extraction); 72,528 cells, 48.5% utilization.
+
+``signoff run signoff/dsr_slice.toml -j 6 --record`` on s17 from a checkout of ``f95432f``'s successors (38 minutes),
+``SIGNOFF FAIL dsr_slice (not signed off): 22 passed; failed: gatesim, routing, lvs, slack, clocks; open:
+electrical``. By check:
+
+- slack, routing, lvs and clocks fail only because their pending rows no longer fail: setup +9.3 ps at SS, hold
+  +9.7 ps at FF, ring bank 0's shorts and the LVS short gone, the clock pin's slew within 60 ps. The rows are removed.
+- electrical: 4 pins over the 0.32 ns slew limit at SS, worst ``_065945_/A1`` and ``_064807_/A1`` at 0.326 ns (s15:
+  13 pins, 0.43 ns). Open.
+- gatesim: 12 of 48 runs failed, all from the first random start (seed1), all at 1,000 ps on the merge node's
+  slice-boundary assertion (``dsr_merge_node.v``), in the top RTL that the slice's bench runs around it. The
+  assertion was guarded by the merge node's ``rst_n``, the output of a synchronous reset synchronizer, which reads
+  high at random on the first edges, before any register was reset. Commit ``14f1518`` starts the check once the
+  reset has acted (a register that only the check reads, with an initial value, removed by synthesis with the
+  assertion); the top's ``design`` and ``rtl`` checks pass with it. The gate simulation has been run again with
+  ``--only gatesim`` (below, if it finished).
+- Passed: lock, placement, size, structure, grid, design, equiv, crossings, parasitics, corners, macros, coverage,
+  power (86.9 mW), exceptions, constrained, sdc, bench, ir, rtl, drc (65 of 324 windows), mutants (survivors 18,
+  24 and 95, as listed in runs/mutants.rst), goals.

@@ -179,3 +179,8 @@ electrical``. By check:
 - Passed: lock, placement, size, structure, grid, design, equiv, crossings, parasitics, corners, macros, coverage,
   power (86.9 mW), exceptions, constrained, sdc, bench, ir, rtl, drc (65 of 324 windows), mutants (survivors 18,
   24 and 95, as listed in runs/mutants.rst), goals.
+
+With commit ``14f1518``, ``signoff run signoff/dsr_slice.toml --only gatesim`` on s17 (12 minutes):
+``PASS  gatesim      24 of 24 items passed``. The whole run has not been repeated, so s17's verdict stays the one
+above; with the gate simulation passing and the four pending rows removed, only the electrical item (4 slew pins at
+0.326 ns) is open on s17.

@@ -16,89 +16,85 @@ its full global route and the slice after global routing (run s9).
 
 ## Status
 
-The design is not signed off. Neither level has a whole sign-off run that passes, and revision B is not built.
+The design is not signed off. Neither level has a whole sign-off run that passes, and revision B is not routed.
 
-Slice. Run s15 takes the slice from synthesis through detailed routing, the ECO on the routed database, the final
-stage and its views (flow of commit 69e7c7f; RTL unchanged for the slice since). The ECO added 1,163 hold buffers
-and routed only the 2,312 touched nets around the kept wires, with no overflow; its detailed routing met a pin
-without access point once, cleared the wires around it and ended with 11 violations. The whole sign-off run on s15
-([runs/slice_s15.rst](runs/slice_s15.rst): 23 checks pass, among them setup, port-register skew, DRC, equivalence,
-crossings, gate-level simulation, mutants, coverage, IR drop and power) is recorded in `runs/signoff.csv`. Setup passes at SS and hold misses by 0.5 ps at one
-endpoint at FF (s13: -53.1 ps at 1,309 endpoints). The failures left are 13 shorts (sign-off's count; the router's is 11) of two read
-data nets of ring bank 0 on M4 over the bank's own pins, the LVS short that follows from them, 13 slew pins (worst 0.43 ns against
-0.32) and one clock pin at 130.6 ps of slew at TT against 60 ps.
+Slice. Run s17 ([runs/slice_s15.rst](runs/slice_s15.rst)) is s15 with a second ECO round on the routed database
+(flow of f95432f): a clock pin over the slew moved to a nearer leaf, the nets around s15's 11 routing violations
+routed again, slew repaired with a 25% margin and hold repaired with the placement estimator under the SPEF. It
+routed clean in 22 minutes. Its whole sign-off run (`runs/signoff.csv`) reads setup +9.3 ps at SS and hold +9.7 ps at
+FF; DRC, LVS, routing, clock slew, port-register skew, IR drop, equivalence, crossings, mutants and coverage pass.
+Its verdict is SIGNOFF FAIL: four of the failures are pending rows that no longer fail (removed since), the gate
+simulation failed on an RTL assertion that judged before reset had acted (guarded in 14f1518; `--only gatesim` then
+passes 24 of 24), and 4 pins are over the slew limit at SS (0.326 ns against 0.32). The slew pins are the one item
+left; a whole sign-off run after them is not done.
 
-Top. The last whole sign-off run is still on run t5 ([runs/top_signoff.rst](runs/top_signoff.rst)). Runs t8, t9
-and t9g ([runs/top_fifth_pass.rst](runs/top_fifth_pass.rst), [runs/top_sixth_pass.rst](runs/top_sixth_pass.rst))
-take the top to global routing with the fixes of the H-tree review and the congestion record, on slice views written
-from s15's repair stage: the global route has no overflow and takes 3 to 6 minutes (t6: 4,051 edges in 102 minutes),
-the slices' clock pins lie within 1.9 ps of each other on the routes, setup on the routes after repair is -73.0 ps
-(t9) and -103.9 ps (t9g), and balancing the clock gates' groups took the hold cells from 5,386 to 3,557 (t9g). Run t10 is the
-first top that `make top-grt` builds on the routed slice's views, and it was routed in detail
-([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)): 176 minutes, 27 violations left (all "Rect Only" on M5
-on the slices' clock tree nets), -178.1 ps setup and -110.5 ps hold at the final stage with no repair after
-routing. Its sign-off run gave the same setup and hold, 204 slew pins over at SS (t5: 3,769) and the slice view
-check passing, before it was stopped with routing, IR drop, DRC and LVS still running. Revision B's pin stage ran on
-it; its repair stage did not finish. t10's hold and skew came
-from a bounded gate search in the tree step, which took the steering gate's 640 registers for free ones. With that
-fixed and two RTL changes from t10's paths (two-slot skid ring, merge nodes masking with their own grant copy,
-each with its reason in its commit), run t11 reaches global routing with no overflow at -55.3 ps setup and -8.9 ps
-hold after repair, and 48,527 cells (t10: -176.4 ps, -121.5 ps, 50,805). t11 is not routed in detail.
+Top. Run t11 (RTL of 9556fda, flow of 0b6da69 to global routing) was routed in detail in 117 minutes with 36
+violations, all "Rect Only" at the slice clock tree's buffer pins ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)).
+On its routes before repair the flow reads setup -91.3 ps at SS and hold -38.3 ps at FF (t10: -178.1 and -110.5). Its
+ECO on the routed database (1,085 slew buffers, setup repair at 125 endpoints, the clock tree's violating nets
+narrowed to the layers' width; its own estimate +7.0 ps and +10.0 ps) was being routed in detail at this commit, and
+has no final stage yet. A sign-off run on t11 without the ECO (final stage from the detailed route, with the s17
+slice) was running at this commit; its finished checks are in the t11 record. The last whole top sign-off run is
+still t5's ([runs/top_signoff.rst](runs/top_signoff.rst)).
+
+Revision B. On t10's routed database, the repair stage now lays each egress chain out along its new path and stays
+within the limits: 655 cells added, 269 resized and 857 moved (budgets 1,500 and 3,000), egress setup -109.5 ps at
+55 outputs and `out_ready` -419.4 ps ([runs/revb_eco.rst](runs/revb_eco.rst)). It has not been routed or signed
+off, and not run on t11.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s15 sign-off |
-| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s15 sign-off |
-| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s15 sign-off |
-| Coverage | 90% of lines and branches | slice 100% / 100% (s15), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
-| Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 71,208 after the tree and repair, 72,429 routed | s15 |
+| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s17 sign-off |
+| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s17 sign-off |
+| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s17 sign-off |
+| Coverage | 90% of lines and branches | slice 100% / 100% (s17), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
+| Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 71,208 after the tree and repair, 72,528 routed | s17 |
 | Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 48,527 after global routing | t11 |
-| Slice setup at SS | WNS 0 | +14.3 ps, extracted | s15 sign-off |
-| Slice hold at FF | WNS 0 | -0.5 ps at 1 of 33,235 endpoints | s15 sign-off |
+| Slice setup at SS | WNS 0 | +9.3 ps, extracted | s17 sign-off |
+| Slice hold at FF | WNS 0 | +9.7 ps | s17 sign-off |
 | Slice port-register skew | at most 55.6 ps | met | s15 sign-off |
-| Slice slew | at most 0.32 ns | 13 pins over, worst 0.43 ns | s15 sign-off |
-| Slice clock slew | at most 60 ps at TT | 130.6 ps at one clock pin | s15 sign-off |
-| Slice DRC, LVS, routing | clean | DRC clean on the deck's windows; 13 shorts at ring bank 0, 1 LVS short | s15 sign-off |
-| Slice die area | at most 31,000 um2 | 30,611 um2 | s15 sign-off |
-| Top setup at SS | WNS 0 | -178.1 ps routed, no repair after routing (t10, flow extraction); -55.3 ps on the global routes after repair (t11) | t10, t11 |
-| Top hold at FF | WNS 0 | -110.5 ps routed, no repair after routing (t10, flow extraction); -8.9 ps on the global routes after repair (t11) | t10, t11 |
+| Slice slew | at most 0.32 ns | 4 pins over, worst 0.326 ns | s17 sign-off |
+| Slice clock slew | at most 60 ps at TT | met | s17 sign-off |
+| Slice DRC, LVS, routing | clean | clean (DRC on the deck's 65 sampled windows) | s17 sign-off |
+| Slice die area | at most 31,000 um2 | 30,611 um2 | s17 sign-off |
+| Top setup at SS | WNS 0 | -91.3 ps routed before repair (t11, flow extraction); ECO repair estimated +7.0 ps, not routed yet | t11 |
+| Top hold at FF | WNS 0 | -38.3 ps routed before repair (t11, flow extraction); ECO repair estimated +10.0 ps, not routed yet | t11 |
 | Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 230.6 ps (`clk`), 366.1 ps (`pt_clk`) routed (t5); at the tree stage of t9g, `clk` -28 to +100 ps, `pt_clk` -21 to +262 ps | t5, t9g |
 | Top global routing | no overflow | 0 (t8 to t11) | t11 |
-| Top detailed routing | no violation | 27 "Rect Only" on M5, on the slices' clock tree nets, after 64 passes | t10 |
+| Top detailed routing | no violation | 36 "Rect Only" (M5, M4) at the slice clock tree's buffer pins, after 64 passes | t11 |
 | Top static IR drop | at most 2.0% of the 3% shared | 6.08% on VDD, 29.9% on VSS (t5); trial grid 0.60% and 0.69% with the slice's pins in pieces | t5, trial on t6 |
 | Top DRC, LVS | clean | M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 on 740 windows; 6 shorts into slices | t5 sign-off |
 | Top die area | at most 366,000 um2 | 362,135 um2 | t5 |
 | Top scan shift | every chain | 36 chains pass | t5 |
-| Slice utilization | 46% | 48.4% routed | s15 |
+| Slice utilization | 46% | 48.5% routed | s17 |
 | Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
 | SLVT share | at most 25% | slice 0.31% (s15), top 2.66% after the trees (t8) | s15, t8 |
-| Slice static IR drop | at most 1.0% of the 3% shared | passes | s15 sign-off |
-| Slice power | | 86.9 mW on the workload | s15 sign-off |
+| Slice static IR drop | at most 1.0% of the 3% shared | passes | s17 sign-off |
+| Slice power | | 86.9 mW on the workload | s17 sign-off |
 | Top power | | 741.2 mW on the workload, slices included | t5 sign-off (nets renamed) |
-| Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | 1,388 added or resized, 641 moved; not routed | trial on t5 |
+| Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | repair stage on t10: 924 added or resized, 857 moved, egress -109.5 ps; not routed | t10 |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s15 (flow
-and slice RTL of 69e7c7f); the top's from t5 (RTL of bd2fdb9), from t8 to t10 (RTL of 8cf7ae3 and 960e8ce,
-flows as their records give) and t11 (RTL of 9556fda, flow of 0b6da69), whose figures are the flow's own reports and scratch timing sessions, not sign-off's.
+Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s17 (slice
+RTL of 69e7c7f, flow of f95432f, recorded in `runs/signoff.csv` at a1d0cd8); the top's from t5
+(RTL of bd2fdb9), t8 to t10 (flows as their records give) and t11 (RTL of 9556fda, flow of 0b6da69 to global routing,
+detailed routing at 9e32e0a), whose figures are the flow's own reports, not sign-off's. Revision B's come from its
+repair stage on t10 (commit c23f642).
 
 Open:
 
-- Slice: the two read data nets of ring bank 0 that detailed routing shorts on M4 over the bank's pins (s13 and s15
-  alike), the 13 slew pins and the clock pin's slew, and the last hold endpoint (-0.5 ps). A second ECO round
-  (`15_eco`, run s16 in [runs/slice_s15.rst](runs/slice_s15.rst)) takes all four, but its routing was killed for
-  memory and has not run.
-- Top: detailed routing of t11, its repair on the routed database (now on at the top) and sign-off. On t11's
-  routes: the scan input of slice 6 and the core reset of slices 0 and 1 (-103.5 and -98.1 ps in a fresh session),
-  `in_ready` (-78.3 ps), the pass-through output registers launched late (`pt_clk` port registers up to +227 ps),
-  and the gated branches of `clk`, which had not converged in three rounds. t10's 27 "Rect Only" violations on the
-  slices' clock tree nets.
-- Top power grid: the slice's supply pins in pieces reach a routed top only with its next sign-off run; the M6 and V7
-  stacks' DRC and the M6 short by the north edge are to be seen on that run.
-- Revision B: `make revb` ([runs/revb_eco.rst](runs/revb_eco.rst)) moved the 610 egress pins on t5 within the limits
-  (1,388 cells added or resized, 641 moved, clock network unchanged), but its detailed routing stopped on a pin without
-  access point (DRT-1231). Its routing stage now runs under the same blocked-pin retry as the ECO stage
-  (`flow/eco_route.sh`), which cleared such a stop on s15; it has not been run on a routed top.
-- The flat timing, the scan shift simulation and the own clock report need routed databases of both levels.
+- Slice: 4 pins over the slew limit at SS (0.326 ns), on nets of s17's second ECO round; a repair with the routes'
+  extraction of that round would take them. After it, a whole sign-off run.
+- Top: the ECO on t11's routed database (routing, final stage) and a whole sign-off run on it. Seen on the routes
+  before the ECO: the merge's bus registers into the egress output registers (-91.3 ps), the clock pins of the
+  slices over 60 ps of slew at SS (on the tree's drops) and the `pt_clk` reset synchronizers; from the global routes,
+  the pass-through output registers launched late (`pt_clk` port registers up to +227 ps at the tree stage) and the
+  gated branches of `clk`, which had not converged in three rounds. The 36 "Rect Only" violations at the slice clock
+  tree's buffer pins, which the ECO routes again at the layers' own width.
+- Top power grid, DRC and LVS: not seen on a routed top since t5; the sign-off run on t11 without its ECO was running
+  at this commit.
+- Revision B: routing, final stage and sign-off, on t11 once its ECO is routed; `out_ready` (-419.4 ps on t10) and
+  `out_valid` (-109.5 ps), the chains that keep the older repeater moves.
+- The flat timing, the scan shift simulation on the top and the own clock report need the routed top with its ECO.
 
 ## RTL freeze
 
@@ -110,7 +106,8 @@ into the gates' enables). Commit 8cf7ae3 lets those words load whenever they are
 `pt_in_valid` drive no enable (t7's worst path, -68.6 ps), and commit 960e8ce lets the skid word load on every edge
 while the skid is empty (t8's worst path on the global routes, -208.0 ps). Commit 9556fda turns the skid into two
 word slots in a ring and has the merge nodes mask the slice words with their own copy of the grant (t10's two worst
-families, -176.4 and -103.8 ps), and commit cf37f16 asserts the slice boundary rule that the masks rely on. The
+families, -176.4 and -103.8 ps), and commit cf37f16 asserts the slice boundary rule that the masks rely on. Commit 14f1518 starts that assertion
+once the reset has acted (the gate simulation of run s17 failed it at the first edge from a random start). The
 bench, coverage and mutant checks pass after each.
 
 ## Documents

@@ -202,3 +202,38 @@ read +7.0 ps setup and +10.0 ps hold at FF. It was run again with the clock tree
 The clock-pin step moved no pin at the top: the pins over 60 ps of slew at SS are the slices' clock pins (on the
 tree's drops, which are no leaf nets), the two reset synchronizers of ``pt_clk`` (no leaf net within 15 ps), and
 five registers on non-leaf nets.
+
+Sign-off on t11 without its ECO, partial
+----------------------------------------
+
+While t11's ECO was routed, its detailed route was taken through the final stage on its own (``FINAL_FROM=13_route``,
+with the s17 slice and its views; final stage -91.3 / -38.3 ps, GDS 234 MB), and ``signoff run
+signoff/dsr_top.toml -j 4`` ran on it from a checkout of ``14f1518`` (so without the lock comparison). Results when
+this record was written (the run had not ended; routing, DRC and mutants were still running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, structure, design, placement, grid, equiv, bench, crossings, coverage, rtl, macros, power, parasitics,
+       corners, gatesim (24 of 24), exceptions, constrained, sdc
+     - pass
+   * - lvs
+     - passes (t5: 6 shorts into slices); fails only on its pending row, removed since
+   * - ir
+     - passes: static drop 0.73% on VDD and 1.00% on VSS against 2.0% (t5: 6.08% and 29.9%), fed over 39 and 40 pin
+       shapes on M9; fails only on its pending row, removed since
+   * - slack
+     - setup -91.3 ps at SS at 157 endpoints (``u_merge.bus_data_1[59]`` to ``out_data[59]``), output setup -49.7 ps
+       at ``in_ready``, hold -50.2 ps at SS (``scan_in[34]`` to the scan input of ``u_regs.aw_word[5]``), -33.9 ps
+       at TT and -38.0 ps at FF at 271 endpoints (``in_data[120]`` to ``u_steer.gen_skid_slot[1].word[120]``)
+   * - electrical
+     - 134 slew pins over at SS (worst ``column_meta[49]`` D, 0.464 ns), 42 at TT, 37 at FF; ``scan_in[34]`` meets
+       logic with no buffer (t10: 204, 74, 65)
+   * - clocks
+     - port skew 144.1 ps on ``clk`` (271 of 1,907 port registers over; t5: 230.6) and 257.0 ps on ``pt_clk`` (2
+       of 1,156, ``pt_out_valid``; t5: 366.1), clock slew 164.1 ps at TT at 8 pins (``u_pt_reset_sync.stage1``)
+
+These are the figures before the ECO on the routed database, which takes slew, setup and hold; the ports' skew and
+the clock slew at the ``pt_clk`` reset synchronizers are not in its reach.

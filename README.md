@@ -34,7 +34,8 @@ On its routes before repair the flow reads setup -91.3 ps at SS and hold -38.3 p
 ECO on the routed database (1,085 slew buffers, setup repair at 125 endpoints, the clock tree's violating nets
 narrowed to the layers' width; its own estimate +7.0 ps and +10.0 ps) was being routed in detail at this commit, and
 has no final stage yet. A sign-off run on t11 without the ECO (final stage from the detailed route, with the s17
-slice) was running at this commit; its finished checks are in the t11 record. The last whole top sign-off run is
+slice) passes LVS and IR drop (0.73% and 1.00% against 2.0%) and reads setup -91.3 ps, hold -50.2 ps, 134 slew pins
+and port skew 144.1 / 257.0 ps; its routing, DRC and mutant checks had not ended at this commit (t11 record). The last whole top sign-off run is
 still t5's ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 Revision B. On t10's routed database, the repair stage now lays each egress chain out along its new path and stays
@@ -59,11 +60,11 @@ off, and not run on t11.
 | Slice die area | at most 31,000 um2 | 30,611 um2 | s17 sign-off |
 | Top setup at SS | WNS 0 | -91.3 ps routed before repair (t11, flow extraction); ECO repair estimated +7.0 ps, not routed yet | t11 |
 | Top hold at FF | WNS 0 | -38.3 ps routed before repair (t11, flow extraction); ECO repair estimated +10.0 ps, not routed yet | t11 |
-| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 230.6 ps (`clk`), 366.1 ps (`pt_clk`) routed (t5); at the tree stage of t9g, `clk` -28 to +100 ps, `pt_clk` -21 to +262 ps | t5, t9g |
+| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 144.1 ps (`clk`, 271 of 1,907 over), 257.0 ps (`pt_clk`, 2 of 1,156) | t11 without its ECO, sign-off |
 | Top global routing | no overflow | 0 (t8 to t11) | t11 |
 | Top detailed routing | no violation | 36 "Rect Only" (M5, M4) at the slice clock tree's buffer pins, after 64 passes | t11 |
-| Top static IR drop | at most 2.0% of the 3% shared | 6.08% on VDD, 29.9% on VSS (t5); trial grid 0.60% and 0.69% with the slice's pins in pieces | t5, trial on t6 |
-| Top DRC, LVS | clean | M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 on 740 windows; 6 shorts into slices | t5 sign-off |
+| Top static IR drop | at most 2.0% of the 3% shared | 0.73% on VDD, 1.00% on VSS | t11 without its ECO, sign-off |
+| Top DRC, LVS | clean | LVS clean (t11 without its ECO); DRC on a routed top last seen on t5: M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 | t11, t5 sign-off |
 | Top die area | at most 366,000 um2 | 362,135 um2 | t5 |
 | Top scan shift | every chain | 36 chains pass | t5 |
 | Slice utilization | 46% | 48.5% routed | s17 |
@@ -90,8 +91,9 @@ Open:
   the pass-through output registers launched late (`pt_clk` port registers up to +227 ps at the tree stage) and the
   gated branches of `clk`, which had not converged in three rounds. The 36 "Rect Only" violations at the slice clock
   tree's buffer pins, which the ECO routes again at the layers' own width.
-- Top power grid, DRC and LVS: not seen on a routed top since t5; the sign-off run on t11 without its ECO was running
-  at this commit.
+- Top DRC: not seen on a routed top since t5; the sign-off run on t11 without its ECO had not reached it at this
+  commit. LVS and IR drop pass on that run. Port-register skew (144.1 ps on `clk`, 257.0 ps on `pt_clk`) and the
+  clock slew at the `pt_clk` reset synchronizers (164.1 ps at TT) are open.
 - Revision B: routing, final stage and sign-off, on t11 once its ECO is routed; `out_ready` (-419.4 ps on t10) and
   `out_valid` (-109.5 ps), the chains that keep the older repeater moves.
 - The flat timing, the scan shift simulation on the top and the own clock report need the routed top with its ECO.

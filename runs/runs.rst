@@ -703,3 +703,25 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - 851.0 x 425.5 um
      - :doc:`top_seventh_pass`
+   * - t11
+     - top
+     - ECO on the routed database (estimate after repair); its routing stopped twice on DRT-1231, third attempt stopped
+     - +7.0
+     - 0.0
+     - +10.0
+     - n/a
+     - n/a (not routed)
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_seventh_pass`
+   * - t11
+     - top
+     - final stage from the detailed route without the ECO, sign-off run (partial)
+     - -91.3
+     - -3.27
+     - -50.2 (SS), -38.0 (FF)
+     - n/a
+     - 36 (Rect Only); LVS clean
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_seventh_pass`

@@ -197,7 +197,24 @@ The worst setup paths run from the merge's bus registers to the egress output re
 to ``out_data[59]``, -91.3 ps; bits 61 and 0 follow at -79.4 and -72.8 ps). t10 read -178.1 ps and -110.5 ps at
 the same point. The first ECO stage (commit ``f95432f``'s estimator under the SPEF) found 1,156 slew violations
 with the 25% margin and inserted 1,085 buffers, and repaired setup at 125 endpoints; its own estimate afterwards
-read +7.0 ps setup and +10.0 ps hold at FF. It was run again with the clock tree rule change before routing.
+read +7.0 ps setup and +10.0 ps hold at FF. It was run again with the clock tree rule change before routing
+(7.6 minutes): the five clock tree nets in violations narrowed, 37 nets around the violations, 2,195 cells new,
+resized or moved, 4,430 nets to route, no pin without access point after legalization.
+
+Its detailed routing (14 threads, beside the slice's s17 and later the t11 sign-off run) did not end:
+
+- Attempt 1: 37,227 violations after the first pass and 1,496 after the second; stopped in the third pass, 50
+  minutes in, with DRT-1231 (no access point) on the scan input of ``u_steer.gen_skid_slot[0].word[457]``.
+- Attempt 2, with that cell's nets cleared (``flow/eco_route.sh``): 37,320 and 1,516; stopped in the third pass,
+  52 minutes in, with DRT-1231 on the scan input of ``u_merge.u_egress.entries[2303]``.
+- Attempt 3 was stopped by hand, since it could not end before this session's runs had to stop.
+
+The ECO's 1,085 slew buffers make its routing nearly a full one (37,000 violations after the first pass, against
+25,033 for t11's own route), and each blocked pin, which the ECO stage's own check after legalization did not see,
+costs a whole attempt. Open: find why the stage's check and the router disagree on those pins (the kept wires are
+not in the stage's pin access), clear such pins before routing, and take the slew margin at the top from 25% down
+to what sign-off's extraction needs (t11 without its ECO: 134 pins over at SS, against the 1,156 that the 25% margin
+gave the repair).
 
 The clock-pin step moved no pin at the top: the pins over 60 ps of slew at SS are the slices' clock pins (on the
 tree's drops, which are no leaf nets), the two reset synchronizers of ``pt_clk`` (no leaf net within 15 ps), and

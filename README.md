@@ -32,8 +32,9 @@ Top. Run t11 (RTL of 9556fda, flow of 0b6da69 to global routing) was routed in d
 violations, all "Rect Only" at the slice clock tree's buffer pins ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)).
 On its routes before repair the flow reads setup -91.3 ps at SS and hold -38.3 ps at FF (t10: -178.1 and -110.5). Its
 ECO on the routed database (1,085 slew buffers, setup repair at 125 endpoints, the clock tree's violating nets
-narrowed to the layers' width; its own estimate +7.0 ps and +10.0 ps) was being routed in detail at this commit, and
-has no final stage yet. A sign-off run on t11 without the ECO (final stage from the detailed route, with the s17
+narrowed to the layers' width; its own estimate +7.0 ps and +10.0 ps) was not routed: two attempts stopped after
+about 50 minutes each on a pin without access point (DRT-1231) that the stage's own check had not seen, and the third
+was stopped at the end of the session's runs. A sign-off run on t11 without the ECO (final stage from the detailed route, with the s17
 slice) passes LVS and IR drop (0.73% and 1.00% against 2.0%) and reads setup -91.3 ps, hold -50.2 ps, 134 slew pins
 and port skew 144.1 / 257.0 ps; its routing, DRC and mutant checks had not ended at this commit (t11 record). The last whole top sign-off run is
 still t5's ([runs/top_signoff.rst](runs/top_signoff.rst)).
@@ -85,7 +86,8 @@ Open:
 
 - Slice: 4 pins over the slew limit at SS (0.326 ns), on nets of s17's second ECO round; a repair with the routes'
   extraction of that round would take them. After it, a whole sign-off run.
-- Top: the ECO on t11's routed database (routing, final stage) and a whole sign-off run on it. Seen on the routes
+- Top: the ECO on t11's routed database (its routing stops on pins without access point; the 25% slew margin gave
+  1,085 buffers where sign-off reads 134 pins over) and a whole sign-off run on it. Seen on the routes
   before the ECO: the merge's bus registers into the egress output registers (-91.3 ps), the clock pins of the
   slices over 60 ps of slew at SS (on the tree's drops) and the `pt_clk` reset synchronizers; from the global routes,
   the pass-through output registers launched late (`pt_clk` port registers up to +227 ps at the tree stage) and the

@@ -211,7 +211,9 @@ Its detailed routing (14 threads, beside the slice's s17 and later the t11 sign-
 
 The ECO's 1,085 slew buffers make its routing nearly a full one (37,000 violations after the first pass, against
 25,033 for t11's own route), and each blocked pin, which the ECO stage's own check after legalization did not see,
-costs a whole attempt. Open: find why the stage's check and the router disagree on those pins (the kept wires are
+costs a whole attempt. Of the two blocked flops, neither moved nor changed size; ``entries[2303]`` has a new hold
+buffer (``hold44935``) in the row below, 0.8 um to its west, and ``word[457]`` has no new, moved or resized cell within
+2 um (read from the stage's database against the detailed route's); both scan nets kept their wires. Open: find why the stage's check and the router disagree on those pins (the kept wires are
 not in the stage's pin access), clear such pins before routing, and take the slew margin at the top from 25% down
 to what sign-off's extraction needs (t11 without its ECO: 134 pins over at SS, against the 1,156 that the 25% margin
 gave the repair).

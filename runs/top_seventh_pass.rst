@@ -254,5 +254,9 @@ this record was written (the run had not ended; routing, DRC and mutants were st
      - port skew 144.1 ps on ``clk`` (271 of 1,907 port registers over; t5: 230.6) and 257.0 ps on ``pt_clk`` (2
        of 1,156, ``pt_out_valid``; t5: 366.1), clock slew 164.1 ps at TT at 8 pins (``u_pt_reset_sync.stage1``)
 
+Later in the same run: routing open with the 36 "Rect Only" markers of the router (33 on M5, 3 on M4, all on the
+slices' clock tree nets), and mutants passing (2 of 2). DRC had not ended when the session's runs stopped, so the run
+has no verdict and no record in ``runs/signoff.csv``.
+
 These are the figures before the ECO on the routed database, which takes slew, setup and hold; the ports' skew and
 the clock slew at the ``pt_clk`` reset synchronizers are not in its reach.

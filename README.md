@@ -36,7 +36,8 @@ narrowed to the layers' width; its own estimate +7.0 ps and +10.0 ps) was not ro
 about 50 minutes each on a pin without access point (DRT-1231) that the stage's own check had not seen, and the third
 was stopped at the end of the session's runs. A sign-off run on t11 without the ECO (final stage from the detailed route, with the s17
 slice) passes LVS and IR drop (0.73% and 1.00% against 2.0%) and reads setup -91.3 ps, hold -50.2 ps, 134 slew pins
-and port skew 144.1 / 257.0 ps; its routing, DRC and mutant checks had not ended at this commit (t11 record). The last whole top sign-off run is
+and port skew 144.1 / 257.0 ps; mutants pass and routing shows the 36 markers; its DRC check had not ended when the
+session's runs stopped, so it has no verdict (t11 record). The last whole top sign-off run is
 still t5's ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 Revision B. On t10's routed database, the repair stage now lays each egress chain out along its new path and stays
@@ -94,7 +95,7 @@ Open:
   gated branches of `clk`, which had not converged in three rounds. The 36 "Rect Only" violations at the slice clock
   tree's buffer pins, which the ECO routes again at the layers' own width.
 - Top DRC: not seen on a routed top since t5; the sign-off run on t11 without its ECO had not reached it at this
-  commit. LVS and IR drop pass on that run. Port-register skew (144.1 ps on `clk`, 257.0 ps on `pt_clk`) and the
+  stop. LVS and IR drop pass on that run. Port-register skew (144.1 ps on `clk`, 257.0 ps on `pt_clk`) and the
   clock slew at the `pt_clk` reset synchronizers (164.1 ps at TT) are open.
 - Revision B: routing, final stage and sign-off, on t11 once its ECO is routed; `out_ready` (-419.4 ps on t10) and
   `out_valid` (-109.5 ps), the chains that keep the older repeater moves.

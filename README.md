@@ -94,8 +94,8 @@ Open:
   the pass-through output registers launched late (`pt_clk` port registers up to +227 ps at the tree stage) and the
   gated branches of `clk`, which had not converged in three rounds. The 36 "Rect Only" violations at the slice clock
   tree's buffer pins, which the ECO routes again at the layers' own width.
-- Top DRC: not seen on a routed top since t5; the sign-off run on t11 without its ECO had not reached it at this
-  stop. LVS and IR drop pass on that run. Port-register skew (144.1 ps on `clk`, 257.0 ps on `pt_clk`) and the
+- Top DRC: not seen on a routed top since t5; on the sign-off run of t11 without its ECO the DRC check had not
+  ended when the session's runs stopped. LVS and IR drop pass on that run. Port-register skew (144.1 ps on `clk`, 257.0 ps on `pt_clk`) and the
   clock slew at the `pt_clk` reset synchronizers (164.1 ps at TT) are open.
 - Revision B: routing, final stage and sign-off, on t11 once its ECO is routed; `out_ready` (-419.4 ps on t10) and
   `out_valid` (-109.5 ps), the chains that keep the older repeater moves.

@@ -188,6 +188,11 @@ in boxes of 24 to 50 nm at the tree buffers' pins: where a double-width wire of 
 via, the union is not a rectangle, which M2 to M7 forbid. t10 had 27 of the same kind. The ECO stage now routes
 such nets again with the rule's double spacing at the layers' own width (``flow/eco.tcl``, commit ``67095c4``).
 
+.. image:: ../doc/images/top_routed_t11.png
+
+Cell density (blue), slices (grey) and the router's 36 markers (red, enlarged) of ``13_route.odb``, drawn by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` with the router's report.
+
 Timing on the routes, read by the ECO stage from the flow's extraction before its repair::
 
     14_eco_before ss       setup wns    -91.3 ps  tns    -3265.2 ps  hold wns    -51.2 ps

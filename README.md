@@ -6,13 +6,14 @@ cut, out-of-window data goes to a host path, and in-order runs leave towards the
 900 MHz as eight copies of one hardened slice partition (`dsr_slice`, two connections each, ten SRAM macros) and a
 top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through bus.
 
-![Top after global routing and repair (run t9)](doc/images/top_global_route_t9.png)
+![Top routed in detail (run t11)](doc/images/top_routed_t11.png)
 
-The picture shows cell density (blue) and the slices (grey) of the top of run t9 after global routing and repair,
-drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`. No gcell overflows. The egress and the
-pass-through east stage fill the east column, the pass-through west stage and the ingress skid the west column.
-Earlier pictures: t7 after its first routing pass (`doc/images/top_global_route_t7.png`, overflow in red), t6 after
-its full global route and the slice after global routing (run s9).
+The picture shows run t11's top after detailed routing, before its ECO and fill: cell density in blue, the eight
+slices in grey and the router's 36 remaining markers in red (enlarged), at the slice clock tree's buffers in the
+spine and its drops in the channels. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`
+from `13_route.odb` and the router's report. The spine between the slice rows holds the steering, merge and
+pass-through logic, the east and west columns the egress and the pass-through stages. Earlier pictures: t9 after
+global routing (`doc/images/top_global_route_t9.png`), t7 and t6 with their overflow, and the routed slice (s15).
 
 ## Status
 

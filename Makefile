@@ -63,7 +63,7 @@ slice-cts: $(SLICE)/9_cts.odb
 slice-repair: $(SLICE)/11_repair.odb
 slice-grt: $(SLICE)/12_grt.odb
 slice-route: $(SLICE)/13_route.odb
-slice-eco: $(SLICE)/15_eco.odb
+slice-eco: $(SLICE)/16_eco.odb
 slice-final: $(SLICE)/final.gds
 slice-views: $(SLICE)/dsr_slice.lef $(SLICE)/dsr_slice_ss.lib $(SLICE)/dsr_slice_tt.lib $(SLICE)/dsr_slice_ff.lib
 
@@ -147,8 +147,16 @@ $(SLICE)/15_eco_grt.odb: $(SLICE)/14_eco.odb $(SLICE)/14_eco.spef $(SLICE)/stamp
 	$(call openroad,$(SLICE),dsr_slice,flow/eco.tcl,15_eco_grt,ECO_FROM=14_eco ECO_STAGE=15_eco)
 $(SLICE)/15_eco.odb: $(SLICE)/15_eco_grt.odb $(SLICE)/stamps/eco_route.sha1
 	DESIGN=dsr_slice OUT_DIR=$(SLICE) ECO_STAGE=15_eco flow/eco_route.sh flow/eco_route.tcl 15_eco
-$(SLICE)/final.odb: $(SLICE)/15_eco.odb $(SLICE)/stamps/final.sha1
-	$(call openroad,$(SLICE),dsr_slice,flow/final.tcl,final,FINAL_FROM=15_eco)
+# A third round for the slew that the second round's routing left (run s17: 4 pins at
+# 0.326 ns on one net, which the second round's repair had read under its margin).
+$(SLICE)/15_eco.spef: $(SLICE)/15_eco.odb $(SLICE)/stamps/extract.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/extract_route.tcl,15_extract,EXTRACT_FROM=15_eco)
+$(SLICE)/16_eco_grt.odb: $(SLICE)/15_eco.odb $(SLICE)/15_eco.spef $(SLICE)/stamps/eco.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/eco.tcl,16_eco_grt,ECO_FROM=15_eco ECO_STAGE=16_eco)
+$(SLICE)/16_eco.odb: $(SLICE)/16_eco_grt.odb $(SLICE)/stamps/eco_route.sha1
+	DESIGN=dsr_slice OUT_DIR=$(SLICE) ECO_STAGE=16_eco flow/eco_route.sh flow/eco_route.tcl 16_eco
+$(SLICE)/final.odb: $(SLICE)/16_eco.odb $(SLICE)/stamps/final.sha1
+	$(call openroad,$(SLICE),dsr_slice,flow/final.tcl,final,FINAL_FROM=16_eco)
 $(SLICE)/final.gds: $(SLICE)/final.odb $(SLICE)/stamps/gds.sha1
 	flow/gds.sh $(SLICE) dsr_slice
 	sha1sum $(SLICE)/final.odb | cut -d' ' -f1 > $@.source

@@ -51,6 +51,7 @@ foreach net [$block getNets] {
   dict lappend leaves $root [list $net [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] \
     [[$driver getInst] getLocation]]
 }
+set unmoved {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property $pin slew_max] <= $eco_clock_slew} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -58,6 +59,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set root [regsub {^clknet_leaf_[0-9]+_} [$old_net getName] ""]
   if {![dict exists $leaves $root]} {
     puts "eco: clock pin [get_full_name $pin] over the slew, left on [$old_net getName], which is no leaf net"
+    lappend unmoved $iterm
     continue
   }
   set arrival [get_property [get_pins [[[$old_net getFirstOutput] getInst] getName]/Y] arrival_max_rise]
@@ -71,6 +73,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   if {$best eq ""} {
     puts "eco: clock pin [get_full_name $pin] over the slew, left: no leaf net of $root within $eco_clock_tolerance ps"
+    lappend unmoved $iterm
     continue
   }
   $iterm disconnect
@@ -80,6 +83,49 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set extra_nets [[lindex $best 0] getName] [lindex $best 0]
   puts [format "eco: clock pin %s from %s to %s (%.1f um away)" [get_full_name $pin] [$old_net getName] \
     [[lindex $best 0] getName] [expr {[lindex $best 1] / 1000.0}]]
+}
+
+# Where a level asks for it ($eco_clock_buffer), the registers over the slew that found no
+# leaf net get a buffer of their own beside them, driven from their net, one for each net
+# (run t11: the pt_clk reset synchronizer 130 um from its leaf buffer, 164 ps at TT against
+# 60; five more registers on long tree nets, 71 to 163 ps). The buffer's delay adds about
+# 20 ps to their clock; the repair below sees it. Hardened blocks' clock pins are left to
+# the block tree.
+if {[info exists eco_clock_buffer] && [llength $unmoved]} {
+  set groups [dict create]
+  foreach iterm $unmoved {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  dict for {net_name iterms} $groups {
+    set old_net [$block findNet $net_name]
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set name eco_clkbuf_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $name]
+    if {$buffer eq "NULL"} { fail "$name: an instance of that name exists" }
+    set new_net [odb::dbNet_create $block ${name}_clk]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    lappend moved_clock_nets $old_net $new_net
+    dict set extra_nets $net_name $old_net
+    dict set extra_nets [$new_net getName] $new_net
+    puts "eco: $name on $net_name for [join [lmap i $iterms {[$i getInst] getName}] {, }]"
+    incr count
+  }
 }
 
 # LEFTOVER ROUTING VIOLATIONS

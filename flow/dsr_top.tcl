@@ -97,4 +97,5 @@ set eco_clock_slew 60                    ;# ps at SS, clock pins moved to a near
 set eco_clock_tolerance 15               ;# ps, between the old and the new leaf's arrival
 set eco_clear_margin 3.0                 ;# um, around a violation left by detailed routing
 set eco_slew_margin 25                   ;# percent below the slew limit, after routing
+set eco_routed_slew_margin 5            ;# percent below the slew limit, read on the routes (drivers sized up)
 set max_utilization 95                    ;# the slices fill most of the core

@@ -35,6 +35,64 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# SLEW ON THE ROUTES
+# repair_design judges slew on its own placement estimates, not on the routes' SPEF: in
+# run s18 it found 2 slew violations where the routes read 4 pins at 0.326 ns on one net
+# (a NOR2x1 driving 17 fF of wire), and sign-off read the same. Each driver of a net with
+# a pin over $eco_routed_slew_margin percent below the limit, as the routes read it, is
+# sized up to the next larger cell of its function and threshold voltage, up to three
+# times.
+proc next_larger_cell {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.+)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $name all base suffix]} { return "" }
+  set area [get_property $lib_cell area]
+  set best ""
+  set library [lindex [split [get_full_name $lib_cell] /] 0]
+  foreach other [get_lib_cells $library/${base}x*_$suffix] {
+    if {![regexp "^[string map {. \\.} $base]x\[0-9p\]+f?_$suffix\$" [get_name $other]]} continue
+    if {[get_property $other dont_use] || ![sta::equiv_cells $lib_cell $other]} continue
+    set other_area [get_property $other area]
+    if {$other_area <= $area} continue
+    if {$best eq "" || $other_area < [get_property $best area]} { set best $other }
+  }
+  return $best
+}
+
+if {[info exists eco_routed_slew_margin]} {
+  set limit [sta::max_slew_check_limit]
+  set threshold [expr {$limit * (1 - $eco_routed_slew_margin / 100.0)}]
+  set sized [dict create]
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { dict set drivers [get_full_name $cell] $cell }
+      }
+    }
+    if {![dict size $drivers]} break
+    set count 0
+    dict for {name cell} $drivers {
+      set larger [next_larger_cell [get_lib_cells -of_objects $cell]]
+      if {$larger eq ""} {
+        puts "eco: $name ([get_property $cell ref_name]) drives a routed slew over [format %.0f $threshold] ps and has no larger cell"
+        continue
+      }
+      replace_cell $cell $larger
+      dict set sized $name [get_name $larger]
+      incr count
+    }
+    puts "eco: round $round of routed slew, [dict size $drivers] drivers over [format %.0f $threshold] ps, $count sized up"
+    if {!$count} break
+  }
+  dict for {name master} $sized { puts "eco: $name sized up to $master for the routed slew" }
+}
+
 # CLOCK SINKS
 # A register left far from its leaf buffer gets a slow clock edge on the routes (run s15:
 # 138 ps at SS on one pin, 25 um from its buffer across two ring banks, the rest at most

@@ -184,3 +184,28 @@ With commit ``14f1518``, ``signoff run signoff/dsr_slice.toml --only gatesim`` o
 ``PASS  gatesim      24 of 24 items passed``. The whole run has not been repeated, so s17's verdict stays the one
 above; with the gate simulation passing and the four pending rows removed, only the electrical item (4 slew pins at
 0.326 ns) is open on s17.
+
+Third ECO round (run s18)
+-------------------------
+
+Run s18 adds a third ECO round (``16_eco``, Makefile of ``9e9e284``) on s17's second round, with the routes of
+``15_eco`` extracted in a session of their own: the repair found 2 slew violations (1 buffer), 1 setup endpoint
+(1 cell swapped to a faster threshold voltage) and 9 hold endpoints (8 buffers); 10 cells new, resized or moved,
+72 nets to route. Its own estimate after the repair: setup +14.3 ps at SS, hold +10.0 ps at FF. Detailed routing
+(14 threads): 20, 20, 1, 1 and 0 violations. The final stage read +12.2 ps setup at SS and +8.1 ps hold at FF
+(flow extraction); 72,537 cells.
+
+``signoff run signoff/dsr_slice.toml -j 6 --record`` on s18 from the project's checkout at ``9e9e284``'s successor
+``06c0dff`` (43 minutes): ``SIGNOFF OPEN dsr_slice (not signed off): 27 passed; open: electrical``. Setup +12.2 ps
+at SS and hold +8.1 ps at FF; DRC, LVS, routing, clocks, gate simulation (24 of 24), mutants, IR drop, coverage and
+the rest pass. Open: the same 4 pins over the slew limit at SS, now 0.327 ns (``_065945_/A1``, ``_064807_/A1``,
+``_062418_/A2``, ``_067083_/A1``), all loads of one net, ``_023680_``, driven by a NOR2x1 (``_062416_``) over 26 um
+of wire (17.3 fF).
+
+Cause: the flow's own extraction of ``15_eco`` reads the same 326 ps at these pins (a scratch session on
+``15_eco.odb`` with ``15_eco.spef``), yet ``repair_design`` found only 2 slew violations elsewhere. The resizer
+judges slew on its own estimates from placement, not on the SPEF that the session has read, so a net whose wire the
+routes made longer than the estimate is never seen. Commit ``6b15e31`` gives the ECO stage a step of its own ahead of
+the repair: each driver of a net with a pin within ``eco_routed_slew_margin`` (5%) of the limit, as the routes read
+it, is sized up to the next larger cell of its function and threshold voltage. On ``15_eco`` it sizes ``_062416_``
+up to NOR2x1p5 and no pin is then over (scratch session, 29 s). That is run s19.

@@ -615,17 +615,6 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - 851.0 x 425.5 um
      - :doc:`top_seventh_pass`
-   * - s18
-     - slice
-     - third ECO round, routed, whole sign-off run (SIGNOFF OPEN: 4 slew pins at 0.327 ns on one net)
-     - +12.2
-     - 0.0
-     - +8.1
-     - n/a
-     - clean
-     - 72,537
-     - 175 x 175 um
-     - :doc:`slice_s15`
    * - t11
      - top
      - placement (skid ring, merge grant copy)
@@ -701,6 +690,17 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - clean
      - 72,528
+     - 175 x 175 um
+     - :doc:`slice_s15`
+   * - s18
+     - slice
+     - third ECO round, routed, whole sign-off run (SIGNOFF OPEN: 4 slew pins at 0.327 ns on one net)
+     - +12.2
+     - 0.0
+     - +8.1
+     - n/a
+     - clean
+     - 72,537
      - 175 x 175 um
      - :doc:`slice_s15`
    * - t11

@@ -148,11 +148,24 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # (run t11: the pt_clk reset synchronizer 130 um from its leaf buffer, 164 ps at TT against
 # 60; five more registers on long tree nets, 71 to 163 ps). The buffer's delay adds about
 # 20 ps to their clock; the repair below sees it. Hardened blocks' clock pins are left to
-# the block tree.
+# the block tree, and registers with less than $eco_clock_buffer_slack ps of setup slack
+# on the paths they launch.
 if {[info exists eco_clock_buffer] && [llength $unmoved]} {
   set groups [dict create]
   foreach iterm $unmoved {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    # A register whose launch has little setup slack is left: the buffer would make its
+    # paths late (run t12: pt_out_valid's output path at -25.7 ps after its buffer).
+    set launch_slack ""
+    foreach out_pin [get_pins -quiet -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"] {
+      set pin_slack [get_property $out_pin slack_max]
+      if {$pin_slack ne "" && ($launch_slack eq "" || $pin_slack < $launch_slack)} { set launch_slack $pin_slack }
+    }
+    if {$launch_slack ne "" && $launch_slack < $eco_clock_buffer_slack} {
+      puts "eco: [$inst getName] left without a clock buffer: [format %.1f $launch_slack] ps of setup slack from it"
+      continue
+    }
     dict lappend groups [[$iterm getNet] getName] $iterm
   }
   set count 0

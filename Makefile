@@ -184,7 +184,7 @@ top-cts: $(TOP)/9_cts.odb
 top-repair: $(TOP)/11_repair.odb
 top-grt: $(TOP)/12_grt.odb
 top-route: $(TOP)/13_route.odb
-top-eco: $(TOP)/14_eco.odb
+top-eco: $(TOP)/15_eco.odb
 top-final: $(TOP)/final.gds
 
 $(TOP)/stamps/synth.sha1: FORCE
@@ -253,12 +253,22 @@ $(TOP)/13_route.odb: $(TOP)/12_grt.odb $(TOP)/stamps/route.sha1
 	$(call openroad,$(TOP),dsr_top,flow/detail_route.tcl,13_route,$(TOP_ENV))
 $(TOP)/13_route.spef: $(TOP)/13_route.odb $(TOP)/stamps/extract.sha1
 	$(call openroad,$(TOP),dsr_top,flow/extract_route.tcl,13_extract,$(TOP_ENV))
+# The first round routes every net again (ECO_REROUTE_ALL, see flow/eco.tcl); a second
+# round repairs on those routes and routes only what it touched (run t12: the full
+# reroute left setup at -76.6 ps and hold at -49.7 ps where the repair had estimated
+# -25.7 ps and +10.0 ps on the old routes).
 $(TOP)/14_eco_grt.odb: $(TOP)/13_route.odb $(TOP)/13_route.spef $(TOP)/stamps/eco.sha1
-	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,14_eco_grt,$(TOP_ENV))
+	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,14_eco_grt,$(TOP_ENV) ECO_REROUTE_ALL=1)
 $(TOP)/14_eco.odb: $(TOP)/14_eco_grt.odb $(TOP)/stamps/eco_route.sha1
 	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) flow/eco_route.sh
-$(TOP)/final.odb: $(TOP)/14_eco.odb $(TOP)/stamps/final.sha1
-	$(call openroad,$(TOP),dsr_top,flow/final.tcl,final,$(TOP_ENV))
+$(TOP)/14_eco.spef: $(TOP)/14_eco.odb $(TOP)/stamps/extract.sha1
+	$(call openroad,$(TOP),dsr_top,flow/extract_route.tcl,14_extract,$(TOP_ENV) EXTRACT_FROM=14_eco)
+$(TOP)/15_eco_grt.odb: $(TOP)/14_eco.odb $(TOP)/14_eco.spef $(TOP)/stamps/eco.sha1
+	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,15_eco_grt,$(TOP_ENV) ECO_FROM=14_eco ECO_STAGE=15_eco)
+$(TOP)/15_eco.odb: $(TOP)/15_eco_grt.odb $(TOP)/stamps/eco_route.sha1
+	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) ECO_STAGE=15_eco flow/eco_route.sh flow/eco_route.tcl 15_eco
+$(TOP)/final.odb: $(TOP)/15_eco.odb $(TOP)/stamps/final.sha1
+	$(call openroad,$(TOP),dsr_top,flow/final.tcl,final,$(TOP_ENV) FINAL_FROM=15_eco)
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stamps/gds.sha1
 	scripts/check_views.sh $(SLICE)
 	flow/gds.sh $(TOP) dsr_top $(SLICE)/dsr_slice.lef $(SLICE)/final.gds

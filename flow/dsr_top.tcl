@@ -91,7 +91,6 @@ set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 10                     ;# on the routed database, where moved nets are routed again
 set eco_repair 1
-set eco_reroute_all 1                    ;# every net routed again after the repair (see flow/eco.tcl)
 set eco_clock_buffer BUFx4_ASAP7_75t_L      ;# beside registers over the clock slew that no leaf net serves
 set eco_clock_buffer_slack 60             ;# ps of setup slack from a register for its clock buffer
 set eco_clock_slew 60                    ;# ps at SS, clock pins moved to a nearer leaf above it

@@ -405,13 +405,13 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-# A level can route every net again ($eco_reroute_all). At the top, the detailed router
-# twice stopped on a pin without access point beside a new cell, on a net that kept its
-# wires, each time about 45 minutes into the ECO's routing (run t11, DRT-1231 on
-# u_steer.gen_skid_slot[0].word[457]/SI and u_merge.u_egress.entries[2303]/SI); the ECO's
-# first two passes already took as long as a whole route's. With no wire kept, no pin is
-# reached through an old wire.
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
+# A round can route every net again (ECO_REROUTE_ALL=1 from the Makefile). At the top,
+# the detailed router twice stopped on a pin without access point beside a new cell, on a
+# net that kept its wires, each time about 45 minutes into the ECO's routing (run t11,
+# DRT-1231 on u_steer.gen_skid_slot[0].word[457]/SI and u_merge.u_egress.entries[2303]/SI);
+# the ECO's first two passes already took as long as a whole route's. With no wire kept,
+# no pin is reached through an old wire (run t12: routed clean in 78 minutes).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]

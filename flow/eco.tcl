@@ -410,7 +410,7 @@ dict for {name net} $nets {
 # net that kept its wires, each time about 45 minutes into the ECO's routing (run t11,
 # DRT-1231 on u_steer.gen_skid_slot[0].word[457]/SI and u_merge.u_egress.entries[2303]/SI);
 # the ECO's first two passes already took as long as a whole route's. With no wire kept,
-# no pin is reached through an old wire (run t12: routed clean in 78 minutes).
+# no pin is reached through an old wire (run t12: routed clean in about 70 minutes).
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue

@@ -209,3 +209,19 @@ routes made longer than the estimate is never seen. Commit ``6b15e31`` gives the
 the repair: each driver of a net with a pin within ``eco_routed_slew_margin`` (5%) of the limit, as the routes read
 it, is sized up to the next larger cell of its function and threshold voltage. On ``15_eco`` it sizes ``_062416_``
 up to NOR2x1p5 and no pin is then over (scratch session, 29 s). That is run s19.
+
+Routed slew step (run s19)
+--------------------------
+
+Run s19 is s18's third ECO round again with the stage of commit ``6b15e31`` (routed-slew sizing ahead of the repair),
+from s18's ``15_eco`` and its extraction. The new step sized ``_062416_`` up from NOR2x1 to NOR2x1p5 (one round, no
+pin over 304 ps after it); the repair then found 1 slew violation (1 buffer), 1 setup endpoint (1 cell to a faster
+threshold voltage) and 9 hold endpoints (8 buffers). Estimate after the repair: setup +12.8 ps at SS, hold +10.0 ps
+at FF. Detailed routing (12 threads): 76, 71, 28, 23, 23 and 0 violations in 38 minutes, beside the top's t13 stage.
+The final stage read +12.2 ps setup at SS and +8.1 ps hold at FF (flow extraction); 72,537 cells. The slice's LEF
+is the same as s18's byte for byte; its Liberty views differ by under 0.1 ps.
+
+``signoff run signoff/dsr_slice.toml -j 6 --record`` on s19 from a checkout of ``52251a7``: every check passed
+except that the electrical check failed only on the pending row ``dsr_slice:electrical``, which no longer fails
+(``nothing fails under the pending row``): the slew pins are gone. The row is removed, and the whole run is repeated
+below.

@@ -703,6 +703,17 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 72,537
      - 175 x 175 um
      - :doc:`slice_s15`
+   * - s19
+     - slice
+     - third ECO round with routed-slew sizing, routed, whole sign-off run (SIGNOFF PASS)
+     - +12.2
+     - 0.0
+     - +8.1
+     - n/a
+     - clean
+     - 72,537
+     - 175 x 175 um
+     - :doc:`slice_s15`
    * - t11
      - top
      - detailed route (64 passes), flow extraction before the ECO

@@ -2,7 +2,7 @@ name,figure,value
 dsr_slice,bench_ingress_gbps,460.8
 dsr_slice,bench_latency_cycles,16
 dsr_slice,bench_release_gbps,460.8
-dsr_slice,cell_area_um2,11638.5
+dsr_slice,cell_area_um2,11638.6
 dsr_slice,core_area_um2,29859.8
 dsr_slice,die_area_um2,30611
 dsr_slice,excepted_endpoints,0
@@ -10,10 +10,10 @@ dsr_slice,exceptions,2
 dsr_slice,hold_slack_ns,0.008115
 dsr_slice,period_ns,1.111
 dsr_slice,power_mw,86.9063
-dsr_slice,setup_slack_ns,0.012214
+dsr_slice,setup_slack_ns,0.01221
 dsr_slice,synth_cells,64432
 dsr_slice,timed_endpoints,67666
-dsr_slice,wire_length_um,647015
+dsr_slice,wire_length_um,646984
 dsr_top,bench_ingress_gbps,460.8
 dsr_top,bench_latency_cycles,16
 dsr_top,bench_release_gbps,460.8

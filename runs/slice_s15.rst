@@ -225,3 +225,16 @@ is the same as s18's byte for byte; its Liberty views differ by under 0.1 ps.
 except that the electrical check failed only on the pending row ``dsr_slice:electrical``, which no longer fails
 (``nothing fails under the pending row``): the slew pins are gone. The row is removed, and the whole run is repeated
 below.
+
+The whole run repeated with the row removed, from a checkout of ``1be3f39`` (40 minutes), is the slice's first
+SIGNOFF PASS (figures recorded in ``runs/signoff.csv``)::
+
+    PASS  lock, placement, size, structure, design, grid, crossings, equiv, lvs, coverage, electrical (13 of 13),
+          parasitics, corners, slack (36 of 36), macros, exceptions, clocks (10 of 10), constrained, sdc, power,
+          bench (15 of 15), ir, routing (6 of 6), gatesim (24 of 24), rtl, drc (3 of 3), mutants, goals
+    N/A   frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dsr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +12.2 ps at SS, hold +8.1 ps at FF, 67,666 timed endpoints, 86.9 mW, 647,000 um of wire, die
+30,611 um2. The cell count (72,537 routed against 64,432 planned) and the utilization (48.5% against 46%) stay
+open as the project's own targets (``signoff/pending`` rows ``slice_cells`` and ``slice_utilization``).

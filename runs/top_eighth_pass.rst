@@ -69,3 +69,14 @@ Run t13 (commit ``52251a7``) takes t12's ``14_eco`` and runs the second round. I
 - Repair: 665 slew violations on the placement estimates (556 buffers, 27 resized), setup repair at 87 endpoints
   (7 buffers, 63 resized, setup not met at all of them), hold at 242 endpoints (18 buffers); 978 cells new, resized or moved, 2,035 nets to route. Estimate after the
   repair: setup -10.1 ps at SS (TNS -20.2 ps), hold +18.4 ps at SS and +10.0 ps at FF.
+
+Its incremental routing (14 threads) had 20,715 violations after the first pass and 941 after the second, and then
+stopped, 64 minutes in, on a pin without access point: ``u_merge.u_egress.entries[2459]/SI`` (DRT-1231), again a
+scan input of an egress entry that the round had not touched, beside a new cell. A second attempt with the wires
+around that flop removed (``flow/eco_route.sh``'s retry, on 8 threads, which still took 22 GB) was stopped after
+6 minutes so that the sign-off run on t12 beside it would not be killed for memory again. t13 is not routed.
+
+What the three stops have in common: each was the SI pin of a flop in the egress entries or the skid slots, whose
+scan inputs are the nets that the ECO's hold repair buffers most, on flops that stand in long abutted rows. The
+stage's own pin-access check (``pin_access`` after legalization) had found every pin reachable each time; the router
+loses the access later, when it rips up a neighbour in a later pass. Not traced further.

@@ -76,7 +76,7 @@ scan input of an egress entry that the round had not touched, beside a new cell.
 around that flop removed (``flow/eco_route.sh``'s retry, on 8 threads, which still took 22 GB) was stopped after
 6 minutes so that the sign-off run on t12 beside it would not be killed for memory again. t13 is not routed.
 
-What the three stops have in common: each was the SI pin of a flop in the egress entries or the skid slots, whose
-scan inputs are the nets that the ECO's hold repair buffers most, on flops that stand in long abutted rows. The
-stage's own pin-access check (``pin_access`` after legalization) had found every pin reachable each time; the router
-loses the access later, when it rips up a neighbour in a later pass. Not traced further.
+What the three stops have in common: each was the SI pin of a flop in the egress entries or the skid slots, and each
+came in the third pass or later, never in the first. The stage's own pin-access check (``pin_access`` after
+legalization) had found every pin reachable each time. Why the router loses the access later was not traced; a
+full reroute (t12) had no such stop.

@@ -747,3 +747,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - 851.0 x 425.5 um
      - :doc:`top_seventh_pass`
+   * - t12
+     - top
+     - ECO on t11's routes with every net routed again, final stage, flow extraction
+     - -76.6
+     - -1.28
+     - -49.7 (SS), -25.3 (FF)
+     - 0
+     - 0
+     - 50,552
+     - 851.0 x 425.5 um
+     - :doc:`top_eighth_pass`
+   * - t12
+     - top
+     - sign-off run without drc and the RTL-level checks
+     - -76.6
+     - -1.28
+     - -48.4 (SS), -25.8 (FF)
+     - n/a
+     - clean (routing check); LVS clean
+     - 50,552
+     - 851.0 x 425.5 um
+     - :doc:`top_eighth_pass`
+   * - t13
+     - top
+     - second ECO round on t12's routes (estimate after repair); its routing stopped on DRT-1231
+     - -10.1
+     - -0.02
+     - +10.0
+     - n/a
+     - n/a (not routed)
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_eighth_pass`

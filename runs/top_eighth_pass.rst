@@ -44,9 +44,33 @@ The worst setup paths are t11's families: ``u_merge.bus_data_1`` into the egress
 routes, and the new routes differ from them net by net, so the repair did not hold. 50,552 cells (20,702 taps),
 70.7% utilization.
 
-The sign-off run on t12 (``signoff run -j 8 --record``) was killed by the kernel for memory after 4 minutes, while
-the slice's routing of run s19 ran beside it (design, equivalence, crossings, placement, coverage, bench, size and
-structure had passed). It was not started again, since t13 supersedes t12.
+The first sign-off run on t12 (``signoff run -j 8 --record``) was killed by the kernel for memory after 4 minutes,
+while the slice's routing of run s19 ran beside it. It was started again when t13's first routing attempt stopped (below), as
+two runs started from the project's checkout at ``1be3f39``, with t12's own slice views (s18): every check
+but ``drc`` and the RTL-level ones (``signoff run -j 6 --record --only ...``), and ``drc`` in a run of its own
+(``--only drc --out build/signoff/dsr_top_drc``). Left out: ``bench``, ``coverage``, ``rtl`` and ``mutants``, whose
+inputs (the RTL and the bench) have not changed since t11's sign-off run, where they passed. Results by check:
+
+- slack: setup -76.6 ps at SS (``u_merge.bus_data_1[1]`` to ``out_data[1]``), 72 of 26,600 endpoints, -1.281 ns in
+  all; hold -48.4 ps at SS (1 endpoint), -32.9 ps at TT (2) and -25.8 ps at FF (44), the worst ``scan_in[34]`` into
+  ``u_regs.aw_word[5]/SI``; output setup passes (t11: ``in_ready`` -49.7 ps).
+- electrical: 61 pins over the 0.32 ns slew limit at SS, 34 at TT and 32 at FF (t11: 134, 42, 37), the worst
+  ``_42317_/B`` at 0.573 ns (on the ``pt_rst_n`` path into the reset synchronizer); ``scan_in[34]`` meets logic with
+  no buffer.
+- clocks: clock slew passes (t11: 8 pins over, up to 164.1 ps at TT); port skew 121.9 ps on ``clk`` (271 of 1,907
+  port registers over, latest ``u_steer.gen_skid_slot[0].word[405]``) and 286.0 ps on ``pt_clk`` (2 of 1,156,
+  latest ``pt_out_valid``, later by its clock buffer), against 55.6 and 50 ps.
+- routing: no violation; the check fails only because the pending row of t11's 36 "Rect Only" markers no longer
+  fails (the row is removed).
+- levels: reads the slice's run s18 (OPEN on its 4 slew pins).
+- goals: an error, since the throughput and latency figures come from ``bench``, which this run left out.
+- Passed: lock, size, design, structure, equiv, crossings, placement, grid, parasitics, corners, macros, gatesim
+  (24 of 24), power (746.8 mW), exceptions, constrained, sdc, lvs, ir (0.78% on VDD, 1.06% on VSS, against 2.0%).
+
+Verdict: ``SIGNOFF FAIL dsr_top (not signed off): 18 passed; failed: routing, goals; open: slack, clocks,
+electrical, levels; not run: bench, coverage, mutants, rtl, drc``. The ``drc`` run had finished 76 of its 740
+windows after 30 minutes on 4 cores and was stopped with the other runs; it has no verdict.
+
 
 Two fixes follow from t12:
 

@@ -6,101 +6,100 @@ cut, out-of-window data goes to a host path, and in-order runs leave towards the
 900 MHz as eight copies of one hardened slice partition (`dsr_slice`, two connections each, ten SRAM macros) and a
 top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through bus.
 
-![Top routed in detail (run t11)](doc/images/top_routed_t11.png)
+![Top routed in detail with its ECO (run t12)](doc/images/top_routed_t12.png)
 
-The picture shows run t11's top after detailed routing, before its ECO and fill: cell density in blue, the eight
-slices in grey and the router's 36 remaining markers in red (enlarged), at the slice clock tree's buffers in the
-spine and its drops in the channels. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`
-from `13_route.odb` and the router's report. The spine between the slice rows holds the steering, merge and
-pass-through logic, the east and west columns the egress and the pass-through stages. Earlier pictures: t9 after
-global routing (`doc/images/top_global_route_t9.png`), t7 and t6 with their overflow, and the routed slice (s15).
+The picture shows run t12's top after its ECO and detailed routing, before fill: cell density in blue and the eight
+slices in grey; the router left no marker. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`
+from `14_eco.odb` and the router's report. The spine between the slice rows holds the steering, merge and
+pass-through logic, the east and west columns the egress and the pass-through stages. Earlier pictures: t11 routed
+with its 36 markers (`doc/images/top_routed_t11.png`), t9 after global routing, t7 and t6 with their overflow, and the
+routed slice (s15).
 
 ## Status
 
-The design is not signed off. Neither level has a whole sign-off run that passes, and revision B is not routed.
+The slice is signed off: run s19's whole sign-off run says SIGNOFF PASS. The top is not signed off, and revision B is
+not routed.
 
-Slice. Run s17 ([runs/slice_s15.rst](runs/slice_s15.rst)) is s15 with a second ECO round on the routed database
-(flow of f95432f): a clock pin over the slew moved to a nearer leaf, the nets around s15's 11 routing violations
-routed again, slew repaired with a 25% margin and hold repaired with the placement estimator under the SPEF. It
-routed clean in 22 minutes. Its whole sign-off run (`runs/signoff.csv`) reads setup +9.3 ps at SS and hold +9.7 ps at
-FF; DRC, LVS, routing, clock slew, port-register skew, IR drop, equivalence, crossings, mutants and coverage pass.
-Its verdict is SIGNOFF FAIL: four of the failures are pending rows that no longer fail (removed since), the gate
-simulation failed on an RTL assertion that judged before reset had acted (guarded in 14f1518; `--only gatesim` then
-passes 24 of 24), and 4 pins are over the slew limit at SS (0.326 ns against 0.32). The slew pins are the one item
-left; a whole sign-off run after them is not done.
+Slice. Run s19 ([runs/slice_s15.rst](runs/slice_s15.rst)) is the slice with three ECO rounds on its routed database;
+the third one sizes up drivers whose slew on the routes' own extraction is within 5% of the limit (commit 6b15e31),
+which `repair_design`, judging slew on placement estimates, had left at 0.327 ns on one net in s18. The whole sign-off
+run on s19 from commit 1be3f39 says `SIGNOFF PASS dsr_slice: 28 passed` (setup +12.2 ps at SS, hold +8.1 ps at FF;
+DRC, LVS, routing, clocks, IR drop, electrical, gate simulation, mutants, coverage all pass), recorded in
+`runs/signoff.csv`.
 
-Top. Run t11 (RTL of 9556fda, flow of 0b6da69 to global routing) was routed in detail in 117 minutes with 36
-violations, all "Rect Only" at the slice clock tree's buffer pins ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)).
-On its routes before repair the flow reads setup -91.3 ps at SS and hold -38.3 ps at FF (t10: -178.1 and -110.5). Its
-ECO on the routed database (1,085 slew buffers, setup repair at 125 endpoints, the clock tree's violating nets
-narrowed to the layers' width; its own estimate +7.0 ps and +10.0 ps) was not routed: two attempts stopped after
-about 50 minutes each on a pin without access point (DRT-1231) that the stage's own check had not seen, and the third
-was stopped at the end of the session's runs. A sign-off run on t11 without the ECO (final stage from the detailed route, with the s17
-slice) passes LVS and IR drop (0.73% and 1.00% against 2.0%) and reads setup -91.3 ps, hold -50.2 ps, 134 slew pins
-and port skew 144.1 / 257.0 ps; mutants pass and routing shows the 36 markers; its DRC check had not ended when the
-session's runs stopped, so it has no verdict (t11 record). The last whole top sign-off run is
-still t5's ([runs/top_signoff.rst](runs/top_signoff.rst)).
+Top. Run t12 ([runs/top_eighth_pass.rst](runs/top_eighth_pass.rst)) is t11's routed top with its ECO, in which every
+net is routed again (t11's incremental ECO routing had twice stopped on a pin without access point): it routed clean
+in 67 minutes, the 36 "Rect Only" markers of t11 gone. The repair had been made on t11's routes, and on the new
+routes the flow reads setup -76.6 ps at SS and hold -49.7 ps at SS, -25.3 ps at FF (t11 before its ECO: -91.3 and
+-38.3). A second ECO round (t13, estimate -10.1 ps and +10.0 ps) stopped in its incremental routing on a pin without
+access point and is not routed. A sign-off run on t12 (every check but drc and the RTL-level checks, whose inputs are
+unchanged since t11's run) reads setup -76.6 ps at 72 endpoints, hold -48.4 ps at SS and -25.8 ps at FF, 61 slew
+pins over at SS (t11: 134) and port skew 121.9 ps on `clk` and 286.0 ps on `pt_clk`; clock slew, routing, LVS,
+IR drop (0.78% and 1.06% against 2.0%) and the gate simulation pass. Its drc run (740 sampled windows) had not ended
+when the runs stopped, so the top's DRC is last seen on t5.
 
-Revision B. On t10's routed database, the repair stage now lays each egress chain out along its new path and stays
+Revision B. On t10's routed database, the repair stage lays each egress chain out along its new path and stays
 within the limits: 655 cells added, 269 resized and 857 moved (budgets 1,500 and 3,000), egress setup -109.5 ps at
 55 outputs and `out_ready` -419.4 ps ([runs/revb_eco.rst](runs/revb_eco.rst)). It has not been routed or signed
-off, and not run on t11.
+off, and not run on t11 or later.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s17 sign-off |
-| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s17 sign-off |
-| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s17 sign-off |
-| Coverage | 90% of lines and branches | slice 100% / 100% (s17), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
-| Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 71,208 after the tree and repair, 72,528 routed | s17 |
-| Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 48,527 after global routing | t11 |
-| Slice setup at SS | WNS 0 | +9.3 ps, extracted | s17 sign-off |
-| Slice hold at FF | WNS 0 | +9.7 ps | s17 sign-off |
-| Slice port-register skew | at most 55.6 ps | met | s15 sign-off |
-| Slice slew | at most 0.32 ns | 4 pins over, worst 0.326 ns | s17 sign-off |
-| Slice clock slew | at most 60 ps at TT | met | s17 sign-off |
-| Slice DRC, LVS, routing | clean | clean (DRC on the deck's 65 sampled windows) | s17 sign-off |
-| Slice die area | at most 31,000 um2 | 30,611 um2 | s17 sign-off |
-| Top setup at SS | WNS 0 | -91.3 ps routed before repair (t11, flow extraction); ECO repair estimated +7.0 ps, not routed yet | t11 |
-| Top hold at FF | WNS 0 | -38.3 ps routed before repair (t11, flow extraction); ECO repair estimated +10.0 ps, not routed yet | t11 |
-| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 144.1 ps (`clk`, 271 of 1,907 over), 257.0 ps (`pt_clk`, 2 of 1,156) | t11 without its ECO, sign-off |
-| Top global routing | no overflow | 0 (t8 to t11) | t11 |
-| Top detailed routing | no violation | 36 "Rect Only" (M5, M4) at the slice clock tree's buffer pins, after 64 passes | t11 |
-| Top static IR drop | at most 2.0% of the 3% shared | 0.73% on VDD, 1.00% on VSS | t11 without its ECO, sign-off |
-| Top DRC, LVS | clean | LVS clean (t11 without its ECO); DRC on a routed top last seen on t5: M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 | t11, t5 sign-off |
+| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 sign-off |
+| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 sign-off |
+| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s19 sign-off |
+| Coverage | 90% of lines and branches | slice 100% / 100% (s19), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | s19 sign-off |
+| Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 72,537 routed | s19 |
+| Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 50,552 routed with the ECO | t12 |
+| Slice setup at SS | WNS 0 | +12.2 ps, extracted | s19 sign-off |
+| Slice hold at FF | WNS 0 | +8.1 ps | s19 sign-off |
+| Slice port-register skew, clock slew, slew | 55.6 ps, 60 ps at TT, 0.32 ns | met | s19 sign-off |
+| Slice DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) | s19 sign-off |
+| Slice die area | at most 31,000 um2 | 30,611 um2 | s19 sign-off |
+| Slice static IR drop | at most 1.0% of the 3% shared | passes | s19 sign-off |
+| Slice utilization | 46% | 48.5% routed | s19 |
+| Top setup at SS | WNS 0 | -76.6 ps at 72 endpoints | t12 |
+| Top hold at FF | WNS 0 | -25.8 ps at 44 endpoints (-48.4 ps at SS, 1 endpoint) | t12 |
+| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | 121.9 ps (`clk`, 271 of 1,907 over), 286.0 ps (`pt_clk`, 2 of 1,156) | t12 |
+| Top global routing | no overflow | 0 (t8 to t12) | t12 |
+| Top clock slew | at most 60 ps at TT | met (t11: 164.1 ps at 8 pins) | t12 sign-off |
+| Top slew | at most 0.32 ns | 61 pins over at SS, worst 0.573 ns | t12 sign-off |
+| Top detailed routing | no violation | clean after 7 passes, with every net routed again (t11: 36 "Rect Only") | t12 |
+| Top static IR drop | at most 2.0% of the 3% shared | 0.78% on VDD, 1.06% on VSS | t12 |
+| Top DRC, LVS | clean | LVS clean (t12); DRC last seen on t5: M6.W.2 2,555, V7.M7.EN.1 406, M4.AUX.3 9 (t12's drc run did not end) | t12 |
 | Top die area | at most 366,000 um2 | 362,135 um2 | t5 |
 | Top scan shift | every chain | 36 chains pass | t5 |
-| Slice utilization | 46% | 48.5% routed | s17 |
 | Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
-| SLVT share | at most 25% | slice 0.31% (s15), top 2.66% after the trees (t8) | s15, t8 |
-| Slice static IR drop | at most 1.0% of the 3% shared | passes | s17 sign-off |
-| Slice power | | 86.9 mW on the workload | s17 sign-off |
+| SLVT share | at most 25% | slice 0.31% (s15), top 0.90% (t12) | s15, t12 |
+| Slice power | | 86.9 mW on the workload | s19 sign-off |
 | Top power | | 741.2 mW on the workload, slices included | t5 sign-off (nets renamed) |
 | Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | repair stage on t10: 924 added or resized, 857 moved, egress -109.5 ps; not routed | t10 |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s17 (slice
-RTL of 69e7c7f, flow of f95432f, recorded in `runs/signoff.csv` at a1d0cd8); the top's from t5
-(RTL of bd2fdb9), t8 to t10 (flows as their records give) and t11 (RTL of 9556fda, flow of 0b6da69 to global routing,
-detailed routing at 9e32e0a), whose figures are the flow's own reports, not sign-off's. Revision B's come from its
-repair stage on t10 (commit c23f642).
+Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s19 (slice
+RTL of 69e7c7f, flow of 6b15e31, run from a checkout of 1be3f39, recorded in `runs/signoff.csv`). The top's come from
+t5 (RTL of bd2fdb9) and t12 (RTL of 9556fda, flow of 0b6da69 to global routing, detailed routing at 9e32e0a, ECO at
+06c0dff, slice views of s18); t12's setup, hold, skew, IR, routing and LVS figures are from its sign-off run
+(checks but drc and the RTL-level ones, started from the checkout at 1be3f39, recorded in `runs/signoff.csv`).
+Revision B's come from its repair stage on t10 (commit c23f642).
 
 Open:
 
-- Slice: 4 pins over the slew limit at SS (0.326 ns), on nets of s17's second ECO round; a repair with the routes'
-  extraction of that round would take them. After it, a whole sign-off run.
-- Top: the ECO on t11's routed database (its routing stops on pins without access point; the 25% slew margin gave
-  1,085 buffers where sign-off reads 134 pins over) and a whole sign-off run on it. Seen on the routes
-  before the ECO: the merge's bus registers into the egress output registers (-91.3 ps), the clock pins of the
-  slices over 60 ps of slew at SS (on the tree's drops) and the `pt_clk` reset synchronizers; from the global routes,
-  the pass-through output registers launched late (`pt_clk` port registers up to +227 ps at the tree stage) and the
-  gated branches of `clk`, which had not converged in three rounds. The 36 "Rect Only" violations at the slice clock
-  tree's buffer pins, which the ECO routes again at the layers' own width.
-- Top DRC: not seen on a routed top since t5; on the sign-off run of t11 without its ECO the DRC check had not
-  ended when the session's runs stopped. LVS and IR drop pass on that run. Port-register skew (144.1 ps on `clk`, 257.0 ps on `pt_clk`) and the
-  clock slew at the `pt_clk` reset synchronizers (164.1 ps at TT) are open.
-- Revision B: routing, final stage and sign-off, on t11 once its ECO is routed; `out_ready` (-419.4 ps on t10) and
-  `out_valid` (-109.5 ps), the chains that keep the older repeater moves.
-- The flat timing, the scan shift simulation on the top and the own clock report need the routed top with its ECO.
+- Top timing: t12's routes carry t11-route repairs. The second ECO round (t13) repairs on t12's routes (estimate
+  -10.1 ps, +10.0 ps) but its incremental routing stops on a scan input pin without access point (DRT-1231, three
+  times in t11 and t13, each after 45 to 64 minutes); a full reroute has not stopped so. Worst families on t12:
+  `u_merge.bus_data_1` into `out_data` (-76.6 ps), `u_passthru.u_east.d` into `pt_out_data` (-50.5 ps), `scan_in[34]`
+  into `u_regs.aw_word[5]` and `in_data` into the skid slots (hold).
+- Top port-register skew: 261 skid slot registers at the west edge and 9 egress pointer registers at the east edge
+  arrive 71 to 152 ps after the mean of `clk` (t11's routes); `pt_out_valid` 269 ps after `pt_clk`'s. The tree stage
+  balances the gated branches and the port registers only coarsely. t12's clock buffer beside `pt_out_valid` made it
+  29 ps later still (commit f2c2f47 leaves such registers out).
+- Top slew: 61 pins over at SS on t12, the worst 0.573 ns on the `pt_rst_n` path; the routed-slew step that closed
+  the slice's last pins came after t12. `scan_in[34]` meets logic with no buffer.
+- Revision B: routing, final stage and sign-off on a top whose ECO is closed; `out_ready` (-419.4 ps on t10) and
+  `out_valid` (-109.5 ps).
+- Flat timing across the levels, the scan shift simulation on the top and the own clock report need the routed top
+  with its ECO; the last flat timing is t5's with s11.
 
 ## RTL freeze
 

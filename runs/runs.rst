@@ -780,3 +780,14 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - 851.0 x 425.5 um
      - :doc:`top_eighth_pass`
+   * - t12 + s18
+     - flat
+     - flat timing across the levels (scripts/flat_sta.sh), functional mode
+     - -144.38
+     - -8.40
+     - -25.84
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_eighth_pass`

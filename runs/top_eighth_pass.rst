@@ -104,3 +104,23 @@ What the three stops have in common: each was the SI pin of a flop in the egress
 came in the third pass or later, never in the first. The stage's own pin-access check (``pin_access`` after
 legalization) had found every pin reachable each time. Why the router loses the access later was not traced; a
 full reroute (t12) had no such stop.
+
+Flat timing on t12
+------------------
+
+``make flat-timing`` (``scripts/flat_sta.sh``, 4 threads) read t12's sign-off netlist and parasitics and those of the
+slice run s18 for all eight copies::
+
+    func  SS  setup WNS  -144.38 ps  TNS -8396.21 ps  worst crossing -144.38 ps  FAIL  (418 s)
+    func  FF  hold  WNS   -25.84 ps  TNS   -99.09 ps  worst crossing    3.59 ps  FAIL  (469 s)
+    shift SS  setup WNS  6584.52 ps  TNS     0.00 ps  worst crossing 8192.99 ps  PASS  (335 s)
+    shift FF  hold  WNS   -25.84 ps  TNS   -36.08 ps  worst crossing    9.49 ps  FAIL  (328 s)
+
+The worst functional setup path starts at ``scan_in[24]`` and ends at a scan input inside ``u_slice_6``
+(``ring_wdata[12]/SI``): 100 ps of input delay, a chain of repeaters along the spine of which two stages take 168
+and 250 ps (``wire44254``, ``wire44253``: BUFx16f on long wires, whose BUFx24 drivers ``wire43193`` and
+``wire43194`` are among those that t13's routed-slew step could not size up), then the slice's hold buffers. The flat
+functional session times the scan inputs, which sign-off's functional mode does not; the worst path of sign-off's
+kind (``u_merge.bus_data_1`` into ``out_data``) lies behind it. Hold is sign-off's own worst path (-25.84 ps at FF),
+and the paths across the slice boundary meet hold in both modes (t5 with s11: -356.08 ps).
+

@@ -98,8 +98,10 @@ Open:
   the slice's last pins came after t12. `scan_in[34]` meets logic with no buffer.
 - Revision B: routing, final stage and sign-off on a top whose ECO is closed; `out_ready` (-419.4 ps on t10) and
   `out_valid` (-109.5 ps).
-- Flat timing across the levels, the scan shift simulation on the top and the own clock report need the routed top
-  with its ECO; the last flat timing is t5's with s11.
+- Flat timing across the levels on t12 with s18 (`make flat-timing`): functional setup -144.38 ps, on `scan_in[24]`
+  through the spine's long repeaters into a slice's scan input, and hold -25.84 ps at FF (sign-off's own worst
+  path); the paths across the slice boundary meet hold (t5 with s11: -356.08 ps). The scan shift simulation on the
+  top and the own clock report have not been run on t12.
 
 ## RTL freeze
 

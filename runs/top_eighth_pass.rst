@@ -117,10 +117,11 @@ slice run s18 for all eight copies::
     shift FF  hold  WNS   -25.84 ps  TNS   -36.08 ps  worst crossing    9.49 ps  FAIL  (328 s)
 
 The worst functional setup path starts at ``scan_in[24]`` and ends at a scan input inside ``u_slice_6``
-(``ring_wdata[12]/SI``): 100 ps of input delay, a chain of repeaters along the spine of which two stages take 168
-and 250 ps (``wire44254``, ``wire44253``: BUFx16f on long wires, whose BUFx24 drivers ``wire43193`` and
-``wire43194`` are among those that t13's routed-slew step could not size up), then the slice's hold buffers. The flat
-functional session times the scan inputs, which sign-off's functional mode does not; the worst path of sign-off's
-kind (``u_merge.bus_data_1`` into ``out_data``) lies behind it. Hold is sign-off's own worst path (-25.84 ps at FF),
+(``ring_wdata[12]/SI``): 100 ps of input delay, then a chain of repeaters along the spine in which one stage takes
+168 ps (``wire44254``, driven by ``wire43193`` over 24 fF; the path of ``scan_in[25]`` has 250 ps at ``wire44253``
+behind ``wire43194``, which t13's routed-slew step sized up to BUFx24 and could not size further), then the slice's
+hold buffers. The flat functional session times the scan inputs, which sign-off's functional mode does not. The
+flat report's 12 worst paths do not include sign-off's worst (``u_merge.bus_data_1`` into ``out_data``); why was not
+traced. Hold is sign-off's own worst path (-25.84 ps at FF),
 and the paths across the slice boundary meet hold in both modes (t5 with s11: -356.08 ps).
 

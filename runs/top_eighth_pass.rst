@@ -119,7 +119,7 @@ slice run s18 for all eight copies::
 The worst functional setup path starts at ``scan_in[24]`` and ends at a scan input inside ``u_slice_6``
 (``ring_wdata[12]/SI``): 100 ps of input delay, then a chain of repeaters along the spine in which one stage takes
 168 ps (``wire44254``, driven by ``wire43193`` over 24 fF; the path of ``scan_in[25]`` has 250 ps at ``wire44253``
-behind ``wire43194``, which t13's routed-slew step sized up to BUFx24 and could not size further), then the slice's
+behind ``wire43194``, one of the five repeaters for which t13's routed-slew step found no larger cell), then the slice's
 hold buffers. The flat functional session times the scan inputs, which sign-off's functional mode does not. The
 flat report's 12 worst paths do not include sign-off's worst (``u_merge.bus_data_1`` into ``out_data``); why was not
 traced. Hold is sign-off's own worst path (-25.84 ps at FF),

@@ -73,7 +73,7 @@ off, and not run on t11 or later.
 | Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
 | SLVT share | at most 25% | slice 0.31% (s15), top 0.90% (t12) | s15, t12 |
 | Slice power | | 86.9 mW on the workload | s19 sign-off |
-| Top power | | 741.2 mW on the workload, slices included | t5 sign-off (nets renamed) |
+| Top power | | 746.8 mW on the workload, slices included | t12 sign-off |
 | Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | repair stage on t10: 924 added or resized, 857 moved, egress -109.5 ps; not routed | t10 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s19 (slice

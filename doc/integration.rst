@@ -178,13 +178,12 @@ Power
 ~~~~~
 
 - Supplies: ``VDD`` and ``VSS`` only, one domain, on the M8 and M9 straps; the chip feeds the M9 straps.
-- 741.2 mW on the bench's workload at 900 MHz, the slices included at the 86.2 mW of their own run: sign-off's
-  power check on run t5 with its nets renamed (slice run s11), :doc:`../runs/top_signoff`. Revision B changes no
+- 746.8 mW on the bench's workload at 900 MHz, the slices included: sign-off's power check on run t12 (slice
+  views of run s18), :doc:`../runs/top_eighth_pass`; a slice alone reads 86.9 mW (run s19). Revision B changes no
   logic; its trial on t5 added 519 buffers and resized 869 cells (:doc:`../runs/revb_eco`). Its power has not been
   measured.
-- Static IR drop, specified at 2.0% of the supply for the top and 1.0% for a slice: 6.08% on VDD and 29.9% on VSS
-  at the top in run t5 (not met; the VSS figure lies on the spine's two edge rows, fixed in the flow and not yet
-  measured), 0.77% and 0.75% in slice run s11.
+- Static IR drop, specified at 2.0% of the supply for the top and 1.0% for a slice: 0.78% on VDD and 1.06% on VSS
+  at the top in run t12 (met), and within the slice's 1.0% in slice run s19 (sign-off's ``ir`` check passes).
 
 Views
 ~~~~~
@@ -208,11 +207,14 @@ insides are in their own views (``make slice``).
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Nothing. Only the sign-off command's verdict SIGNOFF PASS counts, and neither revision has one.
+Only the sign-off command's verdict SIGNOFF PASS counts.
 
-- Revision A: run t5's whole sign-off run failed (:doc:`../runs/top_signoff`): setup -595.6 ps at SS and hold
-  -343.9 ps at FF with its nets renamed, one M6 short, DRC in its power grid, port-register skew and slew, IR drop,
-  and the slice's own run failing.
+- The slice ``dsr_slice``: signed off. Run s19's whole sign-off run says ``SIGNOFF PASS dsr_slice: 28 passed``
+  (:doc:`../runs/slice_s15`).
+- Revision A of the top: not signed off. Run t12's sign-off run without drc and the RTL-level checks
+  (:doc:`../runs/top_eighth_pass`) reads setup -76.6 ps at SS, hold -25.8 ps at FF, 61 slew pins over at SS and
+  port-register skew of 121.9 ps (``clk``) and 286.0 ps (``pt_clk``); routing, clock slew, LVS, IR drop and the gate
+  simulation pass; the top's DRC was last judged on run t5.
 - Revision B: its configuration is ``signoff/dsr_top_revb.toml``, with the 611 ps egress budget ahead of the
   locked limits (``signoff/dsr_top_revb_egress.toml``) and a ``[frozen]`` table that keeps revision A's ports,
   logic, clock tree and outline. The ECO was tried on run t5 only (:doc:`../runs/revb_eco`), which carries all of

@@ -238,3 +238,14 @@ SIGNOFF PASS (figures recorded in ``runs/signoff.csv``)::
 Figures: setup +12.2 ps at SS, hold +8.1 ps at FF, 67,666 timed endpoints, 86.9 mW, 647,000 um of wire, die
 30,611 um2. The cell count (72,537 routed against 64,432 planned) and the utilization (48.5% against 46%) stay
 open as the project's own targets (``signoff/pending`` rows ``slice_cells`` and ``slice_utilization``).
+
+Release bars on s19
+-------------------
+
+``signoff run signoff/dsr_slice.toml -j 6 --release --out build/signoff/dsr_slice_release`` on s19, from a checkout
+of ``019484a`` (29 minutes): every check passed, the record check among them (the figures within 2% of
+``runs/signoff.csv``)::
+
+    SIGNOFF PASS dsr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's configurations (``dsr_top``, ``dsr_top_revb``) have not been run with ``--release``.

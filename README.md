@@ -25,7 +25,8 @@ the third one sizes up drivers whose slew on the routes' own extraction is withi
 which `repair_design`, judging slew on placement estimates, had left at 0.327 ns on one net in s18. The whole sign-off
 run on s19 from commit 1be3f39 says `SIGNOFF PASS dsr_slice: 28 passed` (setup +12.2 ps at SS, hold +8.1 ps at FF;
 DRC, LVS, routing, clocks, IR drop, electrical, gate simulation, mutants, coverage all pass), recorded in
-`runs/signoff.csv`.
+`runs/signoff.csv`. A run with `--release` from 019484a also says SIGNOFF PASS (29 checks, the record among
+them); the top's configurations have not been run with `--release`.
 
 Top. Run t12 ([runs/top_eighth_pass.rst](runs/top_eighth_pass.rst)) is t11's routed top with its ECO, in which every
 net is routed again (t11's incremental ECO routing had twice stopped on a pin without access point): it routed clean
@@ -49,7 +50,7 @@ off, and not run on t11 or later.
 | Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 sign-off |
 | In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s19 sign-off |
 | Coverage | 90% of lines and branches | slice 100% / 100% (s19), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | s19 sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | s19 sign-off |
 | Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 72,537 routed | s19 |
 | Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 50,552 routed with the ECO | t12 |
 | Slice setup at SS | WNS 0 | +12.2 ps, extracted | s19 sign-off |

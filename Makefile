@@ -216,7 +216,7 @@ $(TOP)/stamps/route.sha1: FORCE
 $(TOP)/stamps/extract.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/extract.tcl flow/extract_route.tcl $(SLICE_VIEWS))
 $(TOP)/stamps/eco.sha1: FORCE
-	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco.tcl $(TOP_SDC) $(SLICE_VIEWS))
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco.tcl flow/port_balance.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/eco_route.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco_route.tcl flow/eco_route.sh flow/blocked_pins.tcl $(SLICE_VIEWS))
 $(TOP)/stamps/final.sha1: FORCE

@@ -204,6 +204,13 @@ if {[info exists eco_clock_buffer] && [llength $unmoved]} {
   }
 }
 
+# PORT REGISTERS ON THE ROUTES
+# A round that routes every net again (the top's first) balances the port registers of
+# a level that bounds their skew, on the routes' extraction (flow/port_balance.tcl).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) && [info exists port_skew_clocks]} {
+  source flow/port_balance.tcl
+}
+
 # LEFTOVER ROUTING VIOLATIONS
 # The nets in the last detailed route's violations, and those with a pin within
 # $eco_clear_margin um of one, lose their wires and are routed again with the ECO's nets

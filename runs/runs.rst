@@ -901,3 +901,25 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 887 added, resized or removed, 809 moved
      - 851.0 x 425.5 um
      - :doc:`revb_eco`
+   * - t15 balance trial
+     - top
+     - t15's first ECO round again on its routed database, with the port registers balanced on the routes (f2cf9fd): repair and global route (estimates for the changed nets), not routed in detail
+     - +10.2
+     - 0.00
+     - +10.0 (FF)
+     - 0
+     - n/a
+     - 50,343
+     - 851.0 x 425.5 um
+     - :doc:`top_eleventh_pass`
+   * - t16
+     - top
+     - t15's tree and repair; global routing with the block tree wide on M6 and M7 only (6a281bb)
+     - -45.3
+     - -0.14
+     - -4.6 (SS), -42.8 (FF)
+     - 0
+     - n/a
+     - 48,479
+     - 851.0 x 425.5 um
+     - :doc:`top_eleventh_pass`

@@ -291,6 +291,39 @@ for {set round 0} {$round < $port_rounds} {incr round} {
   if {!$edits} break
   pb_measure
 }
+# A tree buffer whose registers have all moved drives nothing, and the detailed router
+# stops on its output pin, which no guide visits (DRT-0222 on 18 such buffers in run t16's
+# first try). Such buffers go, and then any buffer that drove only them.
+set pb_removed {}
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    lappend dead $inst
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set net [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    set net_name [$net getName]
+    set moved_clock_nets [lmap n $moved_clock_nets {expr {[$n getName] eq $net_name ? [continue] : $n}}]
+    dict unset extra_nets $net_name
+    lappend pb_removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      lappend moved_clock_nets $input
+      dict set extra_nets [$input getName] $input
+    }
+  }
+}
+if {[llength $pb_removed]} {
+  puts "eco port registers: [llength $pb_removed] tree buffers left without loads removed: [join $pb_removed {, }]"
+  pb_measure
+}
 foreach clock $port_skew_clocks {
   pb_report after $clock [dict get $pb_registers $clock]
 }

@@ -102,7 +102,11 @@ if {[info exists eco_routed_slew_margin]} {
 # A register left far from its leaf buffer gets a slow clock edge on the routes (run s15:
 # 138 ps at SS on one pin, 25 um from its buffer across two ring banks, the rest at most
 # 58 ps). Each clock pin over $eco_clock_slew is moved to the nearest leaf net of the
-# same clock gate whose arrival is within $eco_clock_tolerance of its own.
+# same clock gate whose arrival is within $eco_clock_tolerance of its own, no further than
+# $clock_move_limit um: on run t16's routes the nearest such leaf of the pt_clk reset
+# synchronizer stood 398 um away, and its registers read +393.7 ps there (the slice's
+# moves have been 9.2 um at most).
+set clock_move_limit 30.0
 set extra_nets [dict create]
 set moved_clock_nets {}
 set leaves [dict create]
@@ -132,10 +136,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lassign $leaf net leaf_arrival location
     if {$net eq $old_net || abs($leaf_arrival - $arrival) > $eco_clock_tolerance} continue
     set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
+    if {$distance > $clock_move_limit * [$block getDbUnitsPerMicron]} continue
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
   }
   if {$best eq ""} {
-    puts "eco: clock pin [get_full_name $pin] over the slew, left: no leaf net of $root within $eco_clock_tolerance ps"
+    puts "eco: clock pin [get_full_name $pin] over the slew, left: no leaf net of $root within $eco_clock_tolerance ps and $clock_move_limit um"
     lappend unmoved $iterm
     continue
   }

@@ -89,3 +89,46 @@ into ``u_steer.gen_credit[7].count``), and hold at FF is worse on the paths from
 (``slice_in_valid[4]`` into ``u_slice_4``, -42.8 ps; ``slice_grant[0]`` into ``u_slice_0``, -23.5 ps): at the
 layers' own width the block tree's drops to the slices' clock pins on M3 and M4 are slower, and the slices' clock
 comes later. The stage does not repair hold; the first ECO round does, on the routes.
+
+Detailed routing
+----------------
+
+``13_route`` (12 threads, 3,210 s, 21.6 GB) ended with no violation after seven passes (24,653, 3,941, 2,660,
+145, 10, 1 and 0 violations). t15's took 4,843 s and left 6 Rect Only markers on M3 where the widened block tree
+met the slices' clock pins. The block tree's wider wire now stays on M6 and M7, and the router has no pin to meet
+there. Total wire 2,285,121 um, of which M6 306,170 um and M7 19,398 um. 668,153 vias.
+
+First ECO round: two stops
+--------------------------
+
+The first try of the first round (content of ``f2cf9fd``) balanced the port registers and repaired. Its detailed
+routing then stopped at once::
+
+    [ERROR DRT-0222] Pin clkbuf_leaf_46_pt_clk_regs/Y is not visited by any guide
+    [ERROR DRT-0222] Pin wire39038/Y is not visited by any guide
+    [ERROR DRT-0222] Pin clkbuf_port_clk_0_3/Y is not visited by any guide
+    ... 15 more, all tree buffers
+
+Every one of these buffers had lost all its registers to the balance's moves and drove nothing, so no guide
+visited its output pin. The trial on t15 had stopped before detailed routing and did not show this. The balance
+now removes such buffers, and then any buffer that drove only them (``2201d9b``).
+
+The second try (``2201d9b``) showed another fault, this time in the ECO's older clock sink step. That step moves a
+clock pin over the clock slew to the nearest leaf net whose arrival is within 15 ps of its own, and it had no
+bound on the distance. On t16's routes it moved the ``pt_clk`` reset synchronizer's two stages 398 and 400 um::
+
+    eco: clock pin u_pt_reset_sync.stage1$_DFF_P_/CLK from clknet_leaf_46_pt_clk_regs to clknet_leaf_1_pt_clk_regs (398.4 um away)
+    eco: clock pin u_pt_reset_sync.stage2$_DFF_P_/CLK from clknet_leaf_46_pt_clk_regs to clknet_leaf_1_pt_clk_regs (399.6 um away)
+    eco port registers before: pt_clk 1157 from -20.1 to +393.7 ps of the mean 481.3 ps, 8 over the bound of 50.0 ps
+    eco port registers: pt_clk u_pt_reset_sync.stage1$_DFF_P_ +393.7 ps, moved to clkbuf_port_pt_clk_0_0_clk (1.1 um, expected +2.5 ps)
+    14_eco_estimated ss       setup wns   -150.5 ps  tns    -4287.3 ps  hold wns   -453.8 ps
+
+The balance brought the first stage back. The second stage is not a port register, so it stayed 400 um from its
+leaf, 454 ps of hold short of its first stage before the repair. That try was stopped in its global route. The
+sink step now looks no further than 30 um (``927cc1a``). The slice's moves have been 9.2 um at most, so its rounds
+are unchanged. The rest of that try's balance::
+
+    eco port registers before: clk 1908 from -69.1 to +43.9 ps of the mean 586.8 ps, 55 over the bound of 55.6 ps
+    eco port registers: 28 tree buffers left without loads removed: clkbuf_leaf_46_pt_clk_regs, wire39038, ...
+    eco port registers after: clk 1908 from -27.7 to +23.9 ps of the mean 587.6 ps, 0 over the bound of 55.6 ps
+    eco port registers after: pt_clk 1157 from -23.4 to +20.0 ps of the mean 481.7 ps, 0 over the bound of 50.0 ps

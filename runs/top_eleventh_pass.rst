@@ -132,3 +132,127 @@ are unchanged. The rest of that try's balance::
     eco port registers: 28 tree buffers left without loads removed: clkbuf_leaf_46_pt_clk_regs, wire39038, ...
     eco port registers after: clk 1908 from -27.7 to +23.9 ps of the mean 587.6 ps, 0 over the bound of 55.6 ps
     eco port registers after: pt_clk 1157 from -23.4 to +20.0 ps of the mean 481.7 ps, 0 over the bound of 50.0 ps
+
+The first round as run (``927cc1a``, 622 s, 6.7 GB): the sink step gave the reset synchronizer a clock buffer of
+its own beside it (``eco_clkbuf_4``), and the balance gave::
+
+    eco port registers before: clk 1908 from -69.1 to +43.9 ps of the mean 586.8 ps, 55 over the bound of 55.6 ps
+    eco port registers before: reg_clk 155 from -19.4 to +9.1 ps of the mean 637.0 ps, 0 over the bound of 111.1 ps
+    eco port registers before: pt_clk 1157 from -19.3 to +114.7 ps of the mean 480.5 ps, 3 over the bound of 50.0 ps
+    eco port registers: pt_clk pt_out_valid$_SDFF_PN0_ +114.7 ps, given 3 buffers from clknet_1_0__leaf_pt_clk to eco_portbuf_pt_clk_0_64_clk (47.1 um, expected -34.7 ps)
+    eco port registers: 27 tree buffers left without loads removed: wire39038, clkbuf_port_clk_0_3, ...
+    eco port registers after: clk 1908 from -27.7 to +23.9 ps of the mean 587.6 ps, 0 over the bound of 55.6 ps
+    eco port registers after: reg_clk 155 from -19.4 to +9.1 ps of the mean 637.0 ps, 0 over the bound of 111.1 ps
+    eco port registers after: pt_clk 1157 from -20.6 to +20.1 ps of the mean 481.7 ps, 0 over the bound of 50.0 ps
+    eco port registers: 71 delay buffers, 73 clock pins moved, in 3 rounds
+    14_eco_before ss       setup wns   -107.8 ps  tns    -4790.5 ps  hold wns    -28.4 ps
+    14_eco_before ff       setup wns    207.9 ps  tns        0.0 ps  hold wns    -35.1 ps
+    14_eco_repaired ss     setup wns      8.0 ps  tns        0.0 ps  hold wns     19.1 ps
+    14_eco_repaired ff     setup wns    212.2 ps  tns        0.0 ps  hold wns     10.0 ps
+
+The 27 removed buffers are the tree stage's port buffers and late chain (``clkbuf_late_pt_clk_1_0`` and its five
+repeaters) whose registers all moved. The repair inserted 1,093 buffers (slew and long wires) and 73 hold buffers
+(t15's first round: 342). Its global route had no overflow (16.40%), and its detailed routing (every net again)
+ended with no violation after five passes, in about 47 minutes.
+
+Second ECO round
+----------------
+
+On the first round's routes setup read -137.1 ps at SS. The path is ``scan_in[24]`` into ``u_slice_6``'s scan
+input, where ``wire43099`` (BUFx6f) drives 41.5 fF and the next repeater's input takes 286.9 ps. This is the same
+family as t15's ``scan_in[25]`` (41 fF, 283 ps), which routing every net again leaves on a long wire. Next come
+the merge's ``slice_shown`` registers into ``out_desc`` and ``out_data`` (-68.0 to -53.2 ps). The round sized up
+42, 16 and 14 drivers on the routes' slews and inserted 135 hold buffers. On its estimates it repaired to::
+
+    15_eco_before ss       setup wns   -137.1 ps  tns    -1638.2 ps  hold wns     13.9 ps
+    15_eco_before ff       setup wns    167.7 ps  tns        0.0 ps  hold wns    -15.7 ps
+    15_eco_repaired ss     setup wns     10.5 ps  tns        0.0 ps  hold wns     13.9 ps
+    15_eco_repaired ff     setup wns    167.7 ps  tns        0.0 ps  hold wns     10.0 ps
+    eco: 868 new, resized or moved cells, 1804 nets, 1063 wires removed, 1842 nets to route
+
+The round's detailed routing (12 threads, with every untouched wire kept) did not finish:
+
+- Attempt 1 stopped in its third pass, about 40 minutes in (iteration 0: 22,090 violations; 1: 990)::
+
+      [ERROR DRT-1231] Pin u_merge.u_egress.entries\[2459\]$_DFF_P_/SI does not have access point
+
+- Attempt 2 was the first run of the local clearing (``6a281bb``)::
+
+      eco: 1 blocked instances, 26 more wires removed around them
+
+  It routed those nets from their kept guides, with no new global route. It ended its fourth pass, about
+  45 minutes in (22,199, 996, 543 and 43 violations), with three nets broken. None of them was among the cleared
+  nets::
+
+      Error: slice_out_data\[2572\] 1 pin not visited #guides = 5
+      Error: net35998 1 pin not visited #guides = 70
+      Error: net35995 1 pin not visited #guides = 15
+      [ERROR DRT-0206] checkConnectivity error.
+
+  ``net35998`` and ``net35995`` are the nets of ``place36000`` and ``place35997``, repeaters on the ``scan_in[24]``
+  path that the round had sized up for the routes' slew. ``slice_out_data[2572]`` is ``u_slice_5``'s
+  ``out_data[12]``.
+
+- Attempt 3 would have routed every signal net again from its guides, as t15's second round did, at about 70
+  minutes and with the repair's gains lost (t15: +10.4 ps on estimates, -127.0 ps at sign-off). It was stopped
+  at its start, 3 hours 55 minutes into the session. Letting it run would have left no time for sign-off and drc
+  before the session had to land.
+
+The final stage and the GDS were made from the first round's routed database (``FINAL_FROM=14_eco``, the
+Makefile's final and GDS commands run by hand). The second round's repair is therefore not in t16's final
+database, and its figures above are estimates only.
+
+Final stage and clock report
+----------------------------
+
+The final stage from ``14_eco`` (content of ``927cc1a``): 50,210 cells (20,702 taps besides), SLVT 0.91%,
+utilization 70.7%. Its timing on the flow's extraction is the second round's starting point above (setup -137.1 ps
+at SS, hold -15.7 ps at FF). ``make clock-report`` on the final database and its SPEF::
+
+    port_registers  dsr_top  SS  clk      1908  0   55.6  -35.1  26.3  out_valid$_SDFF_PN0_                          -35.1  PASS
+    port_registers  dsr_top  SS  reg_clk   155  0  111.1  -21.0   9.2  s_axil_rresp[1]$_SDFFE_PN0P_                 -21.0  PASS
+    port_registers  dsr_top  SS  pt_clk   1157  0   50.0  -28.4  28.1  u_passthru.u_east.d[244]$_DFF_P_             -28.4  PASS
+    result          dsr_top  SS  PASS  0 of 8 slice pins and 0 of 3220 port registers outside their bounds
+    port_registers  dsr_top  FF  clk      1908  0   55.6  -24.7  35.9  u_steer.gen_skid_slot[0].word[118]$_DFFE_PN_  35.9  PASS
+    port_registers  dsr_top  FF  reg_clk   155  0  111.1  -20.6   9.4  s_axil_rresp[1]$_SDFFE_PN0P_                 -20.6  PASS
+    port_registers  dsr_top  FF  pt_clk   1157  0   50.0  -18.5  16.1  u_passthru.u_east.d[244]$_DFF_P_             -18.5  PASS
+    result          dsr_top  FF  PASS  0 of 8 slice pins and 0 of 3220 port registers outside their bounds
+
+Against t15 (``clk`` -75.8 to +50.0 ps, 54 over; ``pt_clk`` up to +133.6 ps, 3 over), every port register is
+within its bound at both corners. The routes after the round's full reroute stay within 8 ps of the balance's
+estimates (-27.7 to +23.9 ps on ``clk``). The slices' clock pins are -0.8 to +11.6 ps from their target at SS
+(t15: +11.2 to +21.3 ps).
+
+Sign-off
+--------
+
+``signoff run -j 6 --record`` with every check but drc and mutants, from the checkout at ``8a235f8`` against s19's
+run (the build of t16, with the final stage from ``14_eco``)::
+
+    SIGNOFF FAIL dsr_top (not signed off): 23 passed; failed: routing, clocks; open: slack, electrical; not applicable: antenna, record; not run: mutants, frozen, drc, rebuilt, faults
+
+``routing`` and ``clocks`` fail only on their pending rows, which no longer hold and have been removed::
+
+    FAIL  clocks       22 of 23 items passed, 1177 s
+            fail pending/*: nothing fails under the pending row dsr_top:clocks: remove the row
+    FAIL  routing      6 of 7 items passed, 1874 s
+            fail pending/*: nothing fails under the pending row dsr_top:routing: remove the row
+
+The figures: port skew 34.3 ps (t15: 129.4 ps), clock slew 40.8 ps at TT (t15: 152.1 ps), routing 0 violations,
+0 shorts and 0 of 56,497 nets open. LVS, parasitics, IR drop (0.774% VDD, 1.081% VSS) and power (747.0 mW on
+the workload) pass, as do gate simulation, bench, levels and the rest. Still open::
+
+    fail setup/func/SS: -0.13619 ns (at least 0), scan_in[24] to u_slice_6/scan_in[0]; 91 of 26600 endpoints miss, by 1.636 ns in all
+    fail hold/func/FF: -0.015714 ns (at least 0), in_data[121] to u_steer.gen_skid_slot[1].word[121]$_DFFE_PN_/D; 17 of 26561 endpoints miss, by 0.07685 ns in all
+    fail slew/func/SS: 53 pins over; worst wire43098/A 0.5285 ns (at most 0.32), wire43096/A 0.5033 ns (at most 0.32)
+
+All three are what the second ECO round had repaired on its estimates. The worst setup path runs along the south
+edge: ``wire43099`` (BUFx6f) at (243.7, 8.4) um drives ``wire43098`` at (421.7, 14.6) um, 184 um of wire on the
+lower layers for 287 ps. The top's repair places repeaters up to ``max_wire_length`` = 200 um apart (the slice
+uses 150), and on M2 to M4 that length is too long for a 0.32 ns slew. Hold misses at FF: 16 ``in_data`` inputs
+into skid slot words (-15.7 to -4.9 ps), and the ``pt_clk`` reset synchronizer's second stage (-12.1 ps). drc
+ran in a run of its own (below).
+
+Own checks on t16: ``make clock-report`` passes (above). ``make scan-shift`` passes through all 36 chains::
+
+    SCAN SHIFT PASS: dsr_top, 36 chains of 219 to 4643 flops

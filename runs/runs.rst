@@ -923,3 +923,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 48,479
      - 851.0 x 425.5 um
      - :doc:`top_eleventh_pass`
+   * - t16
+     - top
+     - detailed routing (no violation); first ECO round with the port balance (927cc1a), every net routed again (no violation)
+     - +8.0 (estimate after repair)
+     - 0.00
+     - +10.0 (FF, estimate)
+     - 0
+     - 0 (router)
+     - 50,210
+     - 851.0 x 425.5 um
+     - :doc:`top_eleventh_pass`
+   * - t16 second round
+     - top
+     - second ECO round: repair (estimates), then detailed routing stopped on DRT-1231 and, after the local clearing, on DRT-0206 (three nets broken); not used
+     - +10.5 (estimate)
+     - 0.00
+     - +10.0 (FF, estimate)
+     - 0
+     - n/a
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`top_eleventh_pass`
+   * - t16
+     - top
+     - final stage from the first ECO round; sign-off without drc and mutants
+     - -136.2
+     - -1.64
+     - -15.7 (FF)
+     - 0
+     - 0 (routing check); drc in its own run
+     - 50,210
+     - 851.0 x 425.5 um
+     - :doc:`top_eleventh_pass`

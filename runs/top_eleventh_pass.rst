@@ -256,3 +256,17 @@ ran in a run of its own (below).
 Own checks on t16: ``make clock-report`` passes (above). ``make scan-shift`` passes through all 36 chains::
 
     SCAN SHIFT PASS: dsr_top, 36 chains of 219 to 4643 flops
+
+``make flat-timing`` (t16 with s19, on sign-off's netlists and parasitics)::
+
+    func SS setup WNS -234.25 ps TNS -3860.18 ps, worst crossing -234.25 ps, FAIL (327 s)
+    func FF hold WNS -12.08 ps TNS -15.25 ps, worst crossing 1.27 ps, FAIL (327 s)
+    shift SS setup WNS 6595.44 ps TNS 0.00 ps, worst crossing 8244.44 ps, PASS (269 s)
+    shift FF hold WNS -15.92 ps TNS -76.74 ps, worst crossing 1.27 ps, FAIL (278 s)
+
+The functional setup misses are ``scan_in[24]``'s path into ``u_slice_6``'s first scan flop (-234.25 ps flat against
+-136.2 ps at the slice's pin) and into a second one (-119.97 ps), then the merge into ``out_desc`` and ``out_data``
+(-68.0 ps and less, 21 endpoints). The functional hold miss is the ``pt_clk`` reset synchronizer (-12.08 ps), and
+``column_data[62]`` into a skid slot word (-3.17 ps). t15's six ``out_data`` hold misses (-7.75 ps) are gone: the
+balance delayed their groups. In shift mode the ``in_data`` inputs miss as at sign-off (-15.92 ps). Every path
+across the slice boundary meets hold (+1.27 ps).

@@ -391,3 +391,27 @@ about 220 um above the handshake logic in the spine, a distance that sizing and 
 these estimates. The ways left are the routed extraction (the vertical run can take M5 and M7, at 19 and 12.5
 ohm/um against the estimate's 32), and a netlist change that brings ``out_ready`` into the last gate of each
 enable. Revision B's routing stage was not run on t15 in this session.
+
+Repair stage on run t16
+-----------------------
+
+Revision B's timing on revision A's routed top t16 (its final stage from the first ECO round) and its pin and
+repair stages (content of ``927cc1a``, the same revision B scripts as on t15, build of run t16 with the slice views
+of s19, 4 threads, 572 s, 6.6 GB)::
+
+    0_reva_dsr_top_func egress outputs: 609 ports, setup wns 270.3 ps at out_data[92] (0 negative), hold wns 28.6 ps; out_ready setup 6.4 ps, hold 20.6 ps
+    0_reva_dsr_top_revb_func egress outputs: 609 ports, setup wns 159.3 ps at out_data[92] (0 negative), hold wns 28.6 ps; out_ready setup 6.4 ps, hold 20.6 ps
+    revb: out_ready's port buffer input36588 moved under its pin; 1 buffers between it and the pin removed: {hold44323 BUFx2_ASAP7_75t_R}
+    revb: 589 chains laid out along their path with 666 buffers (BUFx12f_ASAP7_75t_R) added and 22 port buffers sized to BUFx16f_ASAP7_75t_R; 189 other repeaters moved
+    2_repair_moved egress outputs: 609 ports, setup wns -341.1 ps at out_desc[17] (97 negative), hold wns 156.8 ps; out_ready setup -212.5 ps, hold 181.5 ps
+    2_repair_nets egress outputs: 609 ports, setup wns -140.3 ps at out_desc[40] (85 negative), hold wns 156.8 ps; out_ready setup -146.9 ps, hold 129.5 ps
+    revb: 54 cells on out_ready's paths free for sizing
+    revb: the incremental router rerouted 2125 nets; 2167 nets touched, 0 of them still had wires (removed here), 2210 nets to route
+    revb: 0 cells with a pin that has no access point
+    2_repair egress outputs: 609 ports, setup wns -81.7 ps at out_desc[40] (73 negative), hold wns 156.8 ps; out_ready setup -107.7 ps, hold 125.2 ps
+    revb: 706 cells added, 189 resized, 1 removed, 809 moved
+
+Revision A meets the 611 ps budget at its own pins by 159.3 ps on t16. Its ``out_ready`` has 6.4 ps of setup slack
+(t15: 54.3 ps), with a hold buffer at its pin, which the stage removes. After the move the worst egress output
+reads -81.7 ps (73 outputs) and ``out_ready`` -107.7 ps on the placement estimates. 896 of the 1,500 cells (706
+added, 189 resized, 1 removed) and 809 of the 3,000 moves are used.

@@ -956,3 +956,14 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 50,210
      - 851.0 x 425.5 um
      - :doc:`top_eleventh_pass`
+   * - t16 revB
+     - top (revision B)
+     - pin and repair stages on t16's final database (927cc1a)
+     - -81.7 (egress outputs)
+     - n/a
+     - +156.8 (egress outputs)
+     - n/a
+     - n/a
+     - 896 added, resized or removed, 809 moved
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`

@@ -270,3 +270,14 @@ The functional setup misses are ``scan_in[24]``'s path into ``u_slice_6``'s firs
 ``column_data[62]`` into a skid slot word (-3.17 ps). t15's six ``out_data`` hold misses (-7.75 ps) are gone: the
 balance delayed their groups. In shift mode the ``in_data`` inputs miss as at sign-off (-15.92 ps). Every path
 across the slice boundary meets hold (+1.27 ps).
+
+drc, in a run of its own (``signoff run -j 6 --only drc --out build/signoff/dsr_top_drc``, 5,044 s)::
+
+    FAIL  drc          3 of 4 items passed, 5044 s
+            fail pending/*: nothing fails under the pending row dsr_top:drc: remove the row
+            note: the deck ran on 740 of the die's 3698 windows; --seed draws others
+            note: 247225 markers lie in 18 rules that stock blocks break too, and are not judged
+
+No judged marker on the 740 windows drawn. t13's 4 M4.W.3 markers came from the block tree's doubled widths, and
+the block tree is now at the layers' own width below M6 and at odd multiples on M6 and M7. The pending row
+``dsr_top:drc`` was removed. The other 2,958 windows were not drawn.

@@ -52,7 +52,8 @@ Still open are the items that the second round had repaired on its estimates:
 - Slew: 53 pins over 0.32 ns at SS.
 
 The clock report on the routes passes at SS and FF (every port register within its bound; t15: 57 over), and the
-scan shift simulation passes through all 36 chains. Flat timing and drc are under Open and in the table.
+scan shift simulation passes through all 36 chains. Sign-off's drc, in a run of its own, finds no marker on the 740
+windows it drew, and its pending row was removed. Flat timing fails (see Open).
 
 Revision B. Its pin and repair stages are unchanged since their run on t15:
 - On t13 they took the egress outputs from -107.1 ps to -60.0 ps and `out_ready` from -419.5 ps to -83.8 ps, on
@@ -86,7 +87,7 @@ Revision B has not been routed or signed off, and its routing stage has not been
 | Top slew | at most 0.32 ns | 53 pins over at SS, worst 0.529 ns (scan input nets; the second ECO round's sizing is not in the database) | t16 sign-off |
 | Top detailed routing | no violation | met: 0 violations, 0 opens (routing check) | t16 sign-off |
 | Top static IR drop | at most 2.0% of the 3% shared | passes (0.77% VDD, 1.08% VSS) | t16 sign-off |
-| Top DRC, LVS | clean | DRC: not run on t15; 4 M4.W.3 on the 740 drawn windows of t13 (the block tree's doubled widths, now odd multiples); LVS: passes | t13, t15 sign-off |
+| Top DRC, LVS | clean | met on the 740 windows the deck drew (t13: 4 M4.W.3); LVS passes | t16 drc run and sign-off |
 | Top die area | at most 366,000 um2 | 362,135 um2 | t5 |
 | Top scan shift | every chain | 36 chains pass | t16 (`make scan-shift`) |
 | Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
@@ -113,7 +114,6 @@ Open:
   `max_wire_length` is 200 um).
 - Flat timing across the levels (t16 with s19): functional setup -234.25 ps (the same scan net, into u_slice_6),
   hold -12.08 ps at FF (the `pt_clk` reset synchronizer) and -15.92 ps in shift mode (`in_data` into skid slots).
-- Top DRC: see the table.
 - Revision B: on t15 the repair stage leaves the egress outputs at -69.2 ps and `out_ready` at -110.0 ps on
   placement estimates. Its routing, final stage and sign-off have not been run. The top's configurations have not
   been run with `--release`.

@@ -219,7 +219,8 @@ Only the sign-off command's verdict SIGNOFF PASS counts.
   south edge), hold -15.7 ps at FF (``in_data`` into skid slots) and 53 slew pins over 0.32 ns; its final database
   is its first ECO round's, since the second round's detailed routing stopped. Port-register skew (34.3 ps) and
   clock slew (40.8 ps at TT) pass, as do routing (no violation, no open net), LVS, IR drop, the bench and the gate
-  simulation. Sign-off's drc ran on t16 in a run of its own (:doc:`../runs/top_eleventh_pass`).
+  simulation. Sign-off's drc, in a run of its own, found no judged marker on the 740 windows it drew
+  (:doc:`../runs/top_eleventh_pass`).
 - Revision B: its configuration is ``signoff/dsr_top_revb.toml``, with the 611 ps egress budget ahead of the
   locked limits (``signoff/dsr_top_revb_egress.toml``) and a ``[frozen]`` table that keeps revision A's ports,
   logic, clock tree and outline. Its pin and repair stages ran on runs t5, t10, t13 and t15

@@ -55,13 +55,13 @@ The clock report on the routes passes at SS and FF (every port register within i
 scan shift simulation passes through all 36 chains. Sign-off's drc, in a run of its own, finds no marker on the 740
 windows it drew, and its pending row was removed. Flat timing fails (see Open).
 
-Revision B. Its pin and repair stages are unchanged since their run on t15:
+Revision B. Its pin and repair stages are unchanged since their run on t15 ([runs/revb_eco.rst](runs/revb_eco.rst)):
 - On t13 they took the egress outputs from -107.1 ps to -60.0 ps and `out_ready` from -419.5 ps to -83.8 ps, on
   placement estimates.
-- On t15 they left -69.2 ps and -110.0 ps, with 887 of the 1,500 cells added, resized or removed and 809 of the
-  3,000 moves ([runs/revb_eco.rst](runs/revb_eco.rst)).
+- On t16 they leave -81.7 ps and -107.7 ps, with 896 of the 1,500 cells added, resized or removed and 809 of the
+  3,000 moves. Revision A meets the 611 ps budget at its own pins by 159.3 ps.
 
-Revision B has not been routed or signed off, and its routing stage has not been run on a routed top.
+Revision B has not been signed off. Its routing stage ran on t16 for the first time (see its record).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -94,7 +94,7 @@ Revision B has not been routed or signed off, and its routing stage has not been
 | SLVT share | at most 25% | slice 0.31% (s15), top 0.91% (t16) | s15, t16 |
 | Slice power | | 86.9 mW on the workload | s19 sign-off |
 | Top power | | 747.0 mW on the workload, slices included | t16 sign-off |
-| Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | repair stage on t15: 887 added, resized or removed, 809 moved, egress -69.2 ps, `out_ready` -110.0 ps on placement estimates (revision A at its own pins: +177.9 ps against 611 ps); not routed | t15 revB |
+| Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | repair stage on t16: 896 added, resized or removed, 809 moved, egress -81.7 ps, `out_ready` -107.7 ps on placement estimates (revision A at its own pins: +159.3 ps against 611 ps); not signed off | t16 revB |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s19 (slice
 RTL of 69e7c7f, flow of 6b15e31, run from a checkout of 1be3f39, recorded in `runs/signoff.csv`). The top's come
@@ -103,7 +103,7 @@ content of 942dbf4, global and detailed routing with the content of 1f3d195, the
 with the content of 927cc1a, slice views of s19; sign-off started from the checkout at 8a235f8 against s19's run,
 recorded in `runs/signoff.csv`), from `make clock-report`, `make scan-shift` and `make flat-timing` on the same
 build, from t16's drc run, and from t5 (die area, aspect and channels; RTL of bd2fdb9). Revision B's come from its
-repair stage on t15 (content of ea885ea).
+repair stage on t16 (content of 927cc1a).
 
 Open:
 
@@ -114,9 +114,8 @@ Open:
   `max_wire_length` is 200 um).
 - Flat timing across the levels (t16 with s19): functional setup -234.25 ps (the same scan net, into u_slice_6),
   hold -12.08 ps at FF (the `pt_clk` reset synchronizer) and -15.92 ps in shift mode (`in_data` into skid slots).
-- Revision B: on t15 the repair stage leaves the egress outputs at -69.2 ps and `out_ready` at -110.0 ps on
-  placement estimates. Its routing, final stage and sign-off have not been run. The top's configurations have not
-  been run with `--release`.
+- Revision B: on t16 the repair stage leaves the egress outputs at -81.7 ps and `out_ready` at -107.7 ps on
+  placement estimates. It has not been signed off. The top's configurations have not been run with `--release`.
 
 ## RTL freeze
 

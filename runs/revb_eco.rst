@@ -415,3 +415,17 @@ Revision A meets the 611 ps budget at its own pins by 159.3 ps on t16. Its ``out
 (t15: 54.3 ps), with a hold buffer at its pin, which the stage removes. After the move the worst egress output
 reads -81.7 ps (73 outputs) and ``out_ready`` -107.7 ps on the placement estimates. 896 of the 1,500 cells (706
 added, 189 resized, 1 removed) and 809 of the 3,000 moves are used.
+
+Routing stage on run t16 (stopped)
+----------------------------------
+
+Revision B's routing stage (``make revb-final``, 8 threads) ran on a routed top for the first time, on t16's
+repair stage above. Its first attempt found no blocked pin to clear::
+
+    eco: 0 blocked instances, 0 more wires removed around them
+
+The detailed router's first pass over the 2,210 nets to route (every other wire kept) took 25.5 minutes at a peak of
+20.6 GB and ended with 9,250 violations (4,135 shorts, mostly on M2 to M5; total wire 2,523,138 um, of which M7
+104,950 um). The second pass stood at 40% with 6,781 violations when it was stopped after 40 minutes in all,
+since the session had to land. So revision B has no routed database, no extraction and no sign-off. Whether its
+routing converges, and in how long, is still open.

@@ -967,3 +967,14 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 896 added, resized or removed, 809 moved
      - 851.0 x 425.5 um
      - :doc:`revb_eco`
+   * - t16 revB route
+     - top (revision B)
+     - routing stage on t16's repair stage (927cc1a, 8 threads): first pass 9,250 violations in 25.5 minutes; stopped in the second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,781 (second pass, 40%)
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`

@@ -61,7 +61,9 @@ Revision B. Its pin and repair stages are unchanged since their run on t15 ([run
 - On t16 they leave -81.7 ps and -107.7 ps, with 896 of the 1,500 cells added, resized or removed and 809 of the
   3,000 moves. Revision A meets the 611 ps budget at its own pins by 159.3 ps.
 
-Revision B has not been signed off. Its routing stage ran on t16 for the first time (see its record).
+Revision B has not been signed off. Its routing stage ran on a routed top for the first time, on t16. Its first pass
+took 25.5 minutes and left 9,250 violations. The stage was stopped in its second pass (6,781), so revision B has no
+routed database.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|

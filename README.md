@@ -67,9 +67,9 @@ routed database.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t15 sign-off |
-| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t15 sign-off |
-| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s19 and t15 sign-off |
+| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t16 sign-off |
+| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t16 sign-off |
+| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s19 and t16 sign-off |
 | Coverage | 90% of lines and branches | slice 100% / 100% (s19), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | s19 sign-off |
 | Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 72,537 routed | s19 |

@@ -216,9 +216,9 @@ $(TOP)/stamps/route.sha1: FORCE
 $(TOP)/stamps/extract.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/extract.tcl flow/extract_route.tcl $(SLICE_VIEWS))
 $(TOP)/stamps/eco.sha1: FORCE
-	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco.tcl flow/port_balance.tcl $(TOP_SDC) $(SLICE_VIEWS))
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/dsr_top_eco.tcl flow/eco.tcl flow/port_balance.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/eco_route.sha1: FORCE
-	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/eco_route.tcl flow/eco_route.sh flow/blocked_pins.tcl $(SLICE_VIEWS))
+	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/dsr_top_eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/blocked_pins.tcl $(SLICE_VIEWS))
 $(TOP)/stamps/final.sha1: FORCE
 	$(call stamp,$(FLOW) flow/dsr_top.tcl flow/extract.tcl flow/final.tcl $(TOP_SDC) $(SLICE_VIEWS))
 $(TOP)/stamps/gds.sha1: FORCE
@@ -254,19 +254,20 @@ $(TOP)/13_route.odb: $(TOP)/12_grt.odb $(TOP)/stamps/route.sha1
 $(TOP)/13_route.spef: $(TOP)/13_route.odb $(TOP)/stamps/extract.sha1
 	$(call openroad,$(TOP),dsr_top,flow/extract_route.tcl,13_extract,$(TOP_ENV))
 # The first round routes every net again (ECO_REROUTE_ALL, see flow/eco.tcl); a second
-# round repairs on those routes and routes only what it touched (run t12: the full
+# round repairs on those routes (run t12: the full
 # reroute left setup at -76.6 ps and hold at -49.7 ps where the repair had estimated
-# -25.7 ps and +10.0 ps on the old routes).
+# -25.7 ps and +10.0 ps on the old routes). The top's second round routes every signal
+# net again from the guides it keeps (flow/dsr_top_eco.tcl).
 $(TOP)/14_eco_grt.odb: $(TOP)/13_route.odb $(TOP)/13_route.spef $(TOP)/stamps/eco.sha1
 	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,14_eco_grt,$(TOP_ENV) ECO_REROUTE_ALL=1)
 $(TOP)/14_eco.odb: $(TOP)/14_eco_grt.odb $(TOP)/stamps/eco_route.sha1
-	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) flow/eco_route.sh
+	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) $(DRT_FLOCK) flow/eco_route.sh
 $(TOP)/14_eco.spef: $(TOP)/14_eco.odb $(TOP)/stamps/extract.sha1
 	$(call openroad,$(TOP),dsr_top,flow/extract_route.tcl,14_extract,$(TOP_ENV) EXTRACT_FROM=14_eco)
 $(TOP)/15_eco_grt.odb: $(TOP)/14_eco.odb $(TOP)/14_eco.spef $(TOP)/stamps/eco.sha1
 	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,15_eco_grt,$(TOP_ENV) ECO_FROM=14_eco ECO_STAGE=15_eco)
 $(TOP)/15_eco.odb: $(TOP)/15_eco_grt.odb $(TOP)/stamps/eco_route.sha1
-	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) ECO_STAGE=15_eco flow/eco_route.sh flow/eco_route.tcl 15_eco
+	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) ECO_STAGE=15_eco $(DRT_FLOCK) flow/eco_route.sh flow/eco_route.tcl 15_eco
 $(TOP)/final.odb: $(TOP)/15_eco.odb $(TOP)/stamps/final.sha1
 	$(call openroad,$(TOP),dsr_top,flow/final.tcl,final,$(TOP_ENV) FINAL_FROM=15_eco)
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stamps/gds.sha1

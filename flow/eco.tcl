@@ -4,6 +4,8 @@ source flow/common.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "13_route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "14_eco"}]
 open_stage $eco_from {SS FF}
+# Settings that only the ECO rounds read, where the level has them.
+if {[file exists flow/${design}_eco.tcl]} { source flow/${design}_eco.tcl }
 
 # A level can leave the repair out: the stage then passes the routed database on as it is.
 if {[info exists eco_repair] && !$eco_repair} {
@@ -73,7 +75,19 @@ if {[info exists eco_routed_slew_margin]} {
       if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set cell [get_cells -of_objects $driver]
-        if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { dict set drivers [get_full_name $cell] $cell }
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        # A slow wire behind a fast driver is split below, not sized ($eco_split_wire_slew).
+        if {[info exists eco_split_wire_slew] && $eco_split_wire_slew
+            && [get_property $driver slew_max] < $threshold / 2} {
+          if {![dict exists $split_nets [get_full_name $net]]} {
+            puts [format "eco: net %s is slow from its wire: %.0f ps at %s, %.0f ps at its driver %s" \
+              [get_full_name $net] $slew [get_full_name $pin] \
+              [get_property $driver slew_max] [get_full_name $driver]]
+          }
+          dict set split_nets [get_full_name $net] 1
+          continue
+        }
+        dict set drivers [get_full_name $cell] $cell
       }
     }
     if {![dict size $drivers]} break

@@ -1,6 +1,7 @@
 source flow/common.tcl
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "14_eco"}]
 open_stage ${eco_stage}_grt SS
+if {[file exists flow/${design}_eco.tcl]} { source flow/${design}_eco.tcl }
 
 if {[info exists eco_repair] && !$eco_repair} {
   save_stage $eco_stage
@@ -16,7 +17,12 @@ if {[info exists eco_repair] && !$eco_repair} {
 # reroute (its first round, which routes every net again by design, -116.6 ps). On t13 the
 # local clearing followed by a new global route left 14 nets open (flow/blocked_pins.tcl).
 source flow/blocked_pins.tcl
-if {[info exists ::env(BLOCKED_FILE)] && [file exists $::env(BLOCKED_FILE)] && [file size $::env(BLOCKED_FILE)]} {
+# A level can route every signal net of a round again from its guides in the first
+# attempt ($eco_guided_reroute_rounds, flow/dsr_top_eco.tcl).
+if {[info exists eco_guided_reroute_rounds] && $eco_stage in $eco_guided_reroute_rounds} {
+  puts "eco: $eco_stage routes every signal net again from its guides"
+  remove_signal_wires
+} elseif {[info exists ::env(BLOCKED_FILE)] && [file exists $::env(BLOCKED_FILE)] && [file size $::env(BLOCKED_FILE)]} {
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 2}]
   if {$attempt <= 2} {
     clear_blocked_pins

@@ -1,0 +1,16 @@
+# dsr_top: settings read only by the ECO rounds (flow/eco.tcl, flow/eco_route.tcl). They stand
+# apart from flow/dsr_top.tcl so that the stages before the ECO keep their stamps.
+
+# A net whose routed slew at a load is over the margin while its driver's own output slew
+# is under half of it is slow from its wire, not its driver: a larger driver does not help
+# it, so its net is split (run t16: the BUFx6f wire43099 drove 184 um of wire, 6.1 kohm and
+# 39 fF as extracted, to wire43098/A at 0.5285 ns for 287 ps, on scan_in[24]'s path into
+# u_slice_6, the worst setup path at -136.2 ps; the round had sized other drivers up).
+set eco_split_wire_slew 1
+
+# The second round routes every signal net again from the guides it keeps, in its first
+# attempt. With the wires kept, t16's second round stopped on DRT-1231 on an untouched pin
+# (u_merge.u_egress.entries[2459]/SI) 33 minutes in, and after the local clearing on
+# DRT-0206 with three nets broken, 36 minutes in; the first round, which routes every net
+# again, has ended with no violation in t12, t15 and t16.
+set eco_guided_reroute_rounds {15_eco}

@@ -67,6 +67,17 @@ $(REVB)/stamps/reva_timing.sha1: FORCE
 $(REVB)/reports/0_reva_%_egress.txt: $(REVB)/stamps/start.sha1 $(REVB)/stamps/reva_timing.sha1
 	$(call openroad,$(REVB),dsr_top,eco/revb_reva_timing.tcl,0_reva_$*,$(REVB_ENV) REVA_SDC=constraints/$*.sdc)
 
+# PICTURE
+# Revision B's north-east corner: cells that the ECO added or changed in orange, the egress
+# pins in red (scripts/revb_corner_boxes.tcl, scripts/layout_picture.py). The committed
+# doc/images/revb_ne_corner.png is written so.
+.PHONY: revb-picture
+revb-picture: $(REVB)/final.odb
+	@mkdir -p $(REVB)/reports
+	REVA_DB=$(TOP)/final.odb REVB_DB=$(REVB)/final.odb OUT=$(REVB)/reports/ne_corner_boxes.txt \
+	  $(OPENROAD) scripts/revb_corner_boxes.tcl
+	python3 scripts/layout_picture.py $(REVB)/reports/ne_corner_boxes.txt doc/images/revb_ne_corner.png 1200
+
 # OWN CHECK
 # The cells that the ECO touched, by kind, and the clock network of both revisions
 # compared net by net (scripts/check_revb_eco.tcl); the failing case in tests/cases.

@@ -14,13 +14,24 @@ scale = width / (die[2] - die[0])
 height = max(1, round((die[3] - die[1]) * scale))
 density = numpy.zeros((height, width))
 macro = numpy.zeros((height, width), dtype=bool)
+# Boxes drawn on top in a colour of their own (scripts/revb_corner_boxes.tcl): cells an ECO
+# touched in orange, pins in red.
+marks = {"touched": (240, 140, 0), "pin": (220, 30, 30)}
+marked = []
 
 for kind, *numbers in rows[1:]:
     x0, y0, x1, y1 = ((value - origin) * scale for value, origin in zip(map(float, numbers), (die[0], die[1], die[0], die[1])))
-    left, right = int(x0), min(width - 1, int(x1))
-    bottom, top = int(y0), min(height - 1, int(y1))
+    # A box reaching out of the window is cut at its edge.
+    left, right = max(0, int(x0)), min(width - 1, int(x1))
+    bottom, top = max(0, int(y0)), min(height - 1, int(y1))
+    if right < left or top < bottom:
+        continue
     if kind == "macro":
         macro[height - 1 - top:height - bottom, left:right + 1] = True
+    elif kind in marks:
+        marked.append((kind, left, right, bottom, top))
+    elif kind != "cell":
+        sys.exit(f"{boxes_file}: unknown kind {kind}")
     else:
         density[height - 1 - top:height - bottom, left:right + 1] += (x1 - x0) * (y1 - y0) / max(1, (right - left + 1) * (top - bottom + 1))
 
@@ -31,6 +42,8 @@ image[..., 0] = (255 - 200 * level).astype(numpy.uint8)
 image[..., 1] = (255 - 150 * level).astype(numpy.uint8)
 image[..., 2] = 255
 image[macro] = (90, 90, 90)
+for kind, left, right, bottom, top in marked:
+    image[height - 1 - top:height - bottom, left:right + 1] = marks[kind]
 # Overflowing gcells from a global-route congestion report, in red
 if congestion_file:
     for line in open(congestion_file):

@@ -19,8 +19,12 @@ set revb_max_rounds 20
 # this far below the core's top edge, so that its wire runs west along the band.
 set revb_buffer_depth 12.0
 # A repeater of an egress chain further than this from the next one towards the pin moves
-# onto the path to its register (below the top's max_wire_length of 200 um).
-set revb_repeater_reach 180.0
+# onto the path to its register. A stage's delay is about g + k s^2 for a span of s um; on
+# t16's repair stage a BUFx12f stage took 137.6 ps for 180 um (29.9 fF) and its gate about
+# 30 ps, so k is about 0.0033 ps/um2 and the delay per um, g/s + k s, is least near 95 um.
+# At 120 um it is within 3% of that least (0.66 against 0.78 ps/um at 180 um), with a
+# third fewer stages than at 95 um, for the budget of 1,500 cells.
+set revb_repeater_reach 120.0
 # An egress chain's inverter stays within this of its register, whose own drive is small.
 set revb_inverter_reach 10.0
 # The buffers added along a chain drive up to the reach; the port buffer's own kind

@@ -21,10 +21,11 @@ set revb_buffer_depth 12.0
 # A repeater of an egress chain further than this from the next one towards the pin moves
 # onto the path to its register. A stage's delay is about g + k s^2 for a span of s um; on
 # t16's repair stage a BUFx12f stage took 137.6 ps for 180 um (29.9 fF) and its gate about
-# 30 ps, so k is about 0.0033 ps/um2 and the delay per um, g/s + k s, is least near 95 um.
-# At 120 um it is within 3% of that least (0.66 against 0.78 ps/um at 180 um), with a
-# third fewer stages than at 95 um, for the budget of 1,500 cells.
-set revb_repeater_reach 120.0
+# 30 ps, so k is about 0.0033 ps/um2 and the delay per um, g/s + k s, is least near 95 um
+# (0.70 ps/um at 150 um, 0.78 at 180). The budget of 1,500 cells binds first: at 120 um
+# the chains took 1,193 added stages and 151 band drivers, 1,385 cells before any setup
+# repair, and the repair's first round went over the budget (t16, runs/revb_eco.rst).
+set revb_repeater_reach 150.0
 # An egress chain's inverter stays within this of its register, whose own drive is small.
 set revb_inverter_reach 10.0
 # The buffers added along a chain drive up to the reach; the port buffer's own kind

@@ -429,3 +429,36 @@ The detailed router's first pass over the 2,210 nets to route (every other wire 
 104,950 um). The second pass stood at 40% with 6,781 violations when it was stopped after 40 minutes in all,
 since the session had to land. So revision B has no routed database, no extraction and no sign-off. Whether its
 routing converges, and in how long, is still open.
+
+Stage spacing trial on run t16
+------------------------------
+
+The routing stage was started again on t16's repair stage (content of ``fc846dd``, 8 threads) and stopped by hand
+after 15.6 minutes, in its first pass (50%, 3,070 violations), once the repair stage's worst egress path had been
+read. On it (``out_desc[40]``, -81.7 ps), the two added BUFx12f stages took 46.4 and 137.6 ps for about 180 um each
+and the band driver 146.5 ps, with the pin's wire another 87.7 ps (slew 266.3 ps): the stages were slow from their
+wire, not from their gate. A stage's delay is about g + k s^2 for a span of s um; with g about 30 ps, k is about
+0.0033 ps/um2, and the delay per um, g/s + k s, is least near 95 um (0.78 ps/um at 180 um, 0.70 at 150, 0.66 at
+120). ``revb_repeater_reach`` in ``eco/revb.tcl`` was tried at two values, each with the pin and repair stages on t16
+(build b26, 4 threads, about 8.5 minutes for the repair stage)::
+
+    reach 120 um (1934d1a):
+    revb: 589 chains laid out along their path with 1193 buffers (BUFx12f_ASAP7_75t_R) added and 151 port buffers sized to BUFx16f_ASAP7_75t_R; 192 other repeaters moved
+    2_repair_nets egress outputs: 609 ports, setup wns -167.6 ps at out_desc[17] (93 negative), hold wns 142.6 ps; out_ready setup -146.9 ps, hold 129.5 ps
+    revb: setup round 1, 4 iterations, 1385 to 1487 cells added or resized
+    revb: setup round 1 over the budget, its 102 resized cells taken back
+
+    reach 150 um (70f4363):
+    revb: 589 chains laid out along their path with 817 buffers (BUFx12f_ASAP7_75t_R) added and 77 port buffers sized to BUFx16f_ASAP7_75t_R; 190 other repeaters moved
+    2_repair_nets egress outputs: 609 ports, setup wns -190.5 ps at out_desc[17] (94 negative), hold wns 146.4 ps; out_ready setup -146.9 ps, hold 129.5 ps
+    revb: setup round 1, 33 iterations, 916 to 1013 cells added or resized
+    2_repair egress outputs: 609 ports, setup wns -66.3 ps at out_desc[40] (82 negative), hold wns 146.4 ps; out_ready setup -107.2 ps, hold 124.5 ps
+    revb: 819 cells added, 200 resized, 1 removed, 810 moved
+
+At 120 um the budget of 1,500 cells binds before the delay does: the layout alone took 1,385 cells and the setup
+repair's first round went over. At 150 um the worst egress output is 15.4 ps better than at 180 um (-66.3 against
+-81.7 ps) for 1,020 of the 1,500 cells, so 150 um stands (70f4363). The 120 um run's repair stage was stopped once
+its figures were read, and its log was lost when the 150 um run started in the same folder; the lines above were
+read from it before. ``out_ready`` is unchanged at -107.2 ps: its path from the pin's buffer under the band to the
+egress entry gates' enables takes 157.5 ps of wire in two BUFx16f stages (40.8 and 116.7 ps) and 200 ps of logic,
+against 283 ps left by its 500 ps input delay at a 594.5 ps port clock and the gates' clock at 371.2 ps.

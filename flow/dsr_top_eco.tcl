@@ -13,4 +13,12 @@ set eco_split_wire_slew 1
 # (u_merge.u_egress.entries[2459]/SI) 33 minutes in, and after the local clearing on
 # DRT-0206 with three nets broken, 36 minutes in; the first round, which routes every net
 # again, has ended with no violation in t12, t15 and t16.
-set eco_guided_reroute_rounds {15_eco}
+set eco_guided_reroute_rounds {15_eco 16_eco}
+
+# A net over a slice is routed again at double width and spacing on M6 and M7 where its
+# wire is slow (flow/eco.tcl, WIDE WIRES OVER BLOCKS): no repeater can stand over a slice
+# (run t17: -145.7 ps on scan_in[24]'s path, 283 ps in one 178 um span over u_slice_2).
+set eco_wide_over_blocks 1
+set eco_wide_min_overlap 50.0          ;# um of the net's pin box over a slice
+set eco_wide_wire_delay 60.0           ;# ps of wire at SS, driver to load
+set eco_wide_slack 50.0                ;# ps of setup slack on the driver's paths, at most

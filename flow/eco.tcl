@@ -60,6 +60,38 @@ proc next_larger_cell {lib_cell} {
   return $best
 }
 
+# The longest stretch (um) of a net's pin box over a hardened block.
+proc net_over_block {net} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] x0 y0 x1 y1
+  set longest 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$width < 0 || $height < 0} continue
+    set longest [expr {max($longest, $width, $height)}]
+  }
+  return [expr {$longest / double([$block getDbUnitsPerMicron])}]
+}
+set wide_candidates [dict create]
+
 if {[info exists eco_routed_slew_margin]} {
   set limit [sta::max_slew_check_limit]
   set threshold [expr {$limit * (1 - $eco_routed_slew_margin / 100.0)}]
@@ -79,6 +111,11 @@ if {[info exists eco_routed_slew_margin]} {
         # A slow wire behind a fast driver is split below, not sized ($eco_split_wire_slew).
         if {[info exists eco_split_wire_slew] && $eco_split_wire_slew
             && [get_property $driver slew_max] < $threshold / 2} {
+          # Over a hardened block no buffer can stand on the way: such a net is widened below.
+          if {[info exists eco_wide_over_blocks] && [net_over_block [sta::sta_to_db_net $net]] >= $eco_wide_min_overlap} {
+            dict set wide_candidates [get_full_name $net] 1
+            continue
+          }
           if {![dict exists $split_nets [get_full_name $net]]} {
             puts [format "eco: net %s is slow from its wire: %.0f ps at %s, %.0f ps at its driver %s" \
               [get_full_name $net] $slew [get_full_name $pin] \
@@ -112,6 +149,74 @@ if {[info exists eco_routed_slew_margin]} {
   dict for {name master} $sized { puts "eco: $name sized up to $master for the routed slew" }
 }
 
+# WIDE WIRES OVER BLOCKS
+# Over a hardened block the top has only M6 and M7, and no repeater can stand there: run
+# t17's worst setup path (-145.7 ps) crossed u_slice_2 on M6 in one span, 5.26 kohm over
+# 178 um as extracted, for 283 ps, and a split put its buffer beside the driver. Where a
+# level asks for it ($eco_wide_over_blocks), a signal net whose pins span more than
+# $eco_wide_min_overlap um over a block and whose wire takes more than
+# $eco_wide_wire_delay ps at SS, on a path with less than $eco_wide_slack ps of setup
+# slack, or that the routed slew step found slow from its wire, is routed again with the
+# rule of double width and spacing.
+set extra_nets [dict create]
+if {[info exists eco_wide_over_blocks] && $eco_wide_over_blocks} {
+  # As the block tree's rule (flow/global_route.tcl): wide on M6 and M7 only, where the
+  # deck's M6.W.3 and M7.W.3 forbid an even multiple of the minimum width, so the doubled
+  # width gets one minimum more; below M6 the layers' own width (Rect Only at the pins),
+  # with the doubled spacing everywhere.
+  if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
+    create_ndr -name eco_wide -spacing *2 -width *2
+    set rule [$block findNonDefaultRule eco_wide]
+    set wide_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      if {[$layer getRoutingLevel] < $wide_level} {
+        $layer_rule setWidth [$layer getWidth]
+      } elseif {[$layer_rule getWidth] % (2 * [$layer getMinWidth]) == 0} {
+        $layer_rule setWidth [expr {[$layer_rule getWidth] + [$layer getMinWidth]}]
+      }
+    }
+    puts "eco: rule eco_wide: [join [lmap layer [list M2 M5 M6 M7] {format {%s %.3f um} $layer [expr {[[$rule getLayerRule [[ord::get_db_tech] findLayer $layer]] getWidth] / double([$block getDbUnitsPerMicron])}]}] {, }]"
+  }
+  set wide_rule [$block findNonDefaultRule eco_wide]
+  set widened 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    set name [$net getName]
+    set reason ""
+    if {[dict exists $wide_candidates $name]} {
+      set reason "slow from its wire"
+    } else {
+      if {[net_over_block $net] < $eco_wide_min_overlap} continue
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} continue
+      set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set slack [get_property $driver slack_max]
+      if {$slack eq "" || $slack >= $eco_wide_slack} continue
+      set from [get_property $driver arrival_max_fall]
+      set from_rise [get_property $driver arrival_max_rise]
+      set delay 0
+      foreach load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+        foreach {at start} [list [get_property $load arrival_max_fall] $from [get_property $load arrival_max_rise] $from_rise] {
+          if {$at ne "" && $start ne ""} { set delay [expr {max($delay, $at - $start)}] }
+        }
+      }
+      if {$delay <= $eco_wide_wire_delay} continue
+      set reason [format "%.0f ps of wire, %.1f ps of slack" $delay $slack]
+    }
+    $net setNonDefaultRule $wide_rule
+    dict set extra_nets $name $net
+    incr widened
+    puts [format "eco: net %s over a block (%.0f um) routed again at double width and spacing: %s" \
+      $name [net_over_block $net] $reason]
+  }
+  puts "eco: $widened nets over blocks routed again at double width and spacing"
+}
+
 # CLOCK SINKS
 # A register left far from its leaf buffer gets a slow clock edge on the routes (run s15:
 # 138 ps at SS on one pin, 25 um from its buffer across two ring banks, the rest at most
@@ -121,7 +226,7 @@ if {[info exists eco_routed_slew_margin]} {
 # synchronizer stood 398 um away, and its registers read +393.7 ps there (the slice's
 # moves have been 9.2 um at most).
 set clock_move_limit 30.0
-set extra_nets [dict create]
+if {![info exists extra_nets]} { set extra_nets [dict create] }
 set moved_clock_nets {}
 set leaves [dict create]
 foreach net [$block getNets] {

@@ -60,7 +60,12 @@ proc next_larger_cell {lib_cell} {
   return $best
 }
 
-# The longest stretch (um) of a net's pin box over a hardened block.
+# The longest stretch (um) of a net's pin box over a hardened block. The blocks' boxes are
+# read once: the top has some 400,000 instances with its fill.
+set ::block_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend ::block_boxes [$inst getBBox] }
+}
 proc net_over_block {net} {
   set block [ord::get_db_block]
   set xs {}
@@ -80,9 +85,7 @@ proc net_over_block {net} {
   lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] x0 y0 x1 y1
   set longest 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
+  foreach box $::block_boxes {
     set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
     set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
     if {$width < 0 || $height < 0} continue

@@ -62,6 +62,6 @@ proc remove_signal_wires {} {
     }
   }
   if {[llength $unguided]} { fail "[llength $unguided] nets have no guides to route from: [lrange $unguided 0 9]" }
-  puts "eco: blocked pins listed: the wires of all $removed routed signal nets removed, their guides kept"
+  puts "eco: the wires of all $removed routed signal nets removed, their guides kept"
   return $removed
 }

@@ -1,0 +1,82 @@
+Top, twelfth pass: the second ECO round routed, and slow wires over the slices (t17, t18)
+=======================================================================================
+
+Runs t17 and t18 start from run t16's first ECO round (``14_eco``, 0 violations; :doc:`top_eleventh_pass`), with
+the slice of s19. They change only the ECO rounds after it, in ``flow/eco.tcl``, ``flow/eco_route.tcl`` and a
+file of the top's own ECO settings, ``flow/dsr_top_eco.tcl``, which only the ECO rounds read, so that the stages
+before them keep their stamps. Both were built from git worktrees on builds of their own (b25, b27) whose earlier
+stages are hard links of t16's, with ``make -o`` for the stages that were kept.
+
+t17: the second round routed from its guides
+---------------------------------------------
+
+t16's second round was repaired to +10.5 ps of setup on its estimates, but its routing with the wires kept stopped
+on DRT-1231 (an untouched scan input, 33 minutes in) and, after the local clearing, on DRT-0206 with three nets
+broken. Two changes (``bde9506``):
+
+- The top's second round routes every signal net again from the guides it keeps, in its first attempt
+  (``eco_guided_reroute_rounds``). The round's own global route gives the touched nets their guides.
+- In the routed slew step, a net whose slew at a load is over the margin while its driver's own slew is under half
+  of it is slow from its wire. A larger driver does not help it, so it is split by the resizer with a wire length
+  bound of half its span instead of being sized (``eco_split_wire_slew``). t16's worst path, ``scan_in[24]`` into
+  ``u_slice_6``'s scan input at -136.2 ps, had a BUFx6f driving 184 um to ``wire43098/A`` at 0.5285 ns; the
+  extraction gives that net 6.08 kohm, of which one segment is 5.26 kohm, and 39 fF.
+
+An ECO-only wire length bound of 100 um, the other idea from t16, was counted first and left: 7,732 of t16's signal
+nets have a pin box of 100 um or more (5,951 of them from 100 to 125 um, the slices' buses), so it would have put
+thousands of repeaters on nets that meet timing.
+
+Second round on t16's ``14_eco`` (``15_eco_grt``, 259 s, 5.8 GB)::
+
+    15_eco_before ss       setup wns   -137.1 ps  tns    -1638.2 ps  hold wns     13.9 ps
+    15_eco_before ff       setup wns    167.7 ps  tns        0.0 ps  hold wns    -15.7 ps
+    eco: round 0 of routed slew, 27 drivers over 304 ps, 27 sized up
+    [INFO RSZ-0038] Inserted 575 buffers in 654 nets.
+    [INFO RSZ-0032] Inserted 135 hold buffers.
+    15_eco_repaired ss       setup wns     10.5 ps  tns        0.0 ps  hold wns     13.9 ps
+    15_eco_repaired ff       setup wns    167.7 ps  tns        0.0 ps  hold wns     10.0 ps
+    eco: 874 new, resized or moved cells, 1814 nets, 1052 wires removed, 1852 nets to route
+
+20 nets were found slow from their wire and split. The detailed routing from the guides (12 threads, 47.4 minutes,
+peak 21.5 GB) ended with no violation: 23,503, 4,049, 2,943, 156, 9 and 0 violations in its passes, as the first
+round's reroute in t16. The final stage (113 s) read setup -145.7 ps at SS (TNS -264.9 ps) and hold +0.2 ps at FF.
+
+Sign-off on t17 (every check but drc and mutants, 6 threads, ``/work/main`` at ``a54af09``, recorded in
+``runs/signoff.csv``)::
+
+    OPEN  electrical   7 of 13 items passed, 517 s
+            fail slew/func/SS: 4 pins over; worst wire44809/A 0.5229 ns (at most 0.32), _37463_/A2 0.417 ns (at most 0.32)
+    OPEN  slack        27 of 30 items passed, 518 s
+            fail setup/func/SS: -0.14518 ns (at least 0), scan_in[24] to u_slice_6/scan_in[0]; 12 of 26600 endpoints miss, by 0.2638 ns in all
+            fail hold/func/FF: -0.000576 ns (at least 0), in_data[305] to u_steer.gen_skid_slot[1].word[305]$_DFFE_PN_/D; 1 of 26561 endpoints miss, by 0.000576 ns in all
+            fail hold/shift/FF: -0.000576 ns (at least 0), in_data[305] to u_steer.gen_skid_slot[1].word[305]$_DFFE_PN_/D; 1 of 26552 endpoints miss, by 0.000576 ns in all
+    PASS  routing      6 of 6 items passed, 1853 s
+    SIGNOFF PARTIAL dsr_top (not signed off): 25 passed; open: slack, electrical; not applicable: antenna, record; not run: mutants, frozen, drc, rebuilt, faults
+
+Against t16: setup misses at 12 endpoints (0.264 ns in all) against 91 (1.636 ns), hold at one endpoint by 0.58 ps
+against 17 by up to 15.7 ps, slew at 4 pins against 53. Port skew 35.7 ps, clock slew 41.0 ps, IR drop 1.08%,
+power 747.3 mW, 50,969 cells; LVS, routing, clocks, gate simulation and the rest pass. The setup misses: the two
+scan input paths (``scan_in[24]`` -145.2 ps, ``scan_in[25]`` -61.8 ps), the merge into ``out_data`` (-13.4 to
+-4.9 ps) and four pass-through stages (-9.3 to -1.1 ps).
+
+Why the split did not help the scan input path. The worst path now reads (final stage's report)::
+
+     1    1.4    8.2   20.9  843.9 v wire43099/Y (BUFx6f_ASAP7_75t_L)
+     1   40.7   11.5   20.3  864.2 v wire44810/Y (BUFx6f_ASAP7_75t_L)
+     1    2.5   33.6  283.0 1147.2 v wire44809/Y (BUFx16f_ASAP7_75t_R)
+     ...
+     1   35.1   33.4  145.2 1383.5 v place35997/Y (BUFx16f_ASAP7_75t_SL)
+               161.2   52.1 1435.6 v u_slice_6/scan_in[0] (dsr_slice)
+
+The split's buffer ``wire44810`` stands at (243.7, 9.7) um, beside the driver at (243.7, 8.4). The net runs from
+the 10 um channel between ``u_slice_0`` and ``u_slice_2`` (x 235.6 to 245.5 um) over ``u_slice_2`` to the next
+channel (420.5 to 430.6 um). The slices block M1 to M5, so the top crosses them on M6 and M7, and no cell can stand
+there: the resizer put the buffer half way, over the slice, and the ECO's legalization moved it to the nearest free
+site, by the driver. The repair's +10.5 ps was read before legalization. The second span, ``place35997`` over
+``u_slice_4`` into ``u_slice_6``'s pin, takes 145.2 ps. ``scan_in[24]``'s pin at (242.0, 0) um serves
+``u_slice_6`` 400 um east: pins are placed at the fifth stage and were not changed here.
+
+The flow's own checks on t17: the clock report passes at SS and FF. The scan shift simulation stopped in
+Verilator's build of the slice model (``Vdsr_slice__Syms.h:36:3: error: expected unqualified-id at end of
+input``, a header read while it was written, in its hierarchical build with 4 jobs), so it fails on t17; it passed
+on t16 with the same script.

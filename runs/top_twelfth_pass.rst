@@ -71,8 +71,9 @@ Why the split did not help the scan input path. The worst path now reads (final 
 The split's buffer ``wire44810`` stands at (243.7, 9.7) um, beside the driver at (243.7, 8.4). The net runs from
 the 10 um channel between ``u_slice_0`` and ``u_slice_2`` (x 235.6 to 245.5 um) over ``u_slice_2`` to the next
 channel (420.5 to 430.6 um). The slices block M1 to M5, so the top crosses them on M6 and M7, and no cell can stand
-there: the resizer put the buffer half way, over the slice, and the ECO's legalization moved it to the nearest free
-site, by the driver. The repair's +10.5 ps was read before legalization. The second span, ``place35997`` over
+there. Where the resizer first put the buffer was not logged; a point half way lies over the slice, and the
+ECO's legalization takes a cell to the nearest free site, which here is in the driver's channel. This is inferred,
+not traced. The repair's +10.5 ps was read before legalization. The second span, ``place35997`` over
 ``u_slice_4`` into ``u_slice_6``'s pin, takes 145.2 ps. ``scan_in[24]``'s pin at (242.0, 0) um serves
 ``u_slice_6`` 400 um east: pins are placed at the fifth stage and were not changed here.
 

@@ -81,3 +81,13 @@ The flow's own checks on t17: the clock report passes at SS and FF. The scan shi
 Verilator's build of the slice model (``Vdsr_slice__Syms.h:36:3: error: expected unqualified-id at end of
 input``, a header read while it was written, in its hierarchical build with 4 jobs), so it fails on t17; it passed
 on t16 with the same script.
+
+Flat timing on t17 with s19 (``make flat-timing``)::
+
+    func SS setup WNS -253.36 ps TNS -846.34 ps, worst crossing -253.36 ps, FAIL (313 s)
+    func FF hold WNS 3.57 ps TNS 0.00 ps, worst crossing 3.57 ps, PASS (316 s)
+    shift SS setup WNS 6575.02 ps TNS 0.00 ps, worst crossing 8258.04 ps, PASS (262 s)
+    shift FF hold WNS -0.18 ps TNS -0.18 ps, worst crossing 3.57 ps, FAIL (299 s)
+
+Functional hold now passes flat (t16: -12.08 ps at the ``pt_clk`` reset synchronizer). The functional setup miss
+is the same scan input path, deeper flat than at the slice's Liberty view.

@@ -79,8 +79,10 @@ not traced. The repair's +10.5 ps was read before legalization. The second span,
 
 The flow's own checks on t17: the clock report passes at SS and FF. The scan shift simulation stopped in
 Verilator's build of the slice model (``Vdsr_slice__Syms.h:36:3: error: expected unqualified-id at end of
-input``, a header read while it was written, in its hierarchical build with 4 jobs), so it fails on t17; it passed
-on t16 with the same script.
+input``, in its hierarchical build with 4 jobs), so it failed on t17. Run again on the same build, alone, it
+passed (``SCAN SHIFT PASS: dsr_top, 36 chains of 219 to 4643 flops``, 364,473 bits compared, 266 s). The cause of
+the first stop was not found: a header that was incomplete when the precompiled header was built is the likely
+reading, not a traced one. The check's build can fail this way, and then the check fails, as it should.
 
 Flat timing on t17 with s19 (``make flat-timing``)::
 

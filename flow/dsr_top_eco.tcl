@@ -13,7 +13,7 @@ set eco_split_wire_slew 1
 # (u_merge.u_egress.entries[2459]/SI) 33 minutes in, and after the local clearing on
 # DRT-0206 with three nets broken, 36 minutes in; the first round, which routes every net
 # again, has ended with no violation in t12, t15 and t16.
-set eco_guided_reroute_rounds {15_eco 16_eco}
+set eco_guided_reroute_rounds {15_eco 16_eco 17_eco}
 
 # A net over a slice is routed again at double width and spacing on M6 and M7 where its
 # wire is slow (flow/eco.tcl, WIDE WIRES OVER BLOCKS): no repeater can stand over a slice
@@ -22,3 +22,8 @@ set eco_wide_over_blocks 1
 set eco_wide_min_overlap 50.0          ;# um of the net's pin box over a slice
 set eco_wide_wire_delay 60.0           ;# ps of wire at SS, driver to load
 set eco_wide_slack 50.0                ;# ps of setup slack on the driver's paths, at most
+
+# Setup margin of the ECO rounds' repair. Each round's routes took back what its repair had
+# made on estimates: t17's second round repaired to +10.5 ps and its merge paths into
+# out_data read -13.4 ps routed; t18's third round +11.4 ps and -38.0 ps routed (49.4 ps).
+set eco_setup_margin 50

@@ -451,7 +451,10 @@ if {[info exists split_nets]} {
 # Sign-off's own extraction reads some slews higher than ours (run s15: 13 pins over at SS
 # where the repair saw 5), so the repair keeps a margin below the limit.
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+# A level can keep a wider setup margin in its ECO rounds ($eco_setup_margin), for what the
+# legalization and the routing of the repaired nets take back.
+set round_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+repair_timing -setup -setup_margin $round_setup_margin -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 report_stage_timing ${eco_stage}_repaired

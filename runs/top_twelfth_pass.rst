@@ -93,3 +93,39 @@ Flat timing on t17 with s19 (``make flat-timing``)::
 
 Functional hold now passes flat (t16: -12.08 ps at the ``pt_clk`` reset synchronizer). The functional setup miss
 is the same scan input path, deeper flat than at the slice's Liberty view.
+
+t18: slow nets over the slices routed at double width
+-----------------------------------------------------
+
+A third ECO round on t17's routes (``26af89d`` and ``5d06bdb``). Over a slice the top has M6 and M7 only, and no
+repeater can stand there, so splitting such a net does not help. A new step in ``flow/eco.tcl`` (WIDE WIRES OVER
+BLOCKS) gives the rule ``eco_wide`` to each signal net whose pins span more than 50 um over a slice and whose wire
+takes more than 60 ps at SS on a path with under 50 ps of setup slack, and to each net over a slice that the
+routed slew step finds slow from its wire (these are no longer split). The rule follows the block tree's: three
+times the minimum width on M6 and M7 (the deck forbids even multiples there, M6.W.3 and M7.W.3), the layers' own
+width below M6 (Rect Only at pins), doubled spacing everywhere. The first start of this round was stopped after
+five minutes in the step: it scanned every instance, some 400,000 with the fill, for each net; the blocks' boxes are
+now read once (``5d06bdb``).
+
+Third round on t17's ``15_eco`` (``16_eco_grt``, 241 s, 5.9 GB)::
+
+    16_eco_before ss       setup wns   -145.7 ps  tns     -264.9 ps  hold wns     14.1 ps
+    16_eco_before ff       setup wns    164.7 ps  tns        0.0 ps  hold wns      0.2 ps
+    eco: rule eco_wide: M2 0.018 um, M5 0.024 um, M6 0.096 um, M7 0.096 um
+    eco: net net35998 over a block (175 um) routed again at double width and spacing: 97 ps of wire, -62.4 ps of slack
+    eco: net net44810 over a block (175 um) routed again at double width and spacing: slow from its wire
+    eco: 23 nets over blocks routed again at double width and spacing
+    [INFO RSZ-0038] Inserted 151 buffers in 273 nets.
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+    16_eco_repaired ss       setup wns     11.4 ps  tns        0.0 ps  hold wns     14.1 ps
+    16_eco_repaired ff       setup wns    164.7 ps  tns        0.0 ps  hold wns     10.0 ps
+    eco: 222 new, resized or moved cells, 486 nets, 288 wires removed, 524 nets to route
+
+The detailed routing from the guides (12 threads, 56.5 minutes, peak 21.7 GB) ended with no violation (24,344,
+4,040, 2,884, 137, 7, 0). The final stage (126 s, 51,157 cells, SLVT 1.06%) reads setup -38.0 ps at SS (TNS -227.9
+ps) and hold -0.3 ps at FF. Both scan input paths are gone from the worst list. The worst paths are now the merge's
+``u_merge.u_node_2.slice_shown[1]`` into ``out_data`` (-38.0 to -23.5 ps), where the repair had read +11.4 ps: a
+select net of fanout 68 (BUFx5, 51.2 fF), then AO222x2 and AO221x2 stages driving 20.9 and 14.6 fF of wire for 217
+and 146 ps. Each round's routes took back about 40 to 50 ps of what its repair had made on estimates (t17: +10.5
+to -13.4 ps on these paths; t18: +11.4 to -38.0 ps); a fourth round with a setup margin of 50 ps in the ECO
+(``ee45e29``) is run as t19.

@@ -129,3 +129,34 @@ select net of fanout 68 (BUFx5, 51.2 fF), then AO222x2 and AO221x2 stages drivin
 and 146 ps. Each round's routes took back about 40 to 50 ps of what its repair had made on estimates (t17: +10.5
 to -13.4 ps on these paths; t18: +11.4 to -38.0 ps); a fourth round with a setup margin of 50 ps in the ECO
 (``ee45e29``) is run as t19.
+
+Sign-off on t18 (every check but drc and mutants, 6 threads, ``/work/main`` at ``c9d3dc5``, recorded in
+``runs/signoff.csv``)::
+
+    FAIL  electrical   13 of 14 items passed, 610 s
+            fail pending/*: nothing fails under the pending row dsr_top:electrical: remove the row
+    OPEN  slack        27 of 30 items passed, 611 s
+            fail setup/func/SS: -0.038015 ns (at least 0), u_merge.u_node_2.slice_shown[1]$_SDFF_PN0_/QN to out_data[28]$_DFF_P_/D; 17 of 26600 endpoints miss, by 0.2279 ns in all
+            fail hold/func/FF: -0.000319 ns (at least 0), in_data[369] to u_steer.gen_skid_slot[1].word[369]$_DFFE_PN_/D; 2 of 26561 endpoints miss, by 0.00046 ns in all
+            fail hold/shift/FF: -0.000319 ns (at least 0), in_data[369] to u_steer.gen_skid_slot[1].word[369]$_DFFE_PN_/D; 2 of 26552 endpoints miss, by 0.00046 ns in all
+    ERROR routing      5 of 6 items passed, 1317 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 175 STEP 2428 ;; see /var/cache/dsr-build/b27/signoff/dsr_top/routing/tile17-3.log
+    SIGNOFF FAIL dsr_top (not signed off): 24 passed; failed: routing, electrical; open: slack; not applicable: antenna, record; not run: mutants, frozen, drc, rebuilt, faults
+
+Slew now passes at every corner (t17: 4 pins, t16: 53), so the pending row ``dsr_top:electrical`` was removed;
+the check failed only on that row. The routing check's rules tile was killed by the kernel (exit -9) while
+revision B's detailed routing (19 GB) and flat timing ran beside the sign-off run, so routing has no verdict from
+this run; it was started again alone (below). LVS, IR drop, clocks, power (747.5 mW), gate simulation, bench and
+the rest pass.
+
+Flat timing on t18 with s19 (``make flat-timing``)::
+
+    func SS setup WNS -71.77 ps TNS -1609.42 ps, worst crossing -71.77 ps, FAIL (343 s)
+    func FF hold WNS 6.01 ps TNS 0.00 ps, worst crossing 7.07 ps, PASS (390 s)
+    shift SS setup WNS 6575.56 ps TNS 0.00 ps, worst crossing 8256.00 ps, PASS (287 s)
+    shift FF hold WNS -2.34 ps TNS -7.07 ps, worst crossing 7.07 ps, FAIL (301 s)
+
+The functional setup miss flat is ``scan_in[25]`` into ``u_slice_6``'s first scan flop (``u_release.g_host[1]
+.data[214]``, -71.77 ps), then ``scan_in[27]`` into ``ring_wdata[387]`` (-28.28 ps): flat, these paths read worse
+than at the slice's Liberty view, where sign-off does not list them. Then come the merge paths, as in sign-off. The
+clock report passes at SS and FF, and the scan shift simulation passes through all 36 chains.

@@ -28,32 +28,27 @@ DRC, LVS, routing, clocks, IR drop, electrical, gate simulation, mutants, covera
 `runs/signoff.csv`. A run with `--release` from 019484a also says SIGNOFF PASS (29 checks, the record among
 them); the top's configurations have not been run with `--release`.
 
-Top. Run t16 ([runs/top_eleventh_pass.rst](runs/top_eleventh_pass.rst)) keeps t15's tree and repair stages and
-routes again. Three things changed:
-- The block tree is widened on M6 and M7 only.
-- The first ECO round balances the port registers on the routes' extraction (`flow/port_balance.tcl`).
-- The ECO's clock sink step moves a pin no further than 30 um.
+Top. Runs t17 and t18 ([runs/top_twelfth_pass.rst](runs/top_twelfth_pass.rst)) keep t16's first ECO round and
+change only the rounds after it:
+- The second and later rounds route every signal net again from the guides they keep. t16's second round, with
+  its wires kept, had stopped twice in detailed routing. t17's and t18's ended with no violation.
+- A net that is slow from its wire, not its driver, is split rather than sized (t17).
+- A slow net over a slice, where the top has only M6 and M7 and no repeater can stand, is routed again at three
+  times the minimum width with doubled spacing (t18). That took the scan input paths off the worst list: t17's
+  worst, `scan_in[24]` at -145.2 ps, had 283 ps in one span over `u_slice_2`.
 
-Detailed routing (53 minutes) and the first ECO round's (every net again, about 47 minutes) each ended with no
-violation. The second round stopped twice in its detailed routing. First it hit a pin without access (DRT-1231).
-Then, after the first run of the local clearing, it left three nets broken (DRT-0206). So the final database is
-the first round's.
+t18's sign-off run (every check but drc and mutants, from the checkout at c9d3dc5) says SIGNOFF FAIL:
+- Setup -38.0 ps at SS at 17 endpoints: the merge into `out_data`, where its repair had read +11.4 ps. Each round's
+  routes took back 40 to 50 ps of what its repair had made on estimates.
+- Hold -0.32 ps at FF at 2 endpoints (`in_data` into skid slots).
+- Slew now passes (t16: 53 pins over), so its pending row was removed. The electrical check failed only on that row.
+- The routing check's tile was killed by the kernel for memory while revision B's routing ran beside it, so routing
+  has no verdict from this run. It was started again on its own.
+- Port skew 35 ps, LVS, IR drop, clocks, power (747.5 mW), gate simulation and bench pass.
 
-Its sign-off run (every check but drc and mutants, from the checkout at 8a235f8) says SIGNOFF FAIL. clocks and
-routing fail only on their pending rows, which have now been removed:
-- Port skew is 34.3 ps (t15: 129.4 ps) and clock slew 40.8 ps at TT.
-- Routing has 0 violations and 0 of 56,497 nets open.
-- LVS, parasitics, IR drop (0.77% VDD, 1.08% VSS), power (747.0 mW), gate simulation and bench pass.
-
-Still open are the items that the second round had repaired on its estimates:
-- Setup: -136.2 ps at 91 endpoints. The worst is `scan_in[24]` into a slice's scan input, through a repeater that
-  drives 184 um of low-layer wire along the south edge.
-- Hold: -15.7 ps at FF at 17 endpoints, skid slot inputs and the `pt_clk` reset synchronizer.
-- Slew: 53 pins over 0.32 ns at SS.
-
-The clock report on the routes passes at SS and FF (every port register within its bound; t15: 57 over), and the
-scan shift simulation passes through all 36 chains. Sign-off's drc, in a run of its own, finds no marker on the 740
-windows it drew, and its pending row was removed. Flat timing fails (see Open).
+A fourth round with a 50 ps setup margin in the ECO's repair (t19) is being routed. The clock report and the scan
+shift simulation pass on t18. Flat timing fails (see Open). Sign-off's drc has not been run on t17 or t18; on t16 it
+found no marker on its 740 windows.
 
 Revision B. Its pin and repair stages are unchanged since their run on t15 ([runs/revb_eco.rst](runs/revb_eco.rst)):
 - On t13 they took the egress outputs from -107.1 ps to -60.0 ps and `out_ready` from -419.5 ps to -83.8 ps, on
@@ -73,7 +68,7 @@ routed database.
 | Coverage | 90% of lines and branches | slice 100% / 100% (s19), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | s19 sign-off |
 | Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 72,537 routed | s19 |
-| Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 50,210 routed with one ECO round | t16 |
+| Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 51,157 routed with three ECO rounds | t18 |
 | Slice setup at SS | WNS 0 | +12.2 ps, extracted | s19 sign-off |
 | Slice hold at FF | WNS 0 | +8.1 ps | s19 sign-off |
 | Slice port-register skew, clock slew, slew | 55.6 ps, 60 ps at TT, 0.32 ns | met | s19 sign-off |
@@ -81,12 +76,12 @@ routed database.
 | Slice die area | at most 31,000 um2 | 30,611 um2 | s19 sign-off |
 | Slice static IR drop | at most 1.0% of the 3% shared | passes | s19 sign-off |
 | Slice utilization | 46% | 48.5% routed | s19 |
-| Top setup at SS | WNS 0 | -136.2 ps at 91 endpoints (t15: -127.0 ps) | t16 sign-off |
-| Top hold at FF | WNS 0 | -15.7 ps at 17 endpoints (t15: -0.6 ps) | t16 sign-off |
+| Top setup at SS | WNS 0 | -38.0 ps at 17 endpoints (t17: -145.2 ps at 12, t16: -136.2 ps at 91) | t18 sign-off |
+| Top hold at FF | WNS 0 | -0.32 ps at 2 endpoints (t17: -0.58 ps at 1, t16: -15.7 ps at 17) | t18 sign-off |
 | Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | met: 34.3 ps, every port register within its bound (t15: 68.8 and 129.4 ps) | t16 sign-off |
 | Top global routing | no overflow | 0 (t8 to t16) | t16 |
 | Top clock slew | at most 60 ps at TT | met: 40.8 ps (t15: 152.1 ps) | t16 sign-off |
-| Top slew | at most 0.32 ns | 53 pins over at SS, worst 0.529 ns (scan input nets; the second ECO round's sizing is not in the database) | t16 sign-off |
+| Top slew | at most 0.32 ns | met (t17: 4 pins over, t16: 53) | t18 sign-off |
 | Top detailed routing | no violation | met: 0 violations, 0 opens (routing check) | t16 sign-off |
 | Top static IR drop | at most 2.0% of the 3% shared | passes (0.77% VDD, 1.08% VSS) | t16 sign-off |
 | Top DRC, LVS | clean | met on the 740 windows the deck drew (t13: 4 M4.W.3); LVS passes | t16 drc run and sign-off |

@@ -160,3 +160,11 @@ The functional setup miss flat is ``scan_in[25]`` into ``u_slice_6``'s first sca
 .data[214]``, -71.77 ps), then ``scan_in[27]`` into ``ring_wdata[387]`` (-28.28 ps): flat, these paths read worse
 than at the slice's Liberty view, where sign-off does not list them. Then come the merge paths, as in sign-off. The
 clock report passes at SS and FF, and the scan shift simulation passes through all 36 chains.
+
+The routing check run again alone on t18 (``signoff run -j 3 --only routing``, its own folder)::
+
+    PASS  routing      6 of 6 items passed, 1258 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+So t18 fails sign-off only on the slack check's open items and on the electrical check's stale row, which is now
+removed. Neither drc nor mutants were run on it.

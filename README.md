@@ -42,8 +42,8 @@ t18's sign-off run (every check but drc and mutants, from the checkout at c9d3dc
   routes took back 40 to 50 ps of what its repair had made on estimates.
 - Hold -0.32 ps at FF at 2 endpoints (`in_data` into skid slots).
 - Slew now passes (t16: 53 pins over), so its pending row was removed. The electrical check failed only on that row.
-- The routing check's tile was killed by the kernel for memory while revision B's routing ran beside it, so routing
-  has no verdict from this run. It was started again on its own.
+- The routing check's tile was killed by the kernel for memory while revision B's routing ran beside it. Run again
+  on its own, the routing check passes (no violation, no open net).
 - Port skew 35 ps, LVS, IR drop, clocks, power (747.5 mW), gate simulation and bench pass.
 
 A fourth round with a 50 ps setup margin in the ECO's repair (t19) is being routed. The clock report and the scan

@@ -978,3 +978,80 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - 851.0 x 425.5 um
      - :doc:`revb_eco`
+   * - t16 revB route 2
+     - top (revision B)
+     - routing stage on t16's repair stage again (fc846dd, 8 threads), stopped by hand in its first pass (50%, 3,070 violations, 15.6 minutes) once the stage spacing was read as the cause of the repair stage's misses
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,070 (first pass, 50%)
+     - n/a
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`
+   * - t16 revB 120
+     - top (revision B)
+     - pin and repair stages on t16 with the chain stages within 120 um (1934d1a, 4 threads): over the cell budget in the setup repair's first round
+     - -167.6 (egress outputs, before setup repair)
+     - n/a
+     - +142.6 (egress outputs)
+     - n/a
+     - n/a
+     - 1,385 added or resized before setup repair
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`
+   * - t16 revB 150
+     - top (revision B)
+     - pin and repair stages on t16 with the chain stages within 150 um (70f4363, 4 threads)
+     - -66.3 (egress outputs), -107.2 (out_ready)
+     - n/a
+     - +146.4 (egress outputs)
+     - n/a
+     - n/a
+     - 819 added, 200 resized, 1 removed, 810 moved
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`
+   * - t17
+     - top
+     - second ECO round on t16's first (bde9506): wire-slow nets split, every signal net routed again from its guides (47.4 minutes, 0 violations); final
+     - -145.7 (flow)
+     - -0.26
+     - +0.2 (FF, flow)
+     - 0
+     - 0
+     - 50,969
+     - 851.0 x 425.5 um
+     - :doc:`top_twelfth_pass`
+   * - t17 sign-off
+     - top
+     - sign-off without drc and mutants (a54af09): SIGNOFF PARTIAL, 25 passed, open slack and electrical
+     - -145.2
+     - -0.26
+     - -0.58 (FF)
+     - n/a
+     - 0 (routing check)
+     - 50,969
+     - 851.0 x 425.5 um
+     - :doc:`top_twelfth_pass`
+   * - t18
+     - top
+     - third ECO round on t17 (26af89d, 5d06bdb): 23 slow nets over the slices at double width, guided reroute (56.5 minutes, 0 violations); final
+     - -38.0 (flow)
+     - -0.23
+     - -0.3 (FF, flow)
+     - 0
+     - 0
+     - 51,157
+     - 851.0 x 425.5 um
+     - :doc:`top_twelfth_pass`
+   * - t18 sign-off
+     - top
+     - sign-off without drc and mutants (c9d3dc5): SIGNOFF FAIL, 24 passed; electrical on its stale pending row, routing killed for memory (passes run again alone), open slack
+     - -38.0
+     - -0.23
+     - -0.32 (FF)
+     - n/a
+     - 0 (routing check, run again)
+     - 51,157
+     - 851.0 x 425.5 um
+     - :doc:`top_twelfth_pass`

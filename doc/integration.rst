@@ -181,12 +181,13 @@ Power
 - Supplies: ``VDD`` and ``VSS`` only, one domain, on the M8 and M9 straps; the chip feeds the M9 straps.
 - 746.8 mW on the bench's workload at 900 MHz, the slices included: sign-off's power check on run t12 (slice
   views of run s18), :doc:`../runs/top_eighth_pass`, 747.0 mW on run t13, 747.4 mW on run t15 and 747.0 mW on
-  run t16 (slice sign-off run s19), :doc:`../runs/top_eleventh_pass`; a slice alone reads 86.9 mW (run s19). Revision B changes no
+  run t16 (slice sign-off run s19), :doc:`../runs/top_eleventh_pass`, 747.3 mW on run t17 and 747.5 mW on run t18,
+  :doc:`../runs/top_twelfth_pass`; a slice alone reads 86.9 mW (run s19). Revision B changes no
   logic; its trial on t5 added 519 buffers and resized 869 cells (:doc:`../runs/revb_eco`). Its power has not been
   measured.
 - Static IR drop, specified at 2.0% of the supply for the top and 1.0% for a slice: 0.78% on VDD and 1.06% on VSS
   at the top in run t12, 0.787% and 1.060% in run t13, 0.79% and 1.00% in run t15 and 0.77% and 1.08% in run
-  t16 (met), and within the slice's 1.0% in slice run s19 (sign-off's ``ir`` check passes).
+  t16 (met; sign-off's ``ir`` check passes on t17 and t18 too), and within the slice's 1.0% in slice run s19.
 
 Views
 ~~~~~
@@ -214,13 +215,12 @@ Only the sign-off command's verdict SIGNOFF PASS counts.
 
 - The slice ``dsr_slice``: signed off. Run s19's whole sign-off run says ``SIGNOFF PASS dsr_slice: 28 passed``
   (:doc:`../runs/slice_s15`).
-- Revision A of the top: not signed off. Run t16's sign-off run without drc and mutants
-  (:doc:`../runs/top_eleventh_pass`) reads setup -136.2 ps at SS (a scan input's long repeater span along the
-  south edge), hold -15.7 ps at FF (``in_data`` into skid slots) and 53 slew pins over 0.32 ns; its final database
-  is its first ECO round's, since the second round's detailed routing stopped. Port-register skew (34.3 ps) and
-  clock slew (40.8 ps at TT) pass, as do routing (no violation, no open net), LVS, IR drop, the bench and the gate
-  simulation. Sign-off's drc, in a run of its own, found no judged marker on the 740 windows it drew
-  (:doc:`../runs/top_eleventh_pass`).
+- Revision A of the top: not signed off. Run t18's sign-off run without drc and mutants
+  (:doc:`../runs/top_twelfth_pass`) reads setup -38.0 ps at SS at 17 endpoints (the merge into ``out_data``) and
+  hold -0.32 ps at FF at 2 endpoints (``in_data`` into skid slots). Slew, port-register skew, clock slew, routing
+  (no violation, no open net; run again alone after a kill for memory), LVS, IR drop, the bench and the gate
+  simulation pass. Sign-off's drc last ran on t16 and found no judged marker on the 740 windows it drew
+  (:doc:`../runs/top_eleventh_pass`); it has not run on t17 or t18.
 - Revision B: its configuration is ``signoff/dsr_top_revb.toml``, with the 611 ps egress budget ahead of the
   locked limits (``signoff/dsr_top_revb_egress.toml``) and a ``[frozen]`` table that keeps revision A's ports,
   logic, clock tree and outline. Its pin and repair stages ran on runs t5, t10, t13 and t15

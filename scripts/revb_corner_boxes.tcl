@@ -45,7 +45,9 @@ set counts [dict create cell 0 touched 0 macro 0 pin 0]
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]]} continue
+  # Taps, fill and decap are left out, as in scripts/check_revb_eco.tcl: the final stage
+  # fills each revision afresh.
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set box [$inst getBBox]
   if {![inside $box]} continue
   set name [$inst getName]

@@ -462,3 +462,49 @@ its figures were read, and its log was lost when the 150 um run started in the s
 read from it before. ``out_ready`` is unchanged at -107.2 ps: its path from the pin's buffer under the band to the
 egress entry gates' enables takes 157.5 ps of wire in two BUFx16f stages (40.8 and 116.7 ps) and 200 ps of logic,
 against 283 ps left by its 500 ps input delay at a 594.5 ps port clock and the gates' clock at 371.2 ps.
+
+Revision B routed on run t18
+----------------------------
+
+Revision B's stages on t18's routed top (revision A from its third ECO round; checkout ``c9d3dc5``, worktree on
+build b27, 4 threads for the pin and repair stages, 8 for routing under the DRT lock), the first time revision B
+reached a final database::
+
+    0_reva_dsr_top_func egress outputs: 609 ports, setup wns 277.2 ps at out_data[92] (0 negative), hold wns 27.9 ps; out_ready setup 37.6 ps, hold 22.4 ps
+    0_reva_dsr_top_revb_func egress outputs: 609 ports, setup wns 166.2 ps at out_data[92] (0 negative), hold wns 27.9 ps; out_ready setup 37.6 ps, hold 22.4 ps
+    revb: 610 egress pins on M7 along the north edge from 617.456 to 849.040 um (east third from 567.36 um)
+    revb: 589 chains laid out along their path with 817 buffers (BUFx12f_ASAP7_75t_R) added and 77 port buffers sized to BUFx16f_ASAP7_75t_R; 190 other repeaters moved
+    2_repair egress outputs: 609 ports, setup wns -59.7 ps at out_desc[40] (76 negative), hold wns 145.5 ps; out_ready setup -108.5 ps, hold 125.9 ps
+    revb: 819 cells added, 199 resized, 1 removed, 810 moved
+
+The routing stage (every other wire kept, no blocked pin) ended with no violation after 18 passes in 81.8 minutes,
+at a peak of 24.5 GB (9,827, 303, 203, 30, 18, then 16 for seven passes, 45, 12, 3, 3, 0). The final stage took
+133 s. The ECO's own check (``make revb-check``) passes::
+
+    kind            added  removed  resized    moved
+    buffer            819        1      103      612
+    inverter            0        0       92      197
+    logic               0        0        4        1
+    total             819        1      199      810
+    added or resized: 1018 (at most 1500); moved: 810 (at most 3000)
+    revision A: 2023 clock nets, 12809 sinks
+    revision B: 2023 clock nets, 12809 sinks
+    nets whose driver, sinks, masters or places differ: 0
+
+Timing on the routes' extraction (final stage)::
+
+    final egress outputs: 609 ports, setup wns -380.9 ps at out_desc[25] (295 negative), hold wns 117.0 ps; out_ready setup -92.4 ps, hold 114.8 ps
+    ss       setup wns   -380.9 ps  tns   -25790.1 ps  hold wns      0.7 ps
+    ff       setup wns   -236.0 ps  tns    -2520.7 ps  hold wns     -0.8 ps
+
+The routes lose 321 ps against the repair stage's estimate, all in the last span, from the port buffer at the
+band's corner to a pin over the north-east slice. On ``out_desc[25]``: the BUFx16f port buffer drives 84.3 fF for
+124.9 ps, and the wire to the pin takes 405.2 ps more, with a slew of 1.219 ns at the pin. Over the slice the top
+has M6 and M7 only, and M6 is the one horizontal layer, so each of the 610 egress nets must run along the band on
+M6 to its pin. The band is 42 um deep: about 656 M6 tracks at the 0.064 um pitch, before the power straps, for 610
+nets that each need one. The extraction gives the 608 port nets a median of 49.8 fF and up to 86.6 fF (189 over
+60 fF), where a straight run of at most 232 um on M6 would be about 41 fF: the router detoured them out of the band.
+So the band, which revision A's floorplan reserves, is too narrow for the plan's pin span, and the stage cannot
+repair this: no repeater can stand over the slice. A remedy needs revision A's floorplan (a deeper band, or fewer
+pins over the slice by a wider east column), which is a new revision A from its floorplan on; it was not made in
+this session. ``out_ready`` reads -92.4 ps (-108.5 ps on estimates).

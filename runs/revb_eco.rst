@@ -497,8 +497,9 @@ Timing on the routes' extraction (final stage)::
     ss       setup wns   -380.9 ps  tns   -25790.1 ps  hold wns      0.7 ps
     ff       setup wns   -236.0 ps  tns    -2520.7 ps  hold wns     -0.8 ps
 
-The routes lose 321 ps against the repair stage's estimate, all in the last span, from the port buffer at the
-band's corner to a pin over the north-east slice. On ``out_desc[25]``: the BUFx16f port buffer drives 84.3 fF for
+The worst output reads 321 ps worse on the routes than the repair stage's estimate did. On the worst path, the loss
+is in the last span, from the port buffer at the band's corner to a pin over the north-east slice; the other
+paths were not read one by one. On ``out_desc[25]``: the BUFx16f port buffer drives 84.3 fF for
 124.9 ps, and the wire to the pin takes 405.2 ps more, with a slew of 1.219 ns at the pin. Over the slice the top
 has M6 and M7 only, and M6 is the one horizontal layer, so each of the 610 egress nets must run along the band on
 M6 to its pin. The band is 42 um deep: about 656 M6 tracks at the 0.064 um pitch, before the power straps, for 610

@@ -50,15 +50,20 @@ A fourth round with a 50 ps setup margin in the ECO's repair (t19) is being rout
 shift simulation pass on t18. Flat timing fails (see Open). Sign-off's drc has not been run on t17 or t18; on t16 it
 found no marker on its 740 windows.
 
-Revision B. Its pin and repair stages are unchanged since their run on t15 ([runs/revb_eco.rst](runs/revb_eco.rst)):
-- On t13 they took the egress outputs from -107.1 ps to -60.0 ps and `out_ready` from -419.5 ps to -83.8 ps, on
-  placement estimates.
-- On t16 they leave -81.7 ps and -107.7 ps, with 896 of the 1,500 cells added, resized or removed and 809 of the
-  3,000 moves. Revision A meets the 611 ps budget at its own pins by 159.3 ps.
-
-Revision B has not been signed off. Its routing stage ran on a routed top for the first time, on t16. Its first pass
-took 25.5 minutes and left 9,250 violations. The stage was stopped in its second pass (6,781), so revision B has no
-routed database.
+Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final database for the first time, on t18:
+- The egress chains' added stages now stand within 150 um of each other (180 before). On estimates that is worth
+  15 ps, and at 120 um the chains went over the cell budget.
+- The routing stage kept every other wire and ended with no violation in 81.8 minutes.
+- The ECO's own check passes: 819 cells added and 199 resized (1,018 of 1,500), 810 moved (of 3,000), and the clock
+  network is unchanged (2,023 nets, 12,809 sinks, 0 differing). Sign-off's `frozen` check passes too.
+- Timing fails on the routes. The egress outputs read -380.9 ps at SS at 295 outputs (-59.7 ps on the repair
+  stage's estimates), and `out_ready` -92.4 ps.
+- The cause is the last span of each egress net: over the north-east slice the top has M6 as its only horizontal
+  layer, and the 42 um band that revision A reserves holds about 656 M6 tracks, before the straps, for 610 nets.
+  The nets detour (median 49.8 fF, up to 86.6 fF, against about 41 fF for a straight run). The worst path's last
+  wire takes 405 ps, with a 1.2 ns slew at the pin.
+- Closing this needs revision A's floorplan (a deeper band or a wider east column), that is, a new revision A from
+  its floorplan on.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -91,7 +96,7 @@ routed database.
 | SLVT share | at most 25% | slice 0.31% (s15), top 0.91% (t16) | s15, t16 |
 | Slice power | | 86.9 mW on the workload | s19 sign-off |
 | Top power | | 747.0 mW on the workload, slices included | t16 sign-off |
-| Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | repair stage on t16: 896 added, resized or removed, 809 moved, egress -81.7 ps, `out_ready` -107.7 ps on placement estimates (revision A at its own pins: +159.3 ps against 611 ps); not signed off | t16 revB |
+| Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | routed on t18: 1,018 added or resized, 810 moved, clock network unchanged (own check and `frozen` pass); egress -380.9 ps at SS, `out_ready` -92.4 ps (revision A at its own pins: +166.2 ps against 611 ps); not signed off | t18 revB |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s19 (slice
 RTL of 69e7c7f, flow of 6b15e31, run from a checkout of 1be3f39, recorded in `runs/signoff.csv`). The top's come

@@ -100,24 +100,26 @@ Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final data
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s19 (slice
 RTL of 69e7c7f, flow of 6b15e31, run from a checkout of 1be3f39, recorded in `runs/signoff.csv`). The top's come
-from t16's sign-off run (RTL of 9556fda, t12's synthesis and placement from 0b6da69, t15's tree to repair with the
-content of 942dbf4, global and detailed routing with the content of 1f3d195, the first ECO round and the final stage
-with the content of 927cc1a, slice views of s19; sign-off started from the checkout at 8a235f8 against s19's run,
-recorded in `runs/signoff.csv`), from `make clock-report`, `make scan-shift` and `make flat-timing` on the same
-build, from t16's drc run, and from t5 (die area, aspect and channels; RTL of bd2fdb9). Revision B's come from its
-repair stage on t16 (content of 927cc1a).
+from t18's sign-off run (RTL of 9556fda; t16's stages to its first ECO round as listed in
+[runs/top_eleventh_pass.rst](runs/top_eleventh_pass.rst); the second ECO round with the content of bde9506, the third
+with 5d06bdb; slice views of s19; sign-off from the checkout at c9d3dc5, recorded in `runs/signoff.csv`, its routing
+check run again alone), from `make clock-report`, `make scan-shift` and `make flat-timing` on the same build, from
+t16's drc run, and from t5 (die area, aspect and channels; RTL of bd2fdb9). Revision B's come from its stages on t18
+(checkout c9d3dc5: pins, repair, routing, final, `make revb-check`) and its sign-off run there.
 
 Open:
 
-- Top timing: setup -136.2 ps at SS, hold -15.7 ps at FF and 53 slew pins over 0.32 ns. These are the first ECO
-  round's routes. The second round had them repaired on its estimates (+10.5 ps setup, +10.0 ps hold), but its
-  detailed routing stopped on DRT-1231 and then, after the local clearing, on DRT-0206 with three nets broken. The
-  worst setup path is a scan input whose repeaters stand up to 184 um apart on the lower layers (the top's
-  `max_wire_length` is 200 um).
-- Flat timing across the levels (t16 with s19): functional setup -234.25 ps (the same scan net, into u_slice_6),
-  hold -12.08 ps at FF (the `pt_clk` reset synchronizer) and -15.92 ps in shift mode (`in_data` into skid slots).
-- Revision B: on t16 the repair stage leaves the egress outputs at -81.7 ps and `out_ready` at -107.7 ps on
-  placement estimates. It has not been signed off. The top's configurations have not been run with `--release`.
+- Top timing (t18): setup -38.0 ps at SS at 17 endpoints, on the merge into `out_data`, and hold -0.32 ps at FF at
+  2 endpoints. Each ECO round's routes took back 40 to 50 ps of what its repair had made on estimates. A fourth
+  round with a 50 ps setup margin (t19) is being routed and is not in these figures.
+- Flat timing across the levels (t18 with s19): functional setup -71.77 ps (`scan_in[25]` into `u_slice_6`'s first
+  scan flop, deeper flat than at the slice's Liberty view) and shift-mode hold -2.34 ps (`in_data` into skid
+  slots). Functional hold passes (+6.01 ps).
+- Sign-off's drc and mutants have not run on t17 or t18 (drc takes about 84 minutes at the top).
+- Revision B: routed within its limits, but the egress outputs miss by up to 380.9 ps on the routes. Its cause is
+  revision A's band for the egress wires (above), so it needs a new revision A from its floorplan on.
+- Neither of the top's configurations has been run with `--release`: a whole run takes about two hours at the top,
+  and there was no such window beside the routing runs in this session.
 
 ## RTL freeze
 

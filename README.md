@@ -6,19 +6,20 @@ cut, out-of-window data goes to a host path, and in-order runs leave towards the
 900 MHz as eight copies of one hardened slice partition (`dsr_slice`, two connections each, ten SRAM macros) and a
 top (`dsr_top`) that steers, merges and carries the transmit DMA's pass-through bus.
 
-![Top routed in detail with its first ECO round (run t16)](doc/images/top_routed_t16.png)
+![Top routed in detail with its third ECO round (run t18)](doc/images/top_routed_t18.png)
 
-The picture shows run t16's top after its first ECO round, before fill: cell density in blue and the eight slices
+The picture shows run t18's top after its third ECO round, before fill: cell density in blue and the eight slices
 in grey. The router left no marker to draw. It is drawn by `scripts/layout_boxes.tcl` and
-`scripts/layout_picture.py` from `14_eco.odb` and the router's report. The spine between the slice rows holds the
+`scripts/layout_picture.py` from `16_eco.odb` and the router's report. The spine between the slice rows holds the
 steering, merge and pass-through logic, and the east and west columns hold the egress and the pass-through stages.
-Earlier pictures: t15 and t12 routed (`doc/images/top_routed_t15.png`, `top_routed_t12.png`), t11 with its 36
-markers, t9 after global routing, t7 and t6 with their overflow, and the routed slice (s15).
+Earlier pictures: t16, t15 and t12 routed (`doc/images/top_routed_t16.png`, `top_routed_t15.png`,
+`top_routed_t12.png`), t11 with its 36 markers, t9 after global routing, t7 and t6 with their overflow, and the
+routed slice (s15).
 
 ## Status
 
-The slice is signed off: run s19's whole sign-off run says SIGNOFF PASS. The top is not signed off, and revision B
-is not routed.
+The slice is signed off: run s19's whole sign-off run says SIGNOFF PASS. The top is not signed off. Revision B is
+routed on t18 within its limits but misses its egress timing and is not signed off.
 
 Slice. Run s19 ([runs/slice_s15.rst](runs/slice_s15.rst)) is the slice with three ECO rounds on its routed database;
 the third one sizes up drivers whose slew on the routes' own extraction is within 5% of the limit (commit 6b15e31),

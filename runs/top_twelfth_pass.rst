@@ -188,7 +188,7 @@ t18's ``16_eco`` (``17_eco_grt``, 273 s, 5.9 GB)::
 
 Its detailed routing from the guides ran beside revision B's, at 7 threads, outside the DRT lock and first in line
 for the kernel's memory killer (``choom -n 500``): 92.4 minutes, peak 20.8 GB, no violation at the end (24,846,
-3,958, 3,002, 173, 1, 0). The peak of both routes together stayed under the machine's 47 GB. The final stage (126 s;
+3,958, 3,002, 173, 1, 0); neither route was killed. The final stage (126 s;
 51,278 cells, SLVT 1.36%) reads setup -21.2 ps at SS (TNS -31.1 ps) and hold +4.2 ps at FF. The merge paths now
 pass (+0.4 ps at the worst). The two misses left are pass-through east stages into ``pt_out_data[65]`` (-21.2 ps)
 and ``pt_out_data[4]`` (-9.9 ps), through chains of BUFx3 and BUFx5 repeaters at 93 to 161 ps each.

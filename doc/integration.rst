@@ -223,8 +223,11 @@ Only the sign-off command's verdict SIGNOFF PASS counts.
   (:doc:`../runs/top_eleventh_pass`); it has not run on t17 or t18.
 - Revision B: its configuration is ``signoff/dsr_top_revb.toml``, with the 611 ps egress budget ahead of the
   locked limits (``signoff/dsr_top_revb_egress.toml``) and a ``[frozen]`` table that keeps revision A's ports,
-  logic, clock tree and outline. Its pin and repair stages ran on runs t5, t10, t13 and t15
-  (:doc:`../runs/revb_eco`); on t15 they stay within the ECO's limits (887 cells added, resized or removed, 809
-  moved) with the egress outputs at -69.2 ps and ``out_ready`` at -110.0 ps on placement estimates. Revision B has
-  no final layout yet and has not been signed off at any level.
+  logic, clock tree and outline. On run t18 it was routed to a final database for the first time
+  (:doc:`../runs/revb_eco`): 1,018 cells added or resized and 810 moved, within the ECO's 1,500 and 3,000, the
+  clock network unchanged, and sign-off's ``frozen`` check passes. It is not signed off: the egress outputs miss by
+  up to 380.9 ps at SS on the routes, since the 42 um M6 band over the north-east slice holds too few tracks for
+  the 610 egress wires, which detour; ``out_ready`` misses by 92.4 ps, and the static IR drop reads 3.39% on VDD
+  and 2.83% on VSS at the port buffers packed under the band's corner. Closing it needs a new revision A from its
+  floorplan on (a deeper band or a wider east column).
 - The figures on this page name their runs; none of them is a signed-off figure.

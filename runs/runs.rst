@@ -1055,3 +1055,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 51,157
      - 851.0 x 425.5 um
      - :doc:`top_twelfth_pass`
+   * - t19
+     - top
+     - fourth ECO round on t18 with a 50 ps setup margin (ee45e29): guided reroute beside revision B's routing (7 threads, 92.4 minutes, 0 violations); final
+     - -21.2 (flow)
+     - -0.03
+     - +4.2 (FF, flow)
+     - 0
+     - 0
+     - 51,278
+     - 851.0 x 425.5 um
+     - :doc:`top_twelfth_pass`
+   * - t19 sign-off
+     - top
+     - sign-off without drc and mutants (8bd32c6): SIGNOFF PARTIAL, 26 passed, open slack (setup only, on its pending row)
+     - -21.2
+     - -0.03
+     - met
+     - n/a
+     - 0 (routing check)
+     - 51,278
+     - 851.0 x 425.5 um
+     - :doc:`top_twelfth_pass`
+   * - t18 revB
+     - top (revision B)
+     - pins, repair (150 um stages), routing (81.8 minutes, 0 violations, every other wire kept), final on t18 (c9d3dc5); own check passes
+     - -380.9 (egress outputs), -92.4 (out_ready)
+     - -25.79
+     - -0.8 (FF, flow)
+     - n/a
+     - 0
+     - 1,018 added or resized, 810 moved
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`

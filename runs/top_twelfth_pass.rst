@@ -192,3 +192,37 @@ for the kernel's memory killer (``choom -n 500``): 92.4 minutes, peak 20.8 GB, n
 51,278 cells, SLVT 1.36%) reads setup -21.2 ps at SS (TNS -31.1 ps) and hold +4.2 ps at FF. The merge paths now
 pass (+0.4 ps at the worst). The two misses left are pass-through east stages into ``pt_out_data[65]`` (-21.2 ps)
 and ``pt_out_data[4]`` (-9.9 ps), through chains of BUFx3 and BUFx5 repeaters at 93 to 161 ps each.
+
+Sign-off on t19 (every check but drc and mutants, 6 threads, ``/work/main`` at ``8bd32c6``, recorded in
+``runs/signoff.csv``)::
+
+    PASS  electrical   13 of 13 items passed, 496 s
+    OPEN  slack        29 of 30 items passed, 498 s
+            fail setup/func/SS: -0.02123 ns (at least 0), u_passthru.u_east.d[65]$_DFF_P_/QN to pt_out_data[65]$_DFF_P_/D; 2 of 26600 endpoints miss, by 0.03113 ns in all
+    PASS  lvs          7 of 7 items passed, 847 s
+    PASS  clocks       22 of 22 items passed, 1093 s
+    PASS  ir           2 of 2 items passed, 1294 s
+    PASS  routing      6 of 6 items passed, 1846 s
+    SIGNOFF PARTIAL dsr_top (not signed off): 26 passed; open: slack; not applicable: antenna, record; not run: mutants, frozen, drc, rebuilt, faults
+
+Every check that ran passes but slack, and slack's one failing item is its pending row's: setup -21.2 ps at SS at
+two pass-through outputs. Hold passes at every corner. Port skew, clock slew, slew, routing, LVS, IR drop, power,
+the bench and the gate simulation pass. drc and mutants were not run on t19.
+
+Own checks on t19: ``make clock-report`` passes at SS and FF, ``make scan-shift`` passes through all 36 chains, and
+flat timing (``make flat-timing``, with s19)::
+
+    func SS setup WNS -34.08 ps TNS -412.07 ps, worst crossing -34.08 ps, FAIL (308 s)
+    func FF hold WNS 4.56 ps TNS 0.00 ps, worst crossing 5.39 ps, PASS (320 s)
+    shift SS setup WNS 6578.88 ps TNS 0.00 ps, worst crossing 8258.58 ps, PASS (257 s)
+    shift FF hold WNS 2.85 ps TNS 0.00 ps, worst crossing 5.39 ps, PASS (260 s)
+
+Flat, hold passes in both modes for the first time. The setup misses flat are ``scan_in[25]`` into ``u_slice_6``'s
+first scan flop (-34.08 ps, t18: -71.77 ps), ``in_ready`` (-24.49 ps) and two of ``u_slice_3``'s ``expect1`` bits
+(-13.3 ps), each deeper flat than at the slice's Liberty view.
+
+What is left, and why. The two pass-through outputs ran through chains of BUFx3 and BUFx5 repeaters at 93 to 161 ps
+a stage; the fourth round's repair read them as passing within its 50 ps margin, and its routes took back more.
+The next round would size those chains, but each round routes every signal net again from its guides (about 50 to
+90 minutes) and moves other paths by tens of picoseconds; a round that routes only its own nets stopped twice on
+t16 (DRT-1231, DRT-0206). Not tried in this session.

@@ -29,27 +29,27 @@ DRC, LVS, routing, clocks, IR drop, electrical, gate simulation, mutants, covera
 `runs/signoff.csv`. A run with `--release` from 019484a also says SIGNOFF PASS (29 checks, the record among
 them); the top's configurations have not been run with `--release`.
 
-Top. Runs t17 and t18 ([runs/top_twelfth_pass.rst](runs/top_twelfth_pass.rst)) keep t16's first ECO round and
+Top. Runs t17 to t19 ([runs/top_twelfth_pass.rst](runs/top_twelfth_pass.rst)) keep t16's first ECO round and
 change only the rounds after it:
 - The second and later rounds route every signal net again from the guides they keep. t16's second round, with
-  its wires kept, had stopped twice in detailed routing. t17's and t18's ended with no violation.
+  its wires kept, had stopped twice in detailed routing. t17's, t18's and t19's ended with no violation.
 - A net that is slow from its wire, not its driver, is split rather than sized (t17).
 - A slow net over a slice, where the top has only M6 and M7 and no repeater can stand, is routed again at three
   times the minimum width with doubled spacing (t18). That took the scan input paths off the worst list: t17's
   worst, `scan_in[24]` at -145.2 ps, had 283 ps in one span over `u_slice_2`.
+- Each round's routes took back 40 to 50 ps of what its repair had made on estimates, so the ECO's setup repair now
+  keeps a 50 ps margin, and a fourth round follows (t19).
 
-t18's sign-off run (every check but drc and mutants, from the checkout at c9d3dc5) says SIGNOFF FAIL:
-- Setup -38.0 ps at SS at 17 endpoints: the merge into `out_data`, where its repair had read +11.4 ps. Each round's
-  routes took back 40 to 50 ps of what its repair had made on estimates.
-- Hold -0.32 ps at FF at 2 endpoints (`in_data` into skid slots).
-- Slew now passes (t16: 53 pins over), so its pending row was removed. The electrical check failed only on that row.
-- The routing check's tile was killed by the kernel for memory while revision B's routing ran beside it. Run again
-  on its own, the routing check passes (no violation, no open net).
-- Port skew 35 ps, LVS, IR drop, clocks, power (747.5 mW), gate simulation and bench pass.
+t19's sign-off run (every check but drc and mutants, from the checkout at 8bd32c6) says `SIGNOFF PARTIAL dsr_top
+(not signed off): 26 passed; open: slack`. Every check that ran passes but slack, whose one failing item stands on
+its pending row:
+- Setup -21.2 ps at SS at 2 endpoints: two pass-through east stages into `pt_out_data`, through chains of small
+  repeaters (t18: -38.0 ps at 17, t17: -145.2 ps at 12, t16: -136.2 ps at 91).
+- Hold passes at every corner (t18: -0.32 ps, t16: -15.7 ps). Slew passes (t16: 53 pins over).
+- Port skew, clock slew, routing (no violation, no open net), LVS, IR drop, power, gate simulation and bench pass.
 
-A fourth round with a 50 ps setup margin in the ECO's repair (t19) is being routed. The clock report and the scan
-shift simulation pass on t18. Flat timing fails (see Open). Sign-off's drc has not been run on t17 or t18; on t16 it
-found no marker on its 740 windows.
+The clock report and the scan shift simulation pass on t19. Flat timing fails on setup only (see Open). Sign-off's
+drc and mutants have not run on t17 to t19; on t16 drc found no marker on its 740 windows.
 
 Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final database for the first time, on t18:
 - The egress chains' added stages now stand within 150 um of each other (180 before). On estimates that is worth
@@ -74,7 +74,7 @@ Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final data
 | Coverage | 90% of lines and branches | slice 100% / 100% (s19), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | s19 sign-off |
 | Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 72,537 routed | s19 |
-| Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 51,157 routed with three ECO rounds | t18 |
+| Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 51,278 routed with four ECO rounds | t19 |
 | Slice setup at SS | WNS 0 | +12.2 ps, extracted | s19 sign-off |
 | Slice hold at FF | WNS 0 | +8.1 ps | s19 sign-off |
 | Slice port-register skew, clock slew, slew | 55.6 ps, 60 ps at TT, 0.32 ns | met | s19 sign-off |
@@ -82,12 +82,12 @@ Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final data
 | Slice die area | at most 31,000 um2 | 30,611 um2 | s19 sign-off |
 | Slice static IR drop | at most 1.0% of the 3% shared | passes | s19 sign-off |
 | Slice utilization | 46% | 48.5% routed | s19 |
-| Top setup at SS | WNS 0 | -38.0 ps at 17 endpoints (t17: -145.2 ps at 12, t16: -136.2 ps at 91) | t18 sign-off |
-| Top hold at FF | WNS 0 | -0.32 ps at 2 endpoints (t17: -0.58 ps at 1, t16: -15.7 ps at 17) | t18 sign-off |
+| Top setup at SS | WNS 0 | -21.2 ps at 2 endpoints (t18: -38.0 ps at 17, t17: -145.2 ps at 12, t16: -136.2 ps at 91) | t19 sign-off |
+| Top hold at FF | WNS 0 | met (t18: -0.32 ps at 2 endpoints, t16: -15.7 ps at 17) | t19 sign-off |
 | Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | met: 34.3 ps, every port register within its bound (t15: 68.8 and 129.4 ps) | t16 sign-off |
 | Top global routing | no overflow | 0 (t8 to t16) | t16 |
 | Top clock slew | at most 60 ps at TT | met: 40.8 ps (t15: 152.1 ps) | t16 sign-off |
-| Top slew | at most 0.32 ns | met (t17: 4 pins over, t16: 53) | t18 sign-off |
+| Top slew | at most 0.32 ns | met (t17: 4 pins over, t16: 53) | t19 sign-off |
 | Top detailed routing | no violation | met: 0 violations, 0 opens (routing check) | t16 sign-off |
 | Top static IR drop | at most 2.0% of the 3% shared | passes (0.77% VDD, 1.08% VSS) | t16 sign-off |
 | Top DRC, LVS | clean | met on the 740 windows the deck drew (t13: 4 M4.W.3); LVS passes | t16 drc run and sign-off |
@@ -101,23 +101,23 @@ Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final data
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s19 (slice
 RTL of 69e7c7f, flow of 6b15e31, run from a checkout of 1be3f39, recorded in `runs/signoff.csv`). The top's come
-from t18's sign-off run (RTL of 9556fda; t16's stages to its first ECO round as listed in
+from t19's sign-off run (RTL of 9556fda; t16's stages to its first ECO round as listed in
 [runs/top_eleventh_pass.rst](runs/top_eleventh_pass.rst); the second ECO round with the content of bde9506, the third
-with 5d06bdb; slice views of s19; sign-off from the checkout at c9d3dc5, recorded in `runs/signoff.csv`, its routing
-check run again alone), from `make clock-report`, `make scan-shift` and `make flat-timing` on the same build, from
-t16's drc run, and from t5 (die area, aspect and channels; RTL of bd2fdb9). Revision B's come from its stages on t18
+with 5d06bdb, the fourth with ee45e29; slice views of s19; sign-off from the checkout at 8bd32c6, recorded in
+`runs/signoff.csv`), from `make clock-report`, `make scan-shift` and `make flat-timing` on the same build, from t16's
+drc run, and from t5 (die area, aspect and channels; RTL of bd2fdb9). Revision B's come from its stages on t18
 (checkout c9d3dc5: pins, repair, routing, final, `make revb-check`) and its sign-off run there.
 
 Open:
 
-- Top timing (t18): setup -38.0 ps at SS at 17 endpoints, on the merge into `out_data`, and hold -0.32 ps at FF at
-  2 endpoints. Each ECO round's routes took back 40 to 50 ps of what its repair had made on estimates. A fourth
-  round with a 50 ps setup margin (t19) is being routed and is not in these figures.
-- Flat timing across the levels (t18 with s19): functional setup -71.77 ps (`scan_in[25]` into `u_slice_6`'s first
-  scan flop, deeper flat than at the slice's Liberty view) and shift-mode hold -2.34 ps (`in_data` into skid
-  slots). Functional hold passes (+6.01 ps).
-- Sign-off's drc and mutants have not run on t17 or t18 (drc takes about 84 minutes at the top).
-- Revision B: routed within its limits, but the egress outputs miss by up to 380.9 ps on the routes. Its cause is
+- Top setup (t19): -21.2 ps at SS at 2 pass-through outputs. The fourth round's repair had read them as passing with
+  its 50 ps margin; the chains of small repeaters on them were not sized up.
+- Flat timing across the levels (t19 with s19): functional setup -34.08 ps (`scan_in[25]` into `u_slice_6`'s first
+  scan flop, deeper flat than at the slice's Liberty view; then `in_ready` -24.49 ps). Hold passes in both modes
+  (+4.56 and +2.85 ps) and shift-mode setup passes.
+- Sign-off's drc and mutants have not run on t17 to t19 (drc takes about 84 minutes at the top).
+- Revision B: routed within its limits on t18, but the egress outputs miss by up to 380.9 ps on the routes,
+  `out_ready` by 92.4 ps, and its IR drop reads 3.39% at the port buffers under the band's corner. Its cause is
   revision A's band for the egress wires (above), so it needs a new revision A from its floorplan on.
 - Neither of the top's configurations has been run with `--release`: a whole run takes about two hours at the top,
   and there was no such window beside the routing runs in this session.

@@ -509,3 +509,12 @@ So the band, which revision A's floorplan reserves, is too narrow for the plan's
 repair this: no repeater can stand over the slice. A remedy needs revision A's floorplan (a deeper band, or fewer
 pins over the slice by a wider east column), which is a new revision A from its floorplan on; it was not made in
 this session. ``out_ready`` reads -92.4 ps (-108.5 ps on estimates).
+
+The picture of revision B's north-east corner on t18 (``doc/images/revb_ne_corner.png``, ``make revb-picture``,
+drawn again with ``scripts/revb_corner_boxes.tcl`` of ``0ec206b``, which leaves fill and decap out): the
+window is the east third of the die, 120 um deep from the north edge. The slices are grey, the 610 egress pins red
+along the north edge, and the 493 cells that the ECO added or changed in this window orange. The port buffers
+stand packed at the band's corner in the east column, at the west edge of the column, where sign-off's IR drop
+check finds its worst point (below).
+
+.. image:: ../doc/images/revb_ne_corner.png

@@ -223,6 +223,6 @@ first scan flop (-34.08 ps, t18: -71.77 ps), ``in_ready`` (-24.49 ps) and two of
 
 What is left, and why. The two pass-through outputs ran through chains of BUFx3 and BUFx5 repeaters at 93 to 161 ps
 a stage; the fourth round's repair read them as passing within its 50 ps margin, and its routes took back more.
-The next round would size those chains, but each round routes every signal net again from its guides (about 50 to
+A fifth round might size those chains, but each round routes every signal net again from its guides (about 50 to
 90 minutes) and moves other paths by tens of picoseconds; a round that routes only its own nets stopped twice on
 t16 (DRT-1231, DRT-0206). Not tried in this session.

@@ -518,3 +518,29 @@ stand packed at the band's corner in the east column, at the west edge of the co
 check finds its worst point (below).
 
 .. image:: ../doc/images/revb_ne_corner.png
+
+Sign-off run on t18 (``signoff run -j 4 --record --only`` every check but drc and mutants, from the worktree at
+``c9d3dc5`` on build b27). The kernel killed it for memory at 02:21, 38 minutes in, while t19's detailed routing
+(20 GB) and a CI dry run ran beside it (it was the first in line, ``choom -n 1000``). The checks that had ended::
+
+    PASS  size, design, structure, placement, crossings, equiv, grid, frozen, rtl, bench, macros, coverage,
+          parasitics, corners, power, gatesim, lvs, clocks, constrained, exceptions, sdc
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    FAIL  electrical   9 of 13 items passed, 602 s
+            fail slew/func/SS: 17 pins over; worst _29173_/A1 0.3781 ns (at most 0.32), u_merge.u_egress.entries[341]$_DFF_P_/D 0.3768 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst output37723/A 0.3269 ns (at most 0.32)
+    FAIL  slack        24 of 30 items passed, 603 s
+            fail setup/func/SS: -0.092689 ns (at least 0), out_ready to u_merge.u_egress.gen_entry[4].u_entry_gate.u_icg/ENA; 31 of 26600 endpoints miss, by 0.7724 ns in all
+            fail output_setup/func/SS: -0.38059 ns (at least 0), out_desc[25]$_DFF_P_/QN to out_desc[25]; 295 of 1263 endpoints miss, by 24.93 ns in all
+            fail output_setup/func/FF: -0.23576 ns (at least 0), out_desc[25]$_DFF_P_/QN to out_desc[25]; 45 of 1263 endpoints miss, by 2.51 ns in all
+            fail hold/func/FF: -0.000755 ns (at least 0), out_data[172]$_DFF_P_/QN to u_merge.u_egress.entries[1319]$_DFF_P_/SI; 1 of 26561 endpoints miss, by 0.000755 ns in all
+    FAIL  ir           0 of 2 items passed, 1378 s
+            fail drop/VDD: 3.3851 % (at most 2), 23.7 mV at output37662 (791.829, 412.29)
+            fail drop/VSS: 2.8301 % (at most 2), 19.8 mV at output37662 (791.829, 412.56)
+
+The routing, levels and goals checks had not ended, so the run wrote no verdict line and no record; it was not run
+again in this session. The lock check reads N/A there because the worktree lies outside the project's own folder;
+run from the checkout, it compares the lock. ``frozen`` passes: ports, logic, clock tree and outline are revision
+A's. The IR drop's worst point, ``output37662`` at (791.8, 412.3) um, is one of the port buffers packed at the
+band's corner (picture above); revision A's drop is 1.08% on t18. Revision B's egress timing, its ``out_ready``
+path, its IR drop at the corner and its slew are open; its cause and remedy are given above.

@@ -65,9 +65,11 @@ Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final data
   wire takes 405 ps, with a 1.2 ns slew at the pin.
 - Closing this needs revision A's floorplan (a deeper band or a wider east column), that is, a new revision A from
   its floorplan on.
-- Its sign-off run on t18 fails slack, electrical (17 slew pins at SS) and IR drop (3.39% VDD at the port buffers
-  packed under the band's corner, `doc/images/revb_ne_corner.png`); `frozen`, `equiv`, the bench (16 cycles) and
-  the gate simulation pass.
+- Its sign-off run on t18 (every check but drc and mutants) fails slack, electrical (17 slew pins at SS) and IR
+  drop (3.39% VDD at the port buffers packed under the band's corner, `doc/images/revb_ne_corner.png`); `frozen`,
+  `equiv`, LVS, clocks, the bench and the gate simulation pass. The kernel killed the run for memory (a CI dry run
+  had started beside t19's routing) before its routing, levels and goals checks, so it gave no verdict line and no
+  record.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|

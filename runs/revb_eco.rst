@@ -542,5 +542,5 @@ The routing, levels and goals checks had not ended, so the run wrote no verdict 
 again in this session. The lock check reads N/A there because the worktree lies outside the project's own folder;
 run from the checkout, it compares the lock. ``frozen`` passes: ports, logic, clock tree and outline are revision
 A's. The IR drop's worst point, ``output37662`` at (791.8, 412.3) um, is one of the port buffers packed at the
-band's corner (picture above); revision A's drop is 1.08% on t18. Revision B's egress timing, its ``out_ready``
+band's corner (picture above); revision A's drop is 1.04% on t18. Revision B's egress timing, its ``out_ready``
 path, its IR drop at the corner and its slew are open; its cause and remedy are given above.

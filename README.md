@@ -46,7 +46,8 @@ its pending row:
 - Setup -21.2 ps at SS at 2 endpoints: two pass-through east stages into `pt_out_data`, through chains of small
   repeaters (t18: -38.0 ps at 17, t17: -145.2 ps at 12, t16: -136.2 ps at 91).
 - Hold passes at every corner (t18: -0.32 ps, t16: -15.7 ps). Slew passes (t16: 53 pins over).
-- Port skew, clock slew, routing (no violation, no open net), LVS, IR drop, power, gate simulation and bench pass.
+- Port skew (36.3 ps), clock slew (41.1 ps at TT), routing (no violation, no open net), LVS, IR drop (1.04%),
+  power (747.5 mW), gate simulation and bench pass.
 
 The clock report and the scan shift simulation pass on t19. Flat timing fails on setup only (see Open). Sign-off's
 drc and mutants have not run on t17 to t19; on t16 drc found no marker on its 740 windows.
@@ -73,9 +74,9 @@ Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final data
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t16 sign-off |
-| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t16 sign-off |
-| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s19 and t16 sign-off |
+| Ingress throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t19 sign-off |
+| Release throughput | at least 460 Gb/s | 460.8 Gb/s | bench `test=workload`, s19 and t19 sign-off |
+| In-order latency | at most 16 cycles | 16 cycles | bench `test=workload`, s19 and t19 sign-off |
 | Coverage | 90% of lines and branches | slice 100% / 100% (s19), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | s19 sign-off |
 | Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 72,537 routed | s19 |
@@ -89,19 +90,19 @@ Revision B ([runs/revb_eco.rst](runs/revb_eco.rst)) reached a routed, final data
 | Slice utilization | 46% | 48.5% routed | s19 |
 | Top setup at SS | WNS 0 | -21.2 ps at 2 endpoints (t18: -38.0 ps at 17, t17: -145.2 ps at 12, t16: -136.2 ps at 91) | t19 sign-off |
 | Top hold at FF | WNS 0 | met (t18: -0.32 ps at 2 endpoints, t16: -15.7 ps at 17) | t19 sign-off |
-| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | met: 34.3 ps, every port register within its bound (t15: 68.8 and 129.4 ps) | t16 sign-off |
+| Top port-register skew | at most 55.6 ps (`clk`), 50 ps (`pt_clk`) | met: 36.3 ps, every port register within its bound (t15: 68.8 and 129.4 ps) | t19 sign-off, clock report |
 | Top global routing | no overflow | 0 (t8 to t16) | t16 |
-| Top clock slew | at most 60 ps at TT | met: 40.8 ps (t15: 152.1 ps) | t16 sign-off |
+| Top clock slew | at most 60 ps at TT | met: 41.1 ps (t15: 152.1 ps) | t19 sign-off |
 | Top slew | at most 0.32 ns | met (t17: 4 pins over, t16: 53) | t19 sign-off |
-| Top detailed routing | no violation | met: 0 violations, 0 opens (routing check) | t16 sign-off |
-| Top static IR drop | at most 2.0% of the 3% shared | passes (0.77% VDD, 1.08% VSS) | t16 sign-off |
+| Top detailed routing | no violation | met: 0 violations, 0 opens (routing check) | t19 sign-off |
+| Top static IR drop | at most 2.0% of the 3% shared | passes (1.04% worst) | t19 sign-off |
 | Top DRC, LVS | clean | met on the 740 windows the deck drew (t13: 4 M4.W.3); LVS passes | t16 drc run and sign-off |
 | Top die area | at most 366,000 um2 | 362,135 um2 | t5 |
-| Top scan shift | every chain | 36 chains pass | t16 (`make scan-shift`) |
+| Top scan shift | every chain | 36 chains pass | t19 (`make scan-shift`) |
 | Top aspect, channels | 2:1, channels at most 12 um | 851.0 x 425.5 um, 10 um channels, 73.4 um spine | t5 |
-| SLVT share | at most 25% | slice 0.31% (s15), top 0.91% (t16) | s15, t16 |
+| SLVT share | at most 25% | slice 0.31% (s15), top 1.36% (t19) | s15, t19 |
 | Slice power | | 86.9 mW on the workload | s19 sign-off |
-| Top power | | 747.0 mW on the workload, slices included | t16 sign-off |
+| Top power | | 747.5 mW on the workload, slices included | t19 sign-off |
 | Revision B | sign-off at every level, at most 1,500 cells added or resized and 3,000 moved | routed on t18: 1,018 added or resized, 810 moved, clock network unchanged (own check and `frozen` pass); egress -380.9 ps at SS, `out_ready` -92.4 ps (revision A at its own pins: +166.2 ps against 611 ps); not signed off | t18 revB |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The slice figures come from the whole sign-off run on s19 (slice

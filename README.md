@@ -179,7 +179,7 @@ analysis scripts for a run's record.
 
 The flow's stages for each level are synthesis, scan, floorplan, macros, pins, power grid, global and detailed
 placement, clock tree, scan stitching, repair, global routing, detailed routing, extraction, the ECO rounds on the
-routed database (three at the slice, two at the top, whose first one routes every net again and balances the port
-registers on the routes' extraction), each with its global route and detailed routing, the final stage (fill,
+routed database (three at the slice, four at the top, whose first one routes every net again and balances the port
+registers on the routes' extraction while the later ones route every signal net again from their guides), each with its global route and detailed routing, the final stage (fill,
 database, DEF, SPEF) and the GDS; each saves its database under `build/`, and a stage runs again only when the
 content of its inputs changes. `build/` is output only. `make signoff` takes several hours and runs outside CI.

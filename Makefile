@@ -184,7 +184,7 @@ top-cts: $(TOP)/9_cts.odb
 top-repair: $(TOP)/11_repair.odb
 top-grt: $(TOP)/12_grt.odb
 top-route: $(TOP)/13_route.odb
-top-eco: $(TOP)/17_eco.odb
+top-eco: $(TOP)/18_eco.odb
 top-final: $(TOP)/final.gds
 
 $(TOP)/stamps/synth.sha1: FORCE
@@ -284,8 +284,17 @@ $(TOP)/17_eco_grt.odb: $(TOP)/16_eco.odb $(TOP)/16_eco.spef $(TOP)/stamps/eco.sh
 	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,17_eco_grt,$(TOP_ENV) ECO_FROM=16_eco ECO_STAGE=17_eco)
 $(TOP)/17_eco.odb: $(TOP)/17_eco_grt.odb $(TOP)/stamps/eco_route.sha1
 	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) ECO_STAGE=17_eco $(DRT_FLOCK) flow/eco_route.sh flow/eco_route.tcl 17_eco
-$(TOP)/final.odb: $(TOP)/17_eco.odb $(TOP)/stamps/final.sha1
-	$(call openroad,$(TOP),dsr_top,flow/final.tcl,final,$(TOP_ENV) FINAL_FROM=17_eco)
+# A fifth round that keeps the wires of every net it leaves alone, with a wider setup
+# margin (flow/dsr_top_eco.tcl): run t19's guided reroute took 71 ps from two pass-through
+# paths that its repair had left at +50 ps on the estimates.
+$(TOP)/17_eco.spef: $(TOP)/17_eco.odb $(TOP)/stamps/extract.sha1
+	$(call openroad,$(TOP),dsr_top,flow/extract_route.tcl,17_extract,$(TOP_ENV) EXTRACT_FROM=17_eco)
+$(TOP)/18_eco_grt.odb: $(TOP)/17_eco.odb $(TOP)/17_eco.spef $(TOP)/stamps/eco.sha1
+	$(call openroad,$(TOP),dsr_top,flow/eco.tcl,18_eco_grt,$(TOP_ENV) ECO_FROM=17_eco ECO_STAGE=18_eco)
+$(TOP)/18_eco.odb: $(TOP)/18_eco_grt.odb $(TOP)/stamps/eco_route.sha1
+	DESIGN=dsr_top OUT_DIR=$(TOP) $(TOP_ENV) ECO_STAGE=18_eco $(DRT_FLOCK) flow/eco_route.sh flow/eco_route.tcl 18_eco
+$(TOP)/final.odb: $(TOP)/18_eco.odb $(TOP)/stamps/final.sha1
+	$(call openroad,$(TOP),dsr_top,flow/final.tcl,final,$(TOP_ENV) FINAL_FROM=18_eco)
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stamps/gds.sha1
 	scripts/check_views.sh $(SLICE)
 	flow/gds.sh $(TOP) dsr_top $(SLICE)/dsr_slice.lef $(SLICE)/final.gds

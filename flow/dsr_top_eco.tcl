@@ -27,3 +27,15 @@ set eco_wide_slack 50.0                ;# ps of setup slack on the driver's path
 # made on estimates: t17's second round repaired to +10.5 ps and its merge paths into
 # out_data read -13.4 ps routed; t18's third round +11.4 ps and -38.0 ps routed (49.4 ps).
 set eco_setup_margin 50
+
+# The fifth round keeps the wires of every net that it leaves alone (it is not in
+# $eco_guided_reroute_rounds), so that only what its repair touches can move, and repairs to
+# 80 ps. t19's guided reroute took 71 ps from the pass-through paths
+# u_passthru.u_east.d[65] to pt_out_data[65] (seven repeaters, 100 to 120 um apart, along
+# the spine at y = 193 um), which its repair had left at +50 ps on the estimates. And flat
+# timing, which counts port budgets from the mean clock arrival of every register, the
+# slices' included, reads 49 ps more on the top's input paths (in_valid to in_ready: +24.5
+# ps at the top, -24.5 ps flat), 79 ps more on scan_in[25] into u_slice_6 (+45.0, -34.1)
+# and about 33 ps more on the reset into the slices (u_slice_3/rst_n: +19 ps at the top,
+# -13.3 ps flat inside the slice).
+set eco_setup_margin_rounds {18_eco 80}

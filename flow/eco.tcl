@@ -453,7 +453,12 @@ if {[info exists split_nets]} {
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 # A level can keep a wider setup margin in its ECO rounds ($eco_setup_margin), for what the
 # legalization and the routing of the repaired nets take back.
+# A round of its own can have a wider one ($eco_setup_margin_rounds, round to margin).
 set round_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+if {[info exists eco_setup_margin_rounds] && [dict exists $eco_setup_margin_rounds $eco_stage]} {
+  set round_setup_margin [dict get $eco_setup_margin_rounds $eco_stage]
+}
+puts "eco: setup margin $round_setup_margin ps in $eco_stage"
 repair_timing -setup -setup_margin $round_setup_margin -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 40

@@ -16,8 +16,24 @@ set revb_round_iterations 100             ;# the setup repair's iterations a rou
 set revb_assumed_rate 8.0                 ;# cells an iteration may resize, until measured
 set revb_max_rounds 20
 # Each egress output's port buffer moves into the east column under the band, at most
-# this far below the core's top edge, so that its wire runs west along the band.
-set revb_buffer_depth 12.0
+# this far below the core's top edge, so that its wire runs west along the band. At 12 um
+# the 457 port buffers of the pins over the north-east slice stood packed at the band's
+# corner, where sign-off's IR drop check read 3.39% on VDD at output37662 (791.8, 412.3)
+# (revision B on t18, runs/revb_eco.rst). Spread over most of the band's 42 um, they
+# stand level with the tracks that their wires take west (eco/revb_repair.tcl keeps the
+# port buffers of those pins at these places when it lays the chains out).
+set revb_buffer_depth 36.0
+# The global router's capacity of the band's layer. The flow keeps a quarter of every
+# layer's tracks back (routing_adjustment 0.25); the band then had 74 rows of 0.57 um
+# gcells with 6 tracks each, 444 in all, for the 457 egress nets over the north-east slice,
+# and on t18 the router sent 400 of them south over the slice, up to 220 um below the band
+# (guides 2.6 times the direct length, and the routed out_desc[25] 482 um against 165 um).
+# The band holds no cell and no other net's wire (revision A kept it empty), so nothing
+# needs the reserve there; with none, it has about 656 tracks.
+set revb_band_adjustment 0.0
+# Egress wires a gcell row of the band takes on M6 in the track plan (eco/revb_repair.tcl):
+# a row of 0.57 um holds 8 or 9 M6 tracks at 0.064 um, and 7 leaves the router one or two.
+set revb_band_row_nets 7
 # A repeater of an egress chain further than this from the next one towards the pin moves
 # onto the path to its register. A stage's delay is about g + k s^2 for a span of s um; on
 # t16's repair stage a BUFx12f stage took 137.6 ps for 180 um (29.9 fF) and its gate about
@@ -149,6 +165,7 @@ proc report_egress_timing {stage} {
 proc revb_routing_layers {} {
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
   set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer $::routing_adjustment
+  set_global_routing_layer_adjustment $::revision_b_layer $::revb_band_adjustment
 }
 
 # The incremental router's count of rerouted nets, from the log of -end_incremental.

@@ -171,8 +171,17 @@ foreach chain $chains {
       $inverter setLocation $lx [expr {$ly + [[$launch getMaster] getHeight]}]
       incr moved_repeaters
     }
-    # The port buffer's place on the path, and the stages ahead of it.
-    set last [expr {min($vertical, max(0, $total - $reach))}]
+    # The port buffer's place on the path, and the stages ahead of it. A pin over the
+    # north-east slice has its port buffer at the band's corner, level with the band, so
+    # that its wire runs west along the band: placed up to the reach back from such a pin,
+    # the buffer stood down to 145 um below the band, and the global router took 290 of
+    # those wires west over the slice below the band and up again, up to 2.7 times their
+    # direct length (revision B on t19, runs/revb_eco.rst).
+    if {$px < $column_west} {
+      set last $vertical
+    } else {
+      set last [expr {min($vertical, max(0, $total - $reach))}]
+    }
     set stages [expr {$last <= $inverter_reach ? 0 : int(ceil(double($last - $inverter_reach) / $reach))}]
     $buffer setLocation {*}[path_point $lx $ly $cx $cy $last]
     if {$total - $last > $reach
@@ -416,6 +425,96 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} { incr unrouted }
 }
 puts "revb: the incremental router rerouted [rerouted_count $log] nets; [dict size $nets] nets touched, $destroyed of them still had wires (removed here), $unrouted nets to route"
+
+# THE BAND'S TRACK PLAN
+# The global router did not take the band: of the 457 egress wires to pins over the
+# north-east slice it sent 400 south over the slice and back on t18 (guides 2.6 times their
+# direct length on average; routed, out_desc[25] took 482 um and 405 ps), and on t19, with
+# the band's adjustment at 0 and the port buffers level with it, still 244 (2.3 times),
+# while its guides used only 7 to 26% of each band row's M6 (runs/revb_eco.rst). So each of these
+# wires gets its guides here, on the plan's layers: from its port buffer in the east
+# column up or down on M5 to a row of the band, west along that row on M6 to its pin's
+# column, and up on M7 to the pin. No two of them share a track of M7 (one pin each), and
+# each gcell row of the band takes at most $revb_band_row_nets of them on M6, the nearest
+# row to the buffer that has room. The M6 guide spans a row either side, so that the
+# detailed router can shift a wire to a neighbouring track. The other egress wires, whose
+# pins lie over the column, keep the global router's guides.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set gcell 0
+dict for {name net} $chain_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set side [expr {min([$box dx], [$box dy])}]
+    if {$side > 0 && ($gcell == 0 || $side < $gcell)} { set gcell $side }
+  }
+}
+if {$gcell <= 0} { fail "no global routing guide to take the gcell size from" }
+set band_low [expr {int(ceil(double([$die yMax] - round($revision_b_band * $dbu)) / $gcell))}]
+set band_high [expr {int(floor(double([$die yMax]) / $gcell)) - 1}]
+set row_nets [dict create]
+set planned 0
+set moved_rows 0
+set layers [dict create]
+foreach name {M1 M2 M3 M4 M5 M6 M7} { dict set layers $name [$tech findLayer $name] }
+proc band_rect {x1 y1 x2 y2} {
+  set rect [odb::Rect]
+  $rect init $x1 $y1 $x2 $y2
+  return $rect
+}
+proc band_guide {net layer via box term} {
+  set guide [odb::dbGuide_create $net [dict get $::layers $layer] [dict get $::layers $via] $box 0]
+  if {$term} { $guide setIsConnectedToTerm 1 }
+}
+set band_plan {}
+foreach port [egress_outputs] {
+  set bterm [$block findBTerm $port]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$px >= $column_west} continue
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver eq ""} { fail "$port has no driver" }
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} { fail "$port: no place for [[$driver getInst] getName]/[[$driver getMTerm] getName]" }
+  lappend band_plan [list $dy $port $net $driver $px $dx]
+}
+foreach entry [lsort -integer -index 0 $band_plan] {
+  lassign $entry dy port net driver px dx
+  set row [expr {$dy / $gcell}]
+  set wanted [expr {max($band_low, min($band_high, $row))}]
+  set found ""
+  for {set step 0} {$step <= $band_high - $band_low} {incr step} {
+    foreach candidate [list [expr {$wanted - $step}] [expr {$wanted + $step}]] {
+      if {$candidate < $band_low || $candidate > $band_high} continue
+      if {![dict exists $row_nets $candidate]} { dict set row_nets $candidate 0 }
+      if {[dict get $row_nets $candidate] < $revb_band_row_nets} { set found $candidate; break }
+    }
+    if {$found ne ""} break
+  }
+  if {$found eq ""} { fail "no row of the band has room for $port" }
+  dict incr row_nets $found
+  if {$found != $row} { incr moved_rows }
+  $net clearGuides
+  set dc [expr {$dx / $gcell}]
+  set pc [expr {$px / $gcell}]
+  set cell_box [list [expr {$dc * $gcell}] [expr {$row * $gcell}] [expr {($dc + 1) * $gcell}] [expr {($row + 1) * $gcell}]]
+  band_guide $net M1 M2 [band_rect {*}$cell_box] 1
+  band_guide $net M2 M3 [band_rect {*}$cell_box] 0
+  band_guide $net M3 M4 [band_rect {*}$cell_box] 0
+  band_guide $net M4 M5 [band_rect {*}$cell_box] 0
+  set low [expr {min($row, $found)}]
+  set high [expr {max($row, $found)}]
+  band_guide $net M5 M5 [band_rect [expr {$dc * $gcell}] [expr {$low * $gcell}] [expr {($dc + 1) * $gcell}] [expr {($high + 1) * $gcell}]] 0
+  band_guide $net M5 M6 [band_rect [expr {$dc * $gcell}] [expr {$found * $gcell}] [expr {($dc + 1) * $gcell}] [expr {($found + 1) * $gcell}]] 0
+  band_guide $net M6 M6 [band_rect [expr {$pc * $gcell}] [expr {max($band_low, $found - 1) * $gcell}] [expr {($dc + 1) * $gcell}] [expr {(min($band_high, $found + 1) + 1) * $gcell}]] 0
+  band_guide $net M6 M7 [band_rect [expr {$pc * $gcell}] [expr {$found * $gcell}] [expr {($pc + 1) * $gcell}] [expr {($found + 1) * $gcell}]] 0
+  band_guide $net M7 M7 [band_rect [expr {$pc * $gcell}] [expr {$found * $gcell}] [expr {($pc + 1) * $gcell}] [$die yMax]] 1
+  incr planned
+}
+set fullest [expr {[dict size $row_nets] ? [tcl::mathfunc::max {*}[dict values $row_nets]] : 0}]
+puts "revb: band track plan for $planned egress wires over [dict size $row_nets] rows of [expr {$gcell / double($dbu)}] um (rows $band_low to $band_high), at most $fullest a row; $moved_rows moved off their buffer's row"
 
 # PIN ACCESS
 # A changed cell can close the last access point of a neighbour's pin, and the detailed

@@ -544,3 +544,76 @@ run from the checkout, it compares the lock. ``frozen`` passes: ports, logic, cl
 A's. The IR drop's worst point, ``output37662`` at (791.8, 412.3) um, is one of the port buffers packed at the
 band's corner (picture above); revision A's drop is 1.04% on t18. Revision B's egress timing, its ``out_ready``
 path, its IR drop at the corner and its slew are open; its cause and remedy are given above.
+
+The band's global routing, trials on t19
+----------------------------------------
+
+The detours of t18 were read first in the guides that the repair stage's incremental global route gives the
+egress wires (``2_repair.odb``), with a probe of our own that is not part of the flow: for each egress wire from
+its port buffer to its pin, the guides' length, the direct (Manhattan) length, and how far below the pin the
+guides reach. The band ends 42 um below the north edge, so a wire whose guides go further south than 45 um has
+left it. On t18, 400 of the 457 wires to pins over the north-east slice had left the band, reaching up to 220 um
+south over the slice and back on M7 and M6; their guides were on average 2.6 times their direct length (338 um
+for all 609 outputs). The detailed router followed them: the routed ``out_desc[25]`` is 482 um long, 154.8 um of
+it on M6 and 188.4 um on M7, from a port buffer at (795.6, 413.1) um to a pin 151 um west of it.
+
+Three trials of the pin and repair stages on t19's routed top (build b28, 4 threads, about 6.5 minutes each for
+the repair stage), each judged at the global route, before any detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Wires over the slice leaving the band
+     - Guides against direct length (wires over the slice)
+     - Mean guide length, all outputs
+     - Egress setup on estimates; ``out_ready``
+     - Cells added, resized, removed, moved
+   * - t18 (for reference)
+     - as routed on t18
+     - 400 of 457
+     - 2.6 times
+     - 338 um
+     - -59.7 ps (76); -108.5 ps
+     - 819, 199, 1, 810
+   * - 1
+     - the band's layer at full capacity for the global router (M6 adjustment 0 in revision B's routes, 0.25
+       before), and the port buffers spread over 36 um of the band's depth (12 um before)
+     - 317
+     - 1.3 times
+     - 189 um
+     - -77.3 ps at ``out_desc[94]`` (77); -72.9 ps
+     - 812, 240, 1, 809
+   * - 2
+     - and the port buffers of the pins over the slice kept level with the band when the chains are laid out
+       (they stood up to 150 um back from the pin along the path before, down to 145 um below the band)
+     - 244
+     - 2.3 times
+     - 210 um
+     - -77.3 ps (77); -72.8 ps
+     - 1,023, 241, 1, 809
+   * - 3 (``8269620``)
+     - and a track plan for those wires (below)
+     - 0
+     - 1.0 to 1.1 times for the longest; 32 of 457 over 1.3 times, all short
+     - 124 um
+     - -77.3 ps (77); -72.8 ps
+     - 1,023, 241, 1, 809
+
+In trial 2 every port buffer of a pin over the slice stood in the band, and the global router still took 244 of
+their wires south over the slice, while its own guides used only 7 to 26% of each band row's M6 over the slice
+(100 to 460 um of guide in a row of 174 um and about 9 tracks). The router's choice is not explained by the
+band's capacity; it was not found why it prefers the rows below. So the repair stage now writes those wires'
+guides itself (``eco/revb_repair.tcl``, THE BAND'S TRACK PLAN): from the port buffer on M5 to a gcell row of the
+band, west along that row on M6 to the pin's column, and up on M7 to the pin, each row taking at most 7 of them
+(``revb_band_row_nets``), the nearest to the buffer with room; the M6 guide spans a row either side. Trial 3's
+log line::
+
+    revb: band track plan for 458 egress wires over 66 rows of 0.57 um (rows 673 to 745), at most 7 a row; 373 moved off their buffer's row
+
+The estimates do not change with the guides, since the repair stage estimates from placement. The worst egress
+output on estimates, ``out_desc[94]``, has its port buffer in the channel west of the north-east slice, not in the
+east column. The chains' added stages went from 782 to 993 with the port buffers held at the band (1,265 of the
+1,500 cells). Whether the detailed router routes the planned wires and what they give in timing is for the routed
+run below.

@@ -17,16 +17,16 @@ dsr_slice,wire_length_um,646984
 dsr_top,bench_ingress_gbps,460.8
 dsr_top,bench_latency_cycles,16
 dsr_top,bench_release_gbps,460.8
-dsr_top,cell_area_um2,8673.55
+dsr_top,cell_area_um2,8691.27
 dsr_top,core_area_um2,359382
 dsr_top,die_area_um2,362135
 dsr_top,excepted_endpoints,1274
 dsr_top,exceptions,12
-dsr_top,hold_slack_ns,0.004381
+dsr_top,hold_slack_ns,0.005383
 dsr_top,max_delays_ns,14.333
 dsr_top,period_ns,1.111
-dsr_top,power_mw,747.547
-dsr_top,setup_slack_ns,-0.02123
+dsr_top,power_mw,747.626
+dsr_top,setup_slack_ns,0.015545
 dsr_top,synth_cells,31277
 dsr_top,timed_endpoints,55723
-dsr_top,wire_length_um,2.28341e+06
+dsr_top,wire_length_um,2.28276e+06

@@ -508,7 +508,9 @@ foreach entry [lsort -integer -index 0 $band_plan] {
   set high [expr {max($row, $found)}]
   band_guide $net M5 M5 [band_rect [expr {$dc * $gcell}] [expr {$low * $gcell}] [expr {($dc + 1) * $gcell}] [expr {($high + 1) * $gcell}]] 0
   band_guide $net M5 M6 [band_rect [expr {$dc * $gcell}] [expr {$found * $gcell}] [expr {($dc + 1) * $gcell}] [expr {($found + 1) * $gcell}]] 0
-  band_guide $net M6 M6 [band_rect [expr {$pc * $gcell}] [expr {max($band_low, $found - 1) * $gcell}] [expr {($dc + 1) * $gcell}] [expr {(min($band_high, $found + 1) + 1) * $gcell}]] 0
+  # A port buffer can stand west of its pin, in the channel west of the slice (out_desc[88]
+  # to [95] on t20), so the row's guide spans both columns whichever is east.
+  band_guide $net M6 M6 [band_rect [expr {min($pc, $dc) * $gcell}] [expr {max($band_low, $found - 1) * $gcell}] [expr {(max($pc, $dc) + 1) * $gcell}] [expr {(min($band_high, $found + 1) + 1) * $gcell}]] 0
   band_guide $net M6 M7 [band_rect [expr {$pc * $gcell}] [expr {$found * $gcell}] [expr {($pc + 1) * $gcell}] [expr {($found + 1) * $gcell}]] 0
   band_guide $net M7 M7 [band_rect [expr {$pc * $gcell}] [expr {$found * $gcell}] [expr {($pc + 1) * $gcell}] [$die yMax]] 1
   incr planned

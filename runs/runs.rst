@@ -1088,3 +1088,47 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 1,018 added or resized, 810 moved
      - 851.0 x 425.5 um
      - :doc:`revb_eco`
+   * - t19 revB trials
+     - top (revision B)
+     - pin and repair stages on t19, three trials of the band's global routing (band layer at full capacity, port buffers level with the band, band track plan at 8269620), judged at the global route
+     - -77.3 (egress outputs, estimates), -72.8 (out_ready)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 1,023 added, 241 resized, 809 moved
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`
+   * - t20
+     - top
+     - fifth ECO round on t19 with an 80 ps setup margin (04d3fac): wires kept, stopped on DRT-1231 and DRT-0206, then a guided reroute (60.6 minutes, 0 violations); final
+     - +15.5 (flow)
+     - 0
+     - +5.2 (FF, flow)
+     - 0
+     - 0
+     - 51,369
+     - 851.0 x 425.5 um
+     - :doc:`top_thirteenth_pass`
+   * - t20 sign-off
+     - top
+     - sign-off without drc and mutants (8269620): SIGNOFF FAIL, 26 passed; slack fails only on its pending row, which no longer failed and was removed
+     - +15.5
+     - 0
+     - +5.4 (FF)
+     - n/a
+     - 0 (routing check)
+     - 51,369
+     - 851.0 x 425.5 um
+     - :doc:`top_thirteenth_pass`
+   * - t20 flat
+     - top with slice
+     - flat timing across the levels (t20 with s19): functional setup fails, hold and shift pass
+     - -8.18
+     - -0.016
+     - +2.33
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_thirteenth_pass`

@@ -117,3 +117,35 @@ The project's own checks on t20: the clock report passes at SS and FF, the scan 
 every chain at both levels, and ``make targets`` reads SLVT at 1.8% of the top's cells (924 of 51,369), the 2:1
 aspect and the channels (9.94 to 10.08 um) within their limits, and the slice's utilization at 48.1% against 46%
 (its pending row).
+
+Flat timing (``make flat-timing`` on t20 with s19, 4 threads)::
+
+    func SS setup WNS -8.18 ps TNS -16.03 ps, worst crossing -6.85 ps, FAIL (329 s)
+    func FF hold WNS 3.29 ps TNS 0.00 ps, worst crossing 3.29 ps, PASS (307 s)
+    shift SS setup WNS 6576.76 ps TNS 0.00 ps, worst crossing 8304.75 ps, PASS (280 s)
+    shift FF hold WNS 2.33 ps TNS 0.00 ps, worst crossing 3.29 ps, PASS (296 s)
+
+t19 read -34.08 ps. The three functional setup misses are input paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top sign-off, t20 (ps)
+     - Flat, t20 (ps)
+   * - ``in_valid`` to ``in_ready``
+     - +39.4
+     - -8.18
+   * - ``scan_in[25]`` into ``u_slice_6``'s first scan flop
+     - +70.7
+     - -6.85
+   * - ``in_valid`` to ``evt_in``
+     - +46.6
+     - -0.99
+
+The top's own paths read 47.6 ps worse flat, which is the difference of the two references: flat timing counts
+input budgets from the mean clock arrival of every register of the clock, the slices' own registers included,
+and the top's sign-off from the registers that it sees. The scan input into the slice reads 77.5 ps worse, 30 ps of
+it inside the slice (its hold buffers, flat against the slice's Liberty view). The fifth round's 80 ps margin was
+not kept by the routes (+15.5 ps overall, +39.4 ps on ``in_ready``). The row ``top_flat_timing`` stays in
+``signoff/pending`` with these figures.

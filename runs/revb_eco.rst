@@ -617,3 +617,64 @@ output on estimates, ``out_desc[94]``, has its port buffer in the channel west o
 east column. The chains' added stages went from 782 to 993 with the port buffers held at the band (1,265 of the
 1,500 cells). Whether the detailed router routes the planned wires and what they give in timing is for the routed
 run below.
+
+Revision B routed on t20, with the band's track plan
+----------------------------------------------------
+
+Revision B's stages on t20's routed top (:doc:`top_thirteenth_pass`), from the checkout at ``1669e84`` on build
+b29 (4 threads for the pin and repair stages, 10 for routing under the DRT lock). A first routing try at
+``8269620`` stopped at once on DRT-0218 (``Guide is not connected to design``) for ``out_desc[88]`` to ``[95]``:
+their port buffers stand in the channel west of the north-east slice, west of their pins, and the plan's row guide
+ran from the pin's column eastward only. ``1669e84`` spans both columns; the stages were run again::
+
+    0_reva_dsr_top_func egress outputs: 609 ports, setup wns 283.7 ps at out_desc[72] (0 negative), hold wns 27.8 ps; out_ready setup 71.8 ps, hold 29.1 ps
+    0_reva_dsr_top_revb_func egress outputs: 609 ports, setup wns 172.7 ps at out_desc[72] (0 negative), hold wns 27.8 ps; out_ready setup 71.8 ps, hold 29.1 ps
+    revb: 589 chains laid out along their path with 993 buffers (BUFx12f_ASAP7_75t_R) added and 118 port buffers sized to BUFx16f_ASAP7_75t_R; 189 other repeaters moved
+    revb: band track plan for 458 egress wires over 66 rows of 0.57 um (rows 673 to 745), at most 7 a row; 373 moved off their buffer's row
+    2_repair egress outputs: 609 ports, setup wns -77.8 ps at out_desc[94] (77 negative), hold wns 142.9 ps; out_ready setup -64.3 ps, hold 122.7 ps
+    revb: 1023 cells added, 239 resized, 1 removed, 808 moved
+
+The routing stage (every other wire kept) ended with no violation in 79.9 minutes at a peak of 25.3 GB (7,911
+violations after the first pass, then down to 29, 19, 9, 3 and 0). The ECO's own check (``make revb-check``)::
+
+    total            1023        1      239      808
+    added or resized: 1262 (at most 1500); moved: 808 (at most 3000)
+    revision A: 2023 clock nets, 12809 sinks
+    revision B: 2023 clock nets, 12809 sinks
+    nets whose driver, sinks, masters or places differ: 0
+    check_revb_eco: PASS
+
+The routed egress wires, read from the final DEF with the same probe as above (the 457 wires to pins over the
+slice; length against the Manhattan distance from the port buffer to the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Median length
+     - Longest
+     - Median against direct
+     - Over 1.3 times direct
+   * - t18
+     - 379.6 um
+     - 568.0 um
+     - 2.50
+     - 379
+   * - t20 (track plan)
+     - 104.8 um
+     - 202.1 um
+     - 1.00
+     - 32 (short wires)
+
+Timing on the routes' extraction (final stage)::
+
+    final egress outputs: 609 ports, setup wns -98.4 ps at out_desc[92] (39 negative), hold wns 120.3 ps; out_ready setup -34.5 ps, hold 102.0 ps
+    ss       setup wns    -98.4 ps  tns    -1348.0 ps  hold wns     -8.4 ps
+    ff       setup wns     51.4 ps  tns        0.0 ps  hold wns     -1.7 ps
+
+Against t18: the worst egress output went from -380.9 ps at 295 outputs to -98.4 ps at 39, and ``out_ready`` from
+-92.4 to -34.5 ps. The worst path, ``out_desc[92]``, is one of the eight chains (``out_desc[88]`` to ``[95]``) that
+are not laid out along the band: after its port buffer (``output37812``, BUFx16f, in the channel west of the
+slice, 142.0 ps into 47.2 fF) comes revision A's repeater ``wire45980``, whose input wire takes 199.2 ps. The other
+negative outputs were not read one by one. The flow's own reading of hold (-8.4 ps at SS, -1.7 ps at FF) is
+judged by sign-off below.

@@ -149,3 +149,22 @@ and the top's sign-off from the registers that it sees. The scan input into the 
 it inside the slice (its hold buffers, flat against the slice's Liberty view). The fifth round's 80 ps margin was
 not kept by the routes (+15.5 ps overall, +39.4 ps on ``in_ready``). The row ``top_flat_timing`` stays in
 ``signoff/pending`` with these figures.
+
+Release run
+-----------
+
+``signoff run signoff/dsr_top.toml -j 6 --release --out build/signoff/dsr_top_release`` was started on t20 at
+07:06, from the checkout at ``1669e84`` (with the README being edited), beside revision B's detailed routing
+(about 21 GB). The kernel killed it for memory 4.5 minutes in (``Out of memory: Killed process ... (python3)
+... anon-rss:15378244kB``), after lock, size, structure, crossings, design, equiv, placement, bench and grid had
+passed; it wrote no verdict. It was not started again in this session: a whole run of the top takes about two
+hours, and it cannot run beside a detailed route of the top. So sign-off's drc and mutants have not run on t20, and
+the top is not signed off.
+
+Picture
+-------
+
+.. image:: ../doc/images/top_routed_t20.png
+
+Cell density (blue) and slices (grey) of t20's ``18_eco.odb``, drawn by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` with the router's report of the fifth round, which is empty (no marker).

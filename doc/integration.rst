@@ -182,12 +182,14 @@ Power
 - 746.8 mW on the bench's workload at 900 MHz, the slices included: sign-off's power check on run t12 (slice
   views of run s18), :doc:`../runs/top_eighth_pass`, 747.0 mW on run t13, 747.4 mW on run t15 and 747.0 mW on
   run t16 (slice sign-off run s19), :doc:`../runs/top_eleventh_pass`, 747.3 mW on run t17 and 747.5 mW on run t18,
-  :doc:`../runs/top_twelfth_pass`; a slice alone reads 86.9 mW (run s19). Revision B changes no
+  :doc:`../runs/top_twelfth_pass`, 747.6 mW on run t20, :doc:`../runs/top_thirteenth_pass`; a slice alone reads
+  86.9 mW (run s19). Revision B changes no
   logic; its trial on t5 added 519 buffers and resized 869 cells (:doc:`../runs/revb_eco`). Its power has not been
   measured.
 - Static IR drop, specified at 2.0% of the supply for the top and 1.0% for a slice: 0.78% on VDD and 1.06% on VSS
   at the top in run t12, 0.787% and 1.060% in run t13, 0.79% and 1.00% in run t15 and 0.77% and 1.08% in run
-  t16 (met; sign-off's ``ir`` check passes on t17 and t18 too), and within the slice's 1.0% in slice run s19.
+  t16 (met; sign-off's ``ir`` check passes on t17 and t18 too, and reads 0.77% and 1.08% on t20), and within the
+  slice's 1.0% in slice run s19.
 
 Views
 ~~~~~
@@ -215,19 +217,21 @@ Only the sign-off command's verdict SIGNOFF PASS counts.
 
 - The slice ``dsr_slice``: signed off. Run s19's whole sign-off run says ``SIGNOFF PASS dsr_slice: 28 passed``
   (:doc:`../runs/slice_s15`).
-- Revision A of the top: not signed off. Run t18's sign-off run without drc and mutants
-  (:doc:`../runs/top_twelfth_pass`) reads setup -38.0 ps at SS at 17 endpoints (the merge into ``out_data``) and
-  hold -0.32 ps at FF at 2 endpoints (``in_data`` into skid slots). Slew, port-register skew, clock slew, routing
-  (no violation, no open net; run again alone after a kill for memory), LVS, IR drop, the bench and the gate
-  simulation pass. Sign-off's drc last ran on t16 and found no judged marker on the 740 windows it drew
-  (:doc:`../runs/top_eleventh_pass`); it has not run on t17 or t18.
+- Revision A of the top: not signed off yet. Run t20's sign-off run without drc and mutants
+  (:doc:`../runs/top_thirteenth_pass`) passes every timing item: setup +15.5 ps at SS, hold +5.4 ps at FF, port
+  skew at most 34.9 ps, clock slew 42.4 ps, no slew pin over; routing (no violation, no open net), LVS, IR drop
+  (0.77% VDD, 1.08% VSS), the bench and the gate simulation pass. Sign-off's drc last passed on t16, on the 740
+  windows it drew (:doc:`../runs/top_eleventh_pass`). Flat timing across the levels misses functional setup by
+  8.18 ps on ``in_valid`` into ``in_ready`` (the project's own check; ``signoff/pending``).
 - Revision B: its configuration is ``signoff/dsr_top_revb.toml``, with the 611 ps egress budget ahead of the
   locked limits (``signoff/dsr_top_revb_egress.toml``) and a ``[frozen]`` table that keeps revision A's ports,
-  logic, clock tree and outline. On run t18 it was routed to a final database for the first time
-  (:doc:`../runs/revb_eco`): 1,018 cells added or resized and 810 moved, within the ECO's 1,500 and 3,000, the
-  clock network unchanged, and sign-off's ``frozen`` check passes. It is not signed off: the egress outputs miss by
-  up to 380.9 ps at SS on the routes, since the 42 um M6 band over the north-east slice holds too few tracks for
-  the 610 egress wires, which detour; ``out_ready`` misses by 92.4 ps, and the static IR drop reads 3.39% on VDD
-  and 2.83% on VSS at the port buffers packed under the band's corner. Closing it needs a new revision A from its
-  floorplan on (a deeper band or a wider east column).
+  logic, clock tree and outline. On run t20 it was routed with no violation (:doc:`../runs/revb_eco`): 1,262
+  cells added or resized and 808 moved, within the ECO's 1,500 and 3,000, and the clock network unchanged. The
+  egress wires to pins over the north-east slice follow a track plan along the 42 um M6 band (median 104.8 um,
+  against 379.6 um on t18, where the global router had sent them south over the slice). It is not signed off: the
+  egress outputs miss by up to 98.4 ps at SS at 39 outputs on the routes (t18: 380.9 ps at 295), and ``out_ready``
+  by 34.5 ps (t18: 92.4 ps). Its sign-off run on t20 (every check but drc and
+  mutants) says SIGNOFF FAIL: slack, electrical (1 slew pin), static IR drop (4.90% on VDD at the port buffers
+  along the east column's west edge) and routing (54 spacing markers) fail; ``frozen``, ``equiv``, LVS, clocks,
+  the bench and the gate simulation pass.
 - The figures on this page name their runs; none of them is a signed-off figure.

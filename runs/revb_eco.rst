@@ -510,7 +510,7 @@ repair this: no repeater can stand over the slice. A remedy needs revision A's f
 pins over the slice by a wider east column), which is a new revision A from its floorplan on; it was not made in
 this session. ``out_ready`` reads -92.4 ps (-108.5 ps on estimates).
 
-The picture of revision B's north-east corner on t18 (``doc/images/revb_ne_corner.png``, ``make revb-picture``,
+The picture of revision B's north-east corner on t18 (``doc/images/revb_ne_corner.png``, since redrawn from t20 below; ``make revb-picture``,
 drawn again with ``scripts/revb_corner_boxes.tcl`` of ``0ec206b``, which leaves fill and decap out): the
 window is the east third of the die, 120 um deep from the north edge. The slices are grey, the 610 egress pins red
 along the north edge, and the 493 cells that the ECO added or changed in this window orange. The port buffers
@@ -678,3 +678,40 @@ are not laid out along the band: after its port buffer (``output37812``, BUFx16f
 slice, 142.0 ps into 47.2 fF) comes revision A's repeater ``wire45980``, whose input wire takes 199.2 ps. The other
 negative outputs were not read one by one. The flow's own reading of hold (-8.4 ps at SS, -1.7 ps at FF) is
 judged by sign-off below.
+
+The corner picture (``make revb-picture``) is now drawn from t20's revision B: the port buffers of the pins over
+the slice stand along the column's west edge over most of the band's depth (orange, at the top right), instead of
+packed at its corner.
+
+.. image:: ../doc/images/revb_ne_corner.png
+
+Sign-off run on t20 (``signoff run -j 4 --record --only`` every check but drc and mutants, from the checkout at
+``1669e84`` on build b29, alone beside no route; 44 minutes)::
+
+    PASS  lock, size, placement, design, structure, equiv, crossings, grid, bench, coverage, rtl, frozen,
+          parasitics, corners, macros, lvs, power, gatesim, exceptions, clocks, constrained, sdc, levels, goals
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst wire45980/A 0.3267 ns (at most 0.32)
+    FAIL  slack        21 of 30 items passed
+            fail setup/func/SS: -0.034957 ns (at least 0), out_ready to u_merge.u_egress.gen_entry[4].u_entry_gate.u_icg/ENA; 8 of 26600 endpoints miss, by 0.1109 ns in all
+            fail output_setup/func/SS: -0.097905 ns (at least 0), out_desc[92]$_DFF_P_/QN to out_desc[92]; 38 of 1263 endpoints miss, by 1.222 ns in all
+            fail hold/func/SS: -0.00839 ns (at least 0), out_data[101]$_DFF_P_/QN to out_data[138]$_DFF_P_/SI; 1 of 26561 endpoints miss, by 0.00839 ns in all
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 4.8993 % (at most 2), 34.3 mV at wire45969 (792.288, 408.51)
+            fail drop/VSS: 4.0351 % (at most 2), 28.2 mV at wire45974 (792.288, 407.7)
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M6: 40 ... _07421_ and net26641 at 791.736 187.072 um ...
+            fail rules/Metal_Spacing/M7: 14 ... _07470_ and net45555 at 791.104 177.520 um ...
+    SIGNOFF FAIL dsr_top_revb (not signed off): 24 passed; failed: routing, ir, slack, electrical; not applicable: antenna, record; not run: mutants, drc, rebuilt, faults
+
+The slack items also fail at TT (output setup -10.9 ps at 2 outputs) and hold fails on the same scan path at every
+corner and in both modes (-1.7 ps at FF). The goals read 1,262 cells added or resized (at most 1,500) and 808
+moved (at most 3,000), and ``frozen`` reads 0 changes to ports, logic, clock tree and outline. Against t18:
+electrical went from 17 slew pins to 1 and slack from 295 to 38 failing outputs, and the run reached its routing,
+levels and goals checks for the first time. The IR drop is worse (4.90% against 3.39%): the port buffers now stand
+in one strip a few cells wide along the column's west edge, over most of the band's depth, instead of a cluster;
+spreading them across the column's width is the next step. The routing markers lie by the column's west edge near
+y = 182 um, far below the band, between revision A's wide-rule net ``net26641`` and neighbours that revision B's
+routing touched; the detailed router reported none there, and they were not read further in this session. Each
+failing check has its row in ``signoff/pending``. The hold miss is on a scan path between two egress registers;
+revision B's repair is by setup only.

@@ -1132,3 +1132,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - n/a
      - n/a
      - :doc:`top_thirteenth_pass`
+   * - t20 revB
+     - top (revision B)
+     - pins, repair with the band's track plan, routing (79.9 minutes, 0 violations, every other wire kept), final on t20 (1669e84); own check passes
+     - -98.4 (egress outputs), -34.5 (out_ready)
+     - -1.35
+     - -8.4 (SS, flow)
+     - n/a
+     - 0
+     - 1,262 added or resized, 808 moved
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`
+   * - t20 revB sign-off
+     - top (revision B)
+     - sign-off without drc and mutants (1669e84): SIGNOFF FAIL, 24 passed; failed routing (54 spacing markers), ir (4.90%), slack, electrical (1 pin)
+     - -97.9
+     - -1.22 (outputs)
+     - -8.4 (SS)
+     - n/a
+     - 54 (routing check)
+     - 1,262 added or resized, 808 moved
+     - 851.0 x 425.5 um
+     - :doc:`revb_eco`
+   * - t20 release
+     - top
+     - signoff run --release (1669e84) beside revision B's routing: killed for memory after 4.5 minutes, no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51,369
+     - 851.0 x 425.5 um
+     - :doc:`top_thirteenth_pass`

@@ -30,3 +30,20 @@ dsr_top,setup_slack_ns,0.015545
 dsr_top,synth_cells,31277
 dsr_top,timed_endpoints,55723
 dsr_top,wire_length_um,2.28276e+06
+dsr_top_revb,bench_ingress_gbps,460.8
+dsr_top_revb,bench_latency_cycles,16
+dsr_top_revb,bench_release_gbps,460.8
+dsr_top_revb,cell_area_um2,8990.12
+dsr_top_revb,core_area_um2,359382
+dsr_top_revb,die_area_um2,362135
+dsr_top_revb,excepted_endpoints,1274
+dsr_top_revb,exceptions,12
+dsr_top_revb,hold_slack_ns,-0.00839
+dsr_top_revb,max_delays_ns,14.333
+dsr_top_revb,period_ns,1.111
+dsr_top_revb,power_mw,751.743
+dsr_top_revb,revb_cells_added_or_resized,1262
+dsr_top_revb,setup_slack_ns,-0.097905
+dsr_top_revb,synth_cells,31277
+dsr_top_revb,timed_endpoints,55723
+dsr_top_revb,wire_length_um,2.45542e+06

@@ -316,9 +316,10 @@ clean-top:
 
 # OWN CHECKS
 # What the sign-off command does not measure: flat timing across the levels, a shift
-# through every scan chain, a four-state reset simulation and the floorplan targets.
-.PHONY: checks flat-timing scan-shift reset-xcheck targets clock-report signoff
-checks: flat-timing scan-shift reset-xcheck targets clock-report
+# through every scan chain, a four-state reset simulation, the floorplan targets and the bench
+# at out-of-order range counts other than the built one.
+.PHONY: checks flat-timing scan-shift reset-xcheck targets clock-report signoff range-runs
+checks: flat-timing scan-shift reset-xcheck targets clock-report range-runs
 
 flat-timing:
 	SLICE_OUT=build/signoff/dsr_slice TOP_OUT=build/signoff/dsr_top FLAT_OUT=$(BUILD)/checks/flat_sta \
@@ -337,6 +338,9 @@ clock-report:
 	done; exit $$status
 reset-xcheck:
 	scripts/reset_xcheck.py --out $(BUILD)/checks/reset_xcheck
+# The bench with the design and its model at 2, 4 and 6 out-of-order ranges, and the slice's size at each.
+range-runs:
+	RANGE_OUT=$(BUILD)/checks/range_runs RANGE_SYNTH=1 scripts/range_runs.sh
 targets:
 	scripts/check_targets.py --slice-db $(SLICE)/final.odb --top-db $(TOP)/final.odb \
 	  --slice-report build/signoff/dsr_slice/report.json --top-report build/signoff/dsr_top/report.json

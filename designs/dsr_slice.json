@@ -1,6 +1,7 @@
 {
   "top": "dsr_slice",
   "files": [
+    "rtl/dsr_cfg_pkg.v",
     "rtl/dsr_slice.v",
     "rtl/dsr_slice_in.v",
     "rtl/dsr_dss.v",

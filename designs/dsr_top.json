@@ -1,6 +1,7 @@
 {
   "top": "dsr_top",
   "files": [
+    "rtl/dsr_cfg_pkg.v",
     "rtl/dsr_top.v",
     "rtl/dsr_steer.v",
     "rtl/dsr_merge.v",

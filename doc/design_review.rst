@@ -23,7 +23,8 @@ of the new tree has not been run.
      - serious
      - The arrival is compared with every range in parallel. An in-order arrival absorbs the whole prefix it
        reaches, and an out-of-order one merges with every range it touches.
-     - bench run ``reorder``; trimmer pipeline model
+     - bench run ``reorder``, and every bench run with the design and the model at ``OOO_RANGES`` 2, 4 and 6
+       (``make range-runs``); trimmer pipeline model
    * - 2
      - A = [1000,1064) and B = [1064,1128) back to back on one connection. B is classified against expected 1000
        while A is updated, becomes a range, and the run stops at 1064. A reinjected copy of A right behind A

@@ -1,6 +1,6 @@
 // Reassembly slice for two connections, hardened once and placed eight times.
 module dsr_slice #(
-  parameter OOO_RANGES = 2
+  parameter OOO_RANGES = dsr_cfg_pkg::OOO_RANGES
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -45,6 +45,8 @@ step reset_xcheck scripts/reset_xcheck.py --out "$out/reset_xcheck"
 step reset_xcheck_cases scripts/reset_xcheck_cases.sh
 step scan_shift_cases scripts/scan_shift_sim_cases.sh
 step check_views_case tests/cases/check_views/run.sh
+step range_runs env RANGE_OUT="$out/range_runs" scripts/range_runs.sh
+step range_runs_case tests/cases/range_runs/run.sh
 step slice_early signoff run signoff/dsr_slice.toml --early build/dsr_slice/7_gpl.odb --out "$out/slice_early"
 step top_early signoff run signoff/dsr_top.toml --early build/dsr_top/1_synth.v --out "$out/top_early"
 

@@ -5,7 +5,8 @@ package dsr_ref_model_pkg;
 
   localparam int CONNS      = 16;
   localparam int SUBFLOWS   = 32;
-  localparam int OOO_RANGES = 2;
+  // the design's own value (the range runs build the design and the model at 2, 4 and 6)
+  localparam int OOO_RANGES = dsr_cfg_pkg::OOO_RANGES;
 
   localparam longint unsigned WINDOW = 64'd4096;
 

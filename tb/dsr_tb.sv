@@ -1277,6 +1277,7 @@ module dsr_tb;
 
     model  = new();
     sender = new(model);
+    $display("BENCH config OOO_RANGES %0d", OOO_RANGES);
 
     fork
       run_core_clocks();

@@ -278,11 +278,11 @@
     open_conn(2, b);
     send_in_order(2, 64);
     for (int k = 0; k < OOO_RANGES; k++)
-      send_at(2, b + 72 + dsn_t'(12 * k), 6);
-    send_at(2, b + 64, 12 * OOO_RANGES - 2);
+      send_at(2, b + 72 + dsn_t'(10 * k), 5);
+    send_at(2, b + 64, 10 * OOO_RANGES);
     wait_ingress_idle();
-    expect_state(2, b + 66 + dsn_t'(12 * OOO_RANGES), 0, "absorption of every range");
-    sender.next_dsn[2] = b + 66 + dsn_t'(12 * OOO_RANGES);
+    expect_state(2, b + 67 + dsn_t'(10 * OOO_RANGES), 0, "absorption of every range");
+    sender.next_dsn[2] = b + 67 + dsn_t'(10 * OOO_RANGES);
 
     // bridging: an out-of-order word merges with both ranges it touches and not with the next one up
     b = random_base();
@@ -307,6 +307,37 @@
     send_at(4, top + 50, 10);
     wait_ingress_idle();
     expect_state(4, b + 64, OOO_RANGES, "touching at a full table");
+
+    // three isolated words: all stored from three ranges on, else the third takes the host path and E stops below it
+    b = random_base();
+    open_conn(5, b);
+    send_in_order(5, 64);
+    e = b + 64;
+    for (int k = 1; k <= 3; k++)
+      send_at(5, e + dsn_t'(100 * k), 10);
+    wait_ingress_idle();
+    expect_state(5, e, (OOO_RANGES < 3) ? OOO_RANGES : 3, "three isolated words");
+    send_segment(5, e, 100);
+    send_segment(5, e + 110, 90);
+    send_segment(5, e + 210, 90);
+    wait_ingress_idle();
+    expect_state(5, (OOO_RANGES < 3) ? e + 300 : e + 310, 0, "holes filled behind three isolated words");
+    sender.next_dsn[5] = model.expected[5];
+
+    // one out-of-order word across every range of a full table leaves a single range
+    b = random_base();
+    open_conn(7, b);
+    send_in_order(7, 64);
+    e = b + 64;
+    for (int k = 0; k < OOO_RANGES; k++)
+      send_at(7, e + 100 + dsn_t'(8 * k), 4);
+    send_at(7, e + 98, 8 * OOO_RANGES);
+    wait_ingress_idle();
+    expect_state(7, e, 1, "bridging every range");
+    send_segment(7, e, 98 + 8 * OOO_RANGES);
+    wait_ingress_idle();
+    expect_state(7, e + 98 + dsn_t'(8 * OOO_RANGES), 0, "absorption of the bridged range");
+    sender.next_dsn[7] = model.expected[7];
 
     // back-to-back words, a reinjected copy right behind, a trim right behind
     b = random_base();

@@ -77,6 +77,7 @@ timing by less than before:
 | Coverage | 90% of lines and branches | slice 100% / 100% (s19), top 99.5% / 98.6% (RTL of 960e8ce) | sign-off `coverage` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 checks | s19 sign-off |
 | Slice cells | about 26,000 first estimated, 64,432 planned | 64,432 synthesized, 72,537 routed | s19 |
+| Out-of-order ranges per connection | 4 planned (2 to 6 accepted) | missed: 2 built, set to come nearer the first cell estimate (see Open). The slice synthesizes to 64,432 cells at 2, 68,086 at 4 and 71,320 at 6; the bench passes every run at each | `make range-runs` |
 | Top cells | about 18,000 first estimated, 32,396 planned | 31,277 synthesized, 51,369 routed with five ECO rounds | t20 |
 | Slice setup at SS | WNS 0 | +12.2 ps, extracted | s19 sign-off |
 | Slice hold at FF | WNS 0 | +8.1 ps | s19 sign-off |
@@ -120,6 +121,13 @@ Open:
   passes in both modes and shift-mode setup passes.
 - The slice's utilization (48.5% against 46%) and both levels' cell growth stand in `signoff/pending` with their
   causes.
+- The slice tracks 2 out-of-order ranges per connection against the 4 planned (row `ooo_ranges` in
+  `signoff/pending`). It was set to 2 to come nearer the first cell estimate. At 4 the slice synthesizes to 3,654
+  cells more (132 flip-flops), and at 2 it is already at 48.5% utilization against the 46% required within the
+  locked outline, so it was not laid out at 4. A connection with more than two holes sends its further out-of-order
+  words to the host path as kind 2 words, counted in `FULL_WORDS`, and the host must keep them and issue `ADVANCE`
+  or leave them to the sender's retransmission. `make range-runs` builds the design and the reference model at 2, 4
+  and 6 from one package (`rtl/dsr_cfg_pkg.v`) and runs every bench run at each; all pass.
 - Revision B (t20): the egress outputs miss by up to 98.4 ps at 39 outputs on the routes and `out_ready` by 34.5
   ps; see its sign-off above. The eight chains to `out_desc[88]` to `[95]`, whose port buffers stand west of the
   slice, are not laid out along the band.
@@ -139,8 +147,10 @@ into the gates' enables). Commit 8cf7ae3 lets those words load whenever they are
 while the skid is empty (t8's worst path on the global routes, -208.0 ps). Commit 9556fda turns the skid into two
 word slots in a ring and has the merge nodes mask the slice words with their own copy of the grant (t10's two worst
 families, -176.4 and -103.8 ps), and commit cf37f16 asserts the slice boundary rule that the masks rely on. Commit 14f1518 starts that assertion
-once the reset has acted (the gate simulation of run s17 failed it at the first edge from a random start). The
-bench, coverage and mutant checks pass after each.
+once the reset has acted (the gate simulation of run s17 failed it at the first edge from a random start). A later
+commit takes the slice's `OOO_RANGES` from a package that the reference model imports as well, so that the bench can
+be run at 2, 4 and 6 with the model at the design's value; the slice's synthesized netlist is unchanged, byte for
+byte. The bench, coverage and mutant checks pass after each.
 
 ## Documents
 
@@ -170,10 +180,11 @@ make signoff          # both levels from a clean checkout, the sign-off command 
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice's flow through
 global placement, the floorplan check, the four-state reset simulation with its bad-input cases, the scan shift
-simulation's bad-input cases, the slice-view check's case, and `signoff run --early` at both levels.
+simulation's bad-input cases, the slice-view check's case, the range runs at 2, 4 and 6 with their bad-input case,
+and `signoff run --early` at both levels.
 
 `make checks` runs flat timing across the levels, the scan shift simulation, the four-state reset simulation, the
-floorplan and utilization targets, and the clock report (`scripts/clock_report.tcl`: insertion, the slices' clock
+floorplan and utilization targets, the range runs with the slice's synthesis at each range count, and the clock report (`scripts/clock_report.tcl`: insertion, the slices' clock
 pins and the port registers at each level). `scripts/hold_classes.tcl` and `scripts/congestion_buses.py` are
 analysis scripts for a run's record.
 

@@ -121,8 +121,8 @@ of the new tree has not been run.
      - The transmit DMA sends a word in the first ``pt_clk`` cycle after ``pt_rst_n`` rises, while the internal
        reset is still held by its synchronizer, and the word is lost.
      - minor
-     - ``pt_in_valid`` must stay low until the fourth ``pt_clk`` edge after ``pt_rst_n`` rises. A word is sent on the
-       first permitted edge in the test.
+     - ``pt_in_valid`` may be high at the fifth ``pt_clk`` edge at which ``pt_rst_n`` is high, and at no earlier one.
+       A word is sent on the first permitted edge in the test.
      - bench run ``reset_pt``
    * - 16
      - The arrival of ``reg_clk`` at its port 40 ps after ``clk`` fails hold on a core-to-register path that closed

@@ -22,8 +22,9 @@ Resets
 The three resets are asynchronous at the ports and are synchronized inside the block. Their minimum lengths, and
 what each clears, are given in the interface specification (section Resets). The parser must not expect
 ``in_ready`` until the DSS table clear has finished, about 70 ``clk`` cycles after ``rst_n`` rises. The transmit DMA
-must hold ``pt_in_valid`` low while ``pt_rst_n`` is low and for the first three ``pt_clk`` edges after it rises, since
-the bus has no ready and a word then is lost without notice.
+must hold ``pt_in_valid`` low while ``pt_rst_n`` is low. After the release, ``pt_in_valid`` may be high at the fifth
+``pt_clk`` edge at which ``pt_rst_n`` is high, and at no earlier one. The bus has no ready, and an earlier word may be
+lost without notice.
 
 Host software
 -------------
@@ -34,7 +35,7 @@ Host software
   retransmits the bytes, or keeps them and acknowledges them. In the second case it must issue ``ADVANCE`` to the end
   of the bytes that it holds contiguously from the connection's expected number, or the connection waits for bytes
   that the sender will never send again.
-- Counters wrap at 32 bits and clear at a core reset.
+- The counters at 0x40 to 0x58 wrap at 32 bits and clear at a core reset.
 
 Physical
 --------
@@ -169,7 +170,7 @@ Reset lengths and order
    * - ``pt_rst_n``
      - 16 ``pt_clk`` cycles
      - ``pt_clk``
-     - ``pt_in_valid`` may rise on the 4th ``pt_clk`` edge after the first edge with ``pt_rst_n`` high
+     - ``pt_in_valid`` may be high at the fifth ``pt_clk`` edge at which ``pt_rst_n`` is high, and at no earlier one
 
 The three resets are independent: none needs another first, and a reset of one domain does not disturb the others.
 At power-up the chip holds all three for their minimum lengths with every clock running. Host software then waits

@@ -10,9 +10,11 @@ Conventions
 
 - Sixteen connections (0 to 15). Connection ``c`` lives in slice ``c / 2``.
 - A data sequence number is 64 bits inside the block. Byte ``d`` of a connection is the byte whose DSN is ``d``.
+  DSN arithmetic and comparisons, and "nearest" in the ``map_dsn`` extension, are modulo 2^64.
 - Bytes on a 512-bit bus are numbered 0 to 63, byte ``i`` on bits ``8i+7`` to ``8i``.
 - Every valid/ready interface transfers on a rising edge of its clock at which both are high. Valid must not wait
   for ready. Data and valid hold while valid is high and ready is low.
+- The first edge after an event is edge 1. An output that changes at edge ``N`` is seen at edge ``N + 1``.
 - Reserved fields are driven 0 and must be written 0.
 
 Ports
@@ -284,7 +286,9 @@ connection leave in the order in which they arrived. The order between a connect
 words, and between connections, is free.
 
 Latency: a word that arrives in order on an open connection, with ``out_ready`` high and no other traffic, leaves at
-egress (``out_valid`` high) at most 16 ``clk`` cycles after the edge at which it was accepted at ``in_``.
+egress (``out_valid`` high) at most 16 ``clk`` cycles after the edge at which it was accepted at ``in_``. A word
+whose bytes span two 64-byte blocks leaves as two egress words. The figure is for the first of them, and the second
+follows one cycle later.
 
 Throughput: with ``out_ready`` high, ingress accepts one word per cycle and egress sends one word per cycle when the
 traffic is spread over the sixteen connections. One slice takes at most one word per cycle, and its input credits
@@ -303,16 +307,20 @@ behind every word already accepted at ``in_``, so it takes effect after them and
    * - Code
      - Command
      - Effect
+   * - 0
+     - none
+     - nothing changes
    * - 1
      - ``OPEN``
      - the connection is open with ``E = R = CMD_DSN``, no ranges, and no subflow mapping
    * - 2
      - ``CLOSE``
-     - the connection is closed; its later words are dropped
+     - the connection is closed and its later words are dropped. ``E``, ``R`` and the ranges are kept
    * - 3
      - ``ADVANCE``
      - if ``E < CMD_DSN <= E + 4096``, ``R`` and ``E`` become ``CMD_DSN`` and ``E`` then absorbs ranges as for an in-order
-       word; the bytes skipped are never sent at egress. Otherwise nothing changes
+       word; the bytes skipped are never sent at egress. Otherwise nothing changes. It acts on a closed connection
+       as on an open one
 
 ``ADVANCE`` is for bytes that the host holds from the host path. The host uses it when it keeps such bytes and
 acknowledges them to the sender: it advances the connection to the end of the bytes that it holds contiguously from
@@ -323,9 +331,9 @@ an in-order word of the connection at or beyond ``CMD_DSN`` has left at egress.
 Registers
 ---------
 
-The register block is an AXI4-Lite slave on ``reg_clk`` with 32-bit registers at word addresses. ``s_axil_awprot``,
-``s_axil_arprot`` and ``s_axil_wstrb`` are ignored (every write is a full word). Counters are 32 bits, wrap, and
-clear at a core reset.
+The register block is an AXI4-Lite slave on ``reg_clk`` with 32-bit registers at word addresses. Address bits 1:0
+are ignored. ``s_axil_awprot``, ``s_axil_arprot`` and ``s_axil_wstrb`` are ignored (every write is a full word). The
+counters at 0x40 to 0x58 are 32 bits, wrap, and clear at a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -349,11 +357,13 @@ clear at a core reset.
    * - 0x18
      - ``CMD``
      - WO
-     - bits 1:0 command code, bits 7:4 connection; a write starts the command
+     - bits 1:0 command code, bits 7:4 connection. A write starts the command, which takes ``CMD_DSN`` as it is at
+       that write. Reads return 0
    * - 0x1C
      - ``CMD_STATUS``
      - RO
-     - bit 0 ``busy``, bit 1 ``core_ready`` (the core domain is out of reset)
+     - bit 0 ``busy``, bit 1 ``core_ready``, which rises one ``clk`` cycle before ``in_ready``, after the DSS
+       table clear
    * - 0x40
      - ``IN_WORDS``
      - RO
@@ -391,20 +401,28 @@ Other addresses read 0, and writes to them or to read-only registers are ignored
 
 - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are high while the slave can take a transfer on
   their channel. The write address and the write data may be accepted in different cycles, and the write takes
-  effect once both have been accepted. At most one write and one read are outstanding.
+  effect once both have been accepted. The slave takes one write and one read at a time and holds its readies low
+  until it can take the next.
 - A write to ``CMD`` while ``busy`` is 1, or while ``core_ready`` is 0, is ignored and answered with SLVERR (2).
   ``busy`` is 1 from the write response of an accepted ``CMD`` write (it is already 1 when ``s_axil_bvalid`` rises)
   until the command has entered the ingress path.
 - A read of a counter at 0x40 to 0x58 takes a snapshot in the core domain. While ``core_ready`` is 0 it returns 0
   with SLVERR.
 - A read and a write accepted in the same cycle are independent; the read returns the value from before the write.
-- A counter increment and a snapshot in the same ``clk`` cycle: the snapshot does not include that increment.
+- ``IN_WORDS`` and ``OUT_WORDS`` include every transfer accepted before the edge at which the read's address was
+  accepted, and no later one.
+- ``DUP_WORDS`` to ``DROP_WORDS`` count a word at the second ``clk`` edge after its slice's event pulse (``evt_dup``
+  to ``evt_drop``, Slice boundary), and a read includes the words counted at or before the edge at which its address
+  was accepted.
 
 Resets
 ------
 
-Each reset is asynchronous at its port. Assertion and deassertion are synchronized inside the block, so a reset takes
-effect two or three cycles of its clock after the port changes. ``test_mode`` bypasses the synchronizers.
+Each reset is asynchronous at its port. Assertion and deassertion are synchronized inside the block, and
+``test_mode`` bypasses the synchronizers. After a reset port falls, the ready and valid outputs of its domain fall at
+edge 3 of its clock and the logic enters reset at edge 4. A change that reaches the first synchronizer stage after
+edge 1, which the port budget of one clock period allows (Integration notes, Port budgets), moves both one edge
+later.
 
 .. list-table::
    :header-rows: 1
@@ -425,17 +443,15 @@ effect two or three cycles of its clock after the port changes. ``test_mode`` by
    * - ``pt_rst_n``
      - 16 ``pt_clk`` cycles
      - pass-through stages and ``PT_WORDS``
-     - ``pt_in_valid`` may rise on the 4th rising edge of ``pt_clk`` after the first edge at which ``pt_rst_n`` is
-       high, and not before
+     - ``pt_in_valid`` may be high at the fifth ``pt_clk`` edge at which ``pt_rst_n`` is high, and at no earlier one
 
 - No port accepts a transfer while the logic behind it is in reset. ``in_ready`` and the AXI4-Lite ready outputs are
   low from the first edge at which the reset has reached their flip-flop, one cycle before the logic behind them.
 - A reset of one domain does not disturb the others. A core reset loses every word in the core domain; words accepted
   at ``in_`` before it and not yet sent are not sent. A register reset loses a write or read in flight on the bus.
-- From the third ``pt_clk`` edge after ``pt_rst_n`` falls until it rises, ``pt_out_valid`` is 0 and words on
-  ``pt_in_`` are not forwarded. A word sampled at the first two edges may be forwarded or not. ``PT_WORDS`` reads its
-  value from before the reset until the reset has ended, then 0. ``PT_WORDS`` never reads a value that the counter
-  did not hold.
+- From edge 3 after ``pt_rst_n`` falls until it rises, words on ``pt_in_`` are not forwarded. A word sampled at edge
+  1 or 2 may be forwarded or not. ``PT_WORDS`` reads its value from before the reset until the reset has ended, then
+  0. ``PT_WORDS`` never reads a value that the counter did not hold.
 - ``out_valid`` is 0 while the core domain is in reset.
 
 Scan

@@ -332,7 +332,8 @@ Flow control and buffers
   reset and counts the slice's ``in_credit`` pulses. The slice returns its 8 credits after the DSS table clear.
 - A stored word waits in the slice while its last byte lies at or beyond the release pointer plus 4 KB. Its credit is
   then held back, so the FIFO fills and the steering stops sending to that slice.
-- Each slice's release queue and host path queue hold 4 words each, the depth of the shortest grant loop.
+- Each slice's host path queue holds 4 words, which move on into its release queue. The release queue takes the
+  in-order words as well and holds 4 words, the depth of the shortest grant loop.
 - The egress buffer has 5 entries and the output register. The arbiter reserves 6 slots and grants only against free
   space, counting words in flight.
 

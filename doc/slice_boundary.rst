@@ -52,7 +52,7 @@ on the north edge of the slice in its own frame.
    * - ``out_avail``
      - out
      - 1
-     - one pulse for each word added to the release queue
+     - one pulse for each word added to the release queue, which takes the in-order words and the host path words
    * - ``out_grant``
      - in
      - 1

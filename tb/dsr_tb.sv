@@ -799,7 +799,7 @@ module dsr_tb;
     else if (!pt_rst_n)
       cls = (pt_low <= 2) ? PT_MAY : PT_NEVER;
     else
-      cls = (pt_high <= 3) ? PT_NEVER : PT_STRICT;
+      cls = (pt_high <= 4) ? PT_NEVER : PT_STRICT;
     if (pt_judged && (cls == PT_STRICT || cls == PT_MAY))
       pt_presented++;
     if (cls == PT_NEVER)
@@ -817,10 +817,11 @@ module dsr_tb;
     hist_keep[0]     = pt_in_keep;
     hist_last[0]     = pt_in_last;
     hist_rst_high[0] = pt_rst_n;
-    hist_first[0]    = pt_in_valid && pt_rst_n && pt_high == 4;
+    hist_first[0]    = pt_in_valid && pt_rst_n && pt_high == 5;
 
-    // next word: the next edge is pt_high + 1 after the reset, and valid may first be high on the fourth
-    if ((pt_rst_n && pt_high >= 3 && (pt_first_word && pt_high == 3 || $urandom_range(0, 99) < pt_percent)) ||
+    // next word: the next edge is pt_high + 1 after the reset, and valid may first be high on the fifth, since a
+    // release that reaches the synchronizer just after the first edge keeps the logic in reset through the fourth
+    if ((pt_rst_n && pt_high >= 4 && (pt_first_word && pt_high == 4 || $urandom_range(0, 99) < pt_percent)) ||
         (!pt_rst_n && pt_in_reset_words && pt_low >= 3)) begin
       pt_in_valid <= #(SKEW) 1;
       pt_in_data  <= #(SKEW) random_word();

@@ -147,8 +147,8 @@ into the gates' enables). Commit 8cf7ae3 lets those words load whenever they are
 while the skid is empty (t8's worst path on the global routes, -208.0 ps). Commit 9556fda turns the skid into two
 word slots in a ring and has the merge nodes mask the slice words with their own copy of the grant (t10's two worst
 families, -176.4 and -103.8 ps), and commit cf37f16 asserts the slice boundary rule that the masks rely on. Commit 14f1518 starts that assertion
-once the reset has acted (the gate simulation of run s17 failed it at the first edge from a random start). A later
-commit takes the slice's `OOO_RANGES` from a package that the reference model imports as well, so that the bench can
+once the reset has acted (the gate simulation of run s17 failed it at the first edge from a random start). Commit
+dbefa15 takes the slice's `OOO_RANGES` from a package that the reference model imports as well, so that the bench can
 be run at 2, 4 and 6 with the model at the design's value; the slice's synthesized netlist is unchanged, byte for
 byte. The bench, coverage and mutant checks pass after each.
 

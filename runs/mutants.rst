@@ -128,3 +128,20 @@ The sign-off runs with the new bench, on ``305615f``:
 
 No survivor is open. The ones left are not visible at the ports; at the top the check's proof does not finish, so it
 reports them as survivors.
+
+Refused command at the rise of ``core_ready``
+---------------------------------------------
+
+With the range runs and the pass-through reset edge of commits ``dbefa15`` and ``7e3079a``, the top's draw took
+mutant 10: ``~cmd_refused`` stuck at 1 in the set term of ``u_regs.command_request``. A ``CMD`` write refused at the
+last ``reg_clk`` edge before ``core_ready`` rises then still raises the request, and the core takes the previous
+command again, so the ``OPEN`` accepted before the core reset comes back. The ``reset_core`` case for this wrote
+``CMD`` again and again at six reset lengths 3 ``clk`` cycles apart, which left some phases of the write loop against
+the rise untried; in that run the mutant survived. The case now takes twelve reset lengths 1 ``clk`` cycle apart.
+
+- The mutant applied by hand to a copy of ``rtl/dsr_regs.v`` and run through ``scripts/range_runs.sh`` at 2 ranges
+  (``RANGE_REPLACE``): ``reset_core`` fails with 3 checks (``conn 5 unexpected host path word kind 1``), the other
+  eleven runs pass. Without the mutant all twelve pass.
+- ``signoff run signoff/dsr_top.toml --only lock,design,bench,coverage,mutants -j 4`` on the working tree of that
+  change: the five pass (``SIGNOFF PARTIAL``); survivors 1 (rotator), 107 (table clear) and 108 (ring read enable),
+  the ones listed above as not visible. The slice's run passes the same five with survivors 18, 24 and 95.

@@ -1281,12 +1281,13 @@
 
     // CMD written again and again while the core domain leaves reset: each refused write has no effect, the last
     // one before core_ready rises included, so the OPEN accepted before the reset must not come back
-    for (int t = 0; t < 6; t++) begin
+    // Reset lengths one clk cycle apart put the rise of core_ready at every phase of the write loop.
+    for (int t = 0; t < 12; t++) begin
       open_conn(5, random_base());
       send_in_order(5, 64);
       drain();
       fork
-        pulse_core_reset(16 + 3 * t);
+        pulse_core_reset(16 + t);
         begin
           int resp;
           wait_clk(8);

@@ -116,7 +116,7 @@ of the new tree has not been run.
        range and needs a fifth one, and has no defined outcome.
      - serious
      - Such a word goes to the host path with descriptor kind 2, is counted in ``FULL_WORDS``, and changes no state.
-     - bench run ``window``; trimmer pipeline model
+     - bench run ``window``, also at ``OOO_RANGES`` 4 and 6 (``make range-runs``); trimmer pipeline model
    * - 15
      - The transmit DMA sends a word in the first ``pt_clk`` cycle after ``pt_rst_n`` rises, while the internal
        reset is still held by its synchronizer, and the word is lost.

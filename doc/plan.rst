@@ -35,8 +35,8 @@ The RTL was frozen at commit ``bd2fdb9``. A later RTL change needs a reason from
 test, named in its commit.
 
 The slice takes no parameter override. ``OOO_RANGES``, the number of out-of-order ranges per connection, is 2, the
-setting that comes nearest the planned cell count (the plan started from 4). The design works for 2 to 6, and
-throughput does not depend on it.
+setting that comes nearest the planned cell count (the plan started from 4). The design is written for 2 to 6, the
+testbench passes at 2, 4 and 6, and throughput does not depend on it.
 
 Clocks and modes
 ----------------
@@ -376,7 +376,8 @@ synthesized cells, which sign-off holds within 1.5 times that figure.
      - 18,000
 
 The slice's count is dominated by flip-flops and 512-bit multiplexing (the FIFO head, the rotator, the release queue),
-not by the range logic. ``OOO_RANGES`` moves it by about 2,800 cells per two ranges. The top's count rose from 28,917
+not by the range logic. ``OOO_RANGES`` moves it by about 3,400 cells per two ranges (64,432 cells at 2, 68,086 at 4
+and 71,320 at 6, from ``make range-runs``). The top's count rose from 28,917
 to 32,396 when the ingress skid and the pass-through west stage took load enables in place of clock gates, because
 each of their 1,857 flip-flops gained a hold multiplexer.
 

@@ -1165,3 +1165,47 @@ row names sign-off). A flat-timing row counts cells across both levels.
      - 51,369
      - 851.0 x 425.5 um
      - :doc:`top_thirteenth_pass`
+   * - s20
+     - slice
+     - rebuilt from the committed files (build folder lost with the machine), repair stage
+     - +4.5
+     - 0.0
+     - +2.7
+     - n/a
+     - n/a
+     - 71,220
+     - 48.1%
+     - :doc:`slice_s20`
+   * - s20
+     - slice
+     - global routing, after its repair
+     - +32.7
+     - 0.0
+     - -1.2
+     - 143 edges
+     - n/a
+     -
+     -
+     - :doc:`slice_s20`
+   * - s20
+     - slice
+     - detailed routing (64 passes), flow extraction before the first ECO round
+     - -14.1
+     - -0.027
+     - -35.5
+     - n/a
+     - 19 (router)
+     -
+     -
+     - :doc:`slice_s20`
+   * - s20
+     - slice
+     - first ECO round routed (every signal net from its guides in the third attempt), flow extraction
+     - +0.1
+     - 0.0
+     - +1.4
+     - n/a
+     - 1 (router)
+     -
+     -
+     - :doc:`slice_s20`

@@ -1209,3 +1209,36 @@ row names sign-off). A flat-timing row counts cells across both levels.
      -
      -
      - :doc:`slice_s20`
+   * - s20
+     - slice
+     - second ECO round routed (0 violations), flow extraction
+     - +11.3
+     - 0.0
+     - +9.3
+     - n/a
+     - 0 (router)
+     -
+     -
+     - :doc:`slice_s20`
+   * - s20
+     - slice
+     - third ECO round routed, final stage (flow extraction); views written
+     - +11.8
+     - 0.0
+     - +8.9
+     - n/a
+     - 0 (router)
+     - 72,363
+     - 48.5%
+     - :doc:`slice_s20`
+   * - s20 sign-off
+     - slice
+     - sign-off's timing, routing, placement, macros and grid checks (136d0b4): 12 passed, SIGNOFF PARTIAL
+     - +11.8
+     - 0.0
+     - +8.9
+     - n/a
+     - clean (routing check)
+     - 72,363
+     - 48.5%
+     - :doc:`slice_s20`

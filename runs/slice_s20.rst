@@ -50,11 +50,42 @@ Stages
      - extracted before repair: setup +0.1 ps, hold +1.4 ps; 1 violation and 111 nets to route again; 103 cells
        new, resized or moved, 363 nets to route; estimates after repair +14.1 ps and +10.0 ps
    * - second ECO round, detailed routing
-     - running
-     - attempt 1 stopped on DRT-1231 at ``c_data[426]``/SE
+     - two attempts, about 45 min
+     - attempt 1 stopped on DRT-1231 at ``c_data[426]``/SE; attempt 2, with the wires around that flop removed,
+       ended with 0 violations
+   * - third ECO round, repair
+     - 7.0 min
+     - extracted before repair: setup +11.3 ps, hold +9.3 ps; 0 violations to route again; 16 cells new, resized
+       or moved (hold), 81 nets to route
+   * - third ECO round, detailed routing
+     - 28 min
+     - one attempt, 0 violations
+   * - final, GDS, views
+     - 8 min
+     - setup +11.8 ps at SS, hold +8.9 ps at FF (the flow's extraction); 72,363 cells (s19: 72,537), 48.5%
+       utilization (s19: 48.5%)
 
-The first ECO round's routing needed all three of ``flow/eco_route.sh``'s ways, where s15's needed the second only.
-We have not checked whether the five pins belong to cells that the rounds moved or resized.
+The first ECO round's routing needed all three of ``flow/eco_route.sh``'s ways, where s15's needed the second only,
+and the second round needed two. We have not checked whether the pins belong to cells that the rounds moved or
+resized.
 
-Not done in this run yet: the third ECO round, the final stage, the GDS and the views, and the slice's sign-off.
-The top (run t21) starts from the views once they exist.
+The top's synthesis (the first stage of run t21) gives 31,270 cells, against 31,277 in t20's netlist as sign-off
+recorded it. The top's netlist from the RTL before ``dbefa15`` is the same file, byte for byte, on this machine, so
+the package is not the cause; t20's netlist is gone, and the cause of the 7 cells is not known.
+
+Sign-off
+--------
+
+``signoff run signoff/dsr_slice.toml --only timing,routing,placement,antenna,macros,grid -j 8`` on s20, from a
+checkout of ``136d0b4`` plus records (17 minutes)::
+
+    SIGNOFF PARTIAL dsr_slice (not signed off): 12 passed; not applicable: antenna; not run: lock, design, bench,
+    coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, power, ir, drc, ...
+
+Placement, grid, macros, parasitics, electrical, slack, corners, routing, exceptions, clocks, constrained and sdc
+pass. Setup is +11.8 ps at SS and hold +8.9 ps at FF in functional mode (shift: +6.67 ns and +8.9 ps), port skew
+29.2 ps and clock slew 40.3 ps (s19: +12.2 ps, +8.1 ps). The whole run (drc, LVS, IR drop, the gate simulation and
+the rest) has not been made on s20, so s20 is not signed off.
+
+The top (run t21) started from s20's views when they were written, at 12 threads. At this record it had passed
+global placement (8.1 minutes) and was in detailed placement.

@@ -145,3 +145,60 @@ the rise untried; in that run the mutant survived. The case now takes twelve res
 - ``signoff run signoff/dsr_top.toml --only lock,design,bench,coverage,mutants -j 4`` on the working tree of that
   change: the five pass (``SIGNOFF PARTIAL``); survivors 1 (rotator), 107 (table clear) and 108 (ring read enable),
   the ones listed above as not visible. The slice's run passes the same five with survivors 18, 24 and 95.
+
+Lower neighbour of E's upper part after an ``OPEN``
+----------------------------------------------------
+
+Mutant: in ``dsr_trim``, the lower neighbour of the ``OPEN``'s DSN is built as ``d_dsn[39:16] + 24'd1`` where the
+RTL has ``d_dsn[39:16] - 24'd1`` (``dsn_low_down``). At commit ``2f0cc0b`` every bench run passed with it. After an
+``OPEN`` at a DSN whose bits 39:16 are not 0, the trimmer's lower neighbour E[63:16] - 1 then equals the upper
+one, E[63:16] + 1, until E's upper part first carries. A word in the next 64 KB block whose low difference from E is
+2^15 or more (96 to 128 KB above E) then matches the lower neighbour at that lap and gets a negative offset. It is
+dropped as a duplicate where it should leave as an out-of-window host path word. No bench run sent a word that far
+from E.
+
+The ``neighbour_blocks`` case (``tb/dsr_tb_tests.svh``) opens every connection twice, with E[15:0] in its lowest
+quarter and then in its highest, and right after each ``OPEN`` sends one word into each 8 KB sector of the 64 KB
+blocks on either side of E's. Each word carries its own mapping on subflow 31. Every word below E is a duplicate
+and every word past E + 4096 is out of window. The first ``OPEN`` of every fourth connection has E[39:16] at 0, and
+the second ``OPEN`` of the next connection has it all ones, so the neighbours borrow from and carry into E[63:40].
+The case checks the model's counts against its own, reads ``DUP_WORDS`` and ``OOW_WORDS``, and checks every host
+path word against the model. The ``window`` run ends with it, after all it did before, and
+``+test=neighbour_blocks`` runs it alone (512 words, 3.5 microseconds of simulation).
+
+Runs with ``scripts/range_runs.sh`` at ``OOO_RANGES`` 2 (the top's design files and the bench), with
+``RANGE_REPLACE`` giving a scratch copy of ``dsr_trim.v`` with the change; the mutant is in every slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Bench
+     - Outcome
+   * - with the mutant
+     - before the case
+     - all twelve runs pass: the mutant survives
+   * - with the mutant
+     - with the case
+     - ``window`` fails (``traffic did not drain``, then ``conn 1 host path word kind 1 at cf1000000000d5f count 41,
+       expected kind 1 at 2b7d3a7c4951cd88 count 48``), the other eleven pass; ``+test=neighbour_blocks`` fails at
+       seeds 1 to 5 and 21 to 23, with the first wrong host path word on conn 1 at each
+   * - as committed
+     - with the case
+     - all twelve runs pass; ``+test=neighbour_blocks`` passes at seeds 1 to 5 and 21 to 23
+   * - the mirror change in the upper neighbour (``dsn_low_up`` built with ``- 24'd1``)
+     - with the case
+     - all twelve runs fail, and ``+test=neighbour_blocks`` at the same eight seeds
+
+At the slice level the check puts its mutants in ``u_slice_0`` only. A scratch copy of ``dsr_trim.v`` that makes
+the change only where ``%m`` is ``dsr_tb.dut.u_slice_0.u_trim`` fails the ``window`` run in the same way, on conn 1,
+and passes the other eleven. Of that slice's connections, connection 1's first ``OPEN`` (E[15:0] below 16 KB,
+E[39:16] random) reaches the mutant's lap in at least the sectors at 48 KB and 56 KB of the block above E, at every
+seed. Connection 0's two ``OPEN`` do not reach it: the first has E[39:16] at 0, where the mutant's neighbour differs
+from the upper one, and the second has E[15:0] in the highest quarter, where no word of the block above E is at that
+lap.
+
+With the case in the bench, ``signoff run --only lock,design,bench,coverage,mutants -j 6`` passes those five checks at
+both levels (``SIGNOFF PARTIAL``, working tree of this change on ``2f0cc0b``). Neither draw took this mutant (each
+``mutants.csv`` lists 50); the survivors are slice 18, 24 and 95 and top 1, 107 and 108, each listed above as not
+visible. ``make range-runs`` without synthesis passes all 36 runs at 2, 4 and 6 ranges.

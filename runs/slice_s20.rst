@@ -89,3 +89,6 @@ the rest) has not been made on s20, so s20 is not signed off.
 
 The top (run t21) started from s20's views when they were written, at 12 threads. At this record it had passed
 global placement (8.1 minutes) and was in detailed placement.
+
+s20's databases, views and partial sign-off folder, and t21's stages, were lost with a change of machine after
+this record; the figures above are all that remains of them.

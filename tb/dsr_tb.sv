@@ -1288,7 +1288,7 @@ module dsr_tb;
     random_start();
     if (!(test_name inside {"workload", "reorder", "window", "unaligned", "advance", "fairness", "registers",
                             "reset_core", "reset_reg", "reset_pt", "reset_all", "random", "far_duplicate",
-                            "crossings"})) begin
+                            "crossings", "neighbour_blocks"})) begin
       fail($sformatf("unknown test %s", test_name));
       $finish;
     end
@@ -1378,6 +1378,12 @@ module dsr_tb;
     wait (started);
     if (test_name == "crossings")
       test_crossings();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "neighbour_blocks")
+      test_neighbour_blocks();
   end
 
 endmodule

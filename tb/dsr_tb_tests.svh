@@ -684,6 +684,11 @@
     end
     fill_all();
     drain();
+
+    // words in the 64 KB blocks next to E after an OPEN, every connection (test neighbour_blocks); the bench has
+    // twelve runs at most, so this run carries that test's case
+    deadline_ns += 16000 * period_ns;
+    neighbour_blocks_all();
     finish_run(1500);
   endtask
 
@@ -1814,6 +1819,81 @@
     deadline_ns = $realtime + 12000 * period_ns;
     far_duplicates();
     finish_run(1000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // NEIGHBOUR BLOCKS
+  // ---------------------------------------------------------------------------------------------------------------
+
+  // Words in the 64 KB blocks on either side of E's, sent right after an OPEN, before E has moved. Until E's upper
+  // part first carries, the trimmer matches a word's upper part against E[63:16] + 1 and E[63:16] - 1 as built from
+  // the OPEN's DSN, and the lap of the low difference together with the neighbour matched gives the offset's sign.
+  // Each connection is opened twice, with E[15:0] in its lowest and highest quarters, so that every neighbour block
+  // is reached at both laps: a word 96 to 128 KB above E matches E[63:16] + 1 with the low difference at or above
+  // 2^15, and a word 96 to 128 KB below E matches E[63:16] - 1 with the low difference below -2^15. Every word below
+  // E is a duplicate and every word past E + 4096 is out of window; words that would be stored are not sent. The
+  // first OPEN of every fourth connection has E[39:16] at 0 and the second of the next has it all ones, so that the
+  // neighbours borrow from and carry into E[63:40]. Each word carries its own mapping, on a subflow that the sender
+  // does not use, since a word below the mapping of a sender's subflow cannot be named by it.
+  task automatic neighbour_blocks(int c);
+    dsn_t        b;
+    dsn_t        s;
+    int          n;
+    int unsigned dup;
+    int unsigned oow;
+    int unsigned want_dup;
+    int unsigned want_oow;
+
+    for (int half = 0; half < 2; half++) begin
+      b = random_base();
+      b[15:0] = half ? 16'hC000 + 16'(64 * $urandom_range(0, 254)) : 16'(64 * $urandom_range(0, 255));
+      if (half == 0 && c % 4 == 0)
+        b[39:16] = 24'h00_0000;
+      if (half == 1 && c % 4 == 1)
+        b[39:16] = 24'hFF_FFFF;
+      if (b[63:40] == 0)
+        b[63:40] = 24'd1;
+      open_conn(c, b);
+      dup = model.dup_words;
+      oow = model.oow_words;
+      want_dup = 0;
+      want_oow = 0;
+      for (int up = -1; up <= 1; up += 2) begin
+        for (int k = 0; k < 8; k++) begin
+          s = ((((b >> 16) + dsn_t'(up)) << 16) | dsn_t'(k * 16'h2000 + 64 * $urandom_range(0, 126))) +
+              dsn_t'($urandom_range(0, 63));
+          n = $urandom_range(1, 64);
+          if (s + dsn_t'(n) <= b)
+            want_dup++;
+          else if (s + dsn_t'(n) > b + WINDOW)
+            want_oow++;
+          else
+            continue;
+          send(sender.crafted(c, 31, s, n, s[31:0], 32'h6B6B_0000, 32'h6B6B_0000));
+        end
+      end
+      wait_ingress_idle();
+      expect_state(c, b, 0, "words in the 64 KB blocks next to E after an OPEN");
+      if (model.dup_words - dup != want_dup || model.oow_words - oow != want_oow)
+        fail($sformatf("bench: neighbour block case predicted %0d duplicates and %0d out-of-window words, %s",
+                       model.dup_words - dup, model.oow_words - oow, $sformatf("meant %0d and %0d", want_dup,
+                       want_oow)));
+      drain(1000);
+    end
+  endtask
+
+  // every connection in turn, then the counters
+  task automatic neighbour_blocks_all();
+    for (int c = 0; c < CONNS; c++)
+      neighbour_blocks(c);
+    check_counter(ADDR_DUP_WORDS, model.dup_words, "DUP_WORDS after words in the blocks next to E");
+    check_counter(ADDR_OOW_WORDS, model.oow_words, "OOW_WORDS after words in the blocks next to E");
+  endtask
+
+  task automatic test_neighbour_blocks();
+    deadline_ns = $realtime + 16000 * period_ns;
+    neighbour_blocks_all();
+    finish_run(200);
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------

@@ -18,14 +18,14 @@ overflow, and the routed slice (s15).
 
 ## Status
 
-The build folder that held runs s19, t20 and revision B on t20 did not survive a change of machine, so none of
-their databases or sign-off folders exists any more. Their figures and verdicts below are from those runs' records
-(`runs/`, `runs/signoff.csv`). The flow rebuilds every result from the committed files, and that rebuild has started:
-run s20 ([runs/slice_s20.rst](runs/slice_s20.rst)) has taken the slice through its three ECO rounds to its views
-(setup +11.8 ps at SS and hold +8.9 ps at FF on the flow's extraction, no router violation, 72,363 cells, 48.5%
-utilization). Sign-off's timing, routing and placement checks pass on s20 (setup +11.8 ps at SS, hold +8.9 ps at
-FF), but its whole run has not been made. The top (run t21) has started from s20's views. Neither has passed a whole
-sign-off run yet.
+The build folders that held runs s19, t20 and revision B on t20, and then the rebuild's runs s20 and t21, did not
+survive changes of machine, so none of their databases or sign-off folders exists any more. Their figures and
+verdicts below are from those runs' records (`runs/`, `runs/signoff.csv`). The flow rebuilds every result from the
+committed files. Run s20 ([runs/slice_s20.rst](runs/slice_s20.rst)) took the slice from them through its three ECO
+rounds to its views (setup +11.8 ps at SS and hold +8.9 ps at FF on the flow's extraction, no router violation,
+72,363 cells, 48.5% utilization), and sign-off's timing, routing and placement checks passed on it (setup +11.8 ps
+at SS, hold +8.9 ps at FF), but its whole run was not made before its database was lost. Run t21 of the top had
+reached detailed placement. The rebuild has to start again from the slice.
 
 The slice is signed off: run s19's whole sign-off run says SIGNOFF PASS. The top is not signed off: t20 passes every
 check that its sign-off ran, timing included, but drc and mutants have not run on it. Revision B is routed on t20
@@ -123,8 +123,8 @@ Revision B's come from its stages on t20 and its sign-off run there (checkout 16
 
 Open:
 
-- The rebuild after the loss of the build folder: s20's whole sign-off run, then the top (t21) with its five ECO
-  rounds, its sign-off, and revision B on it.
+- The rebuild after the loss of the build folders: the slice again (s20's database is gone) and its whole sign-off
+  run, then the top with its five ECO rounds, its sign-off, and revision B on it.
 - Flat timing across the levels (t20 with s19): functional setup -8.18 ps (`in_valid` into `in_ready`; then
   `scan_in[25]` into `u_slice_6`'s first scan flop at -6.85 ps and `in_valid` into `evt_in` at -0.99 ps; t19:
   -34.08 ps). Flat timing counts input budgets from the mean clock arrival of every register, the slices' own
